@@ -1,0 +1,142 @@
+Salida-AGG interface
+====================
+
+All that is visible at the ports of ``salida_agg`` is given here, fully
+enough to verify the block from. Sizes are for ``CHANNELS = 64``.
+
+Ports
+-----
+
+=================  ===  =====  =====  ========  ====================================================
+Port               Dir  Width  Side   Clock     Function
+=================  ===  =====  =====  ========  ====================================================
+clk_core           in   1      south            75 MHz root clock from the chip PLL
+clk_ts             in   1      south            10 MHz time reference, asynchronous
+rst_n              in   1      south            reset of the clk_core, clk_fab and clk_smp domains
+ts_rst_n           in   1      south            reset of the clk_ts domain
+div_sync           in   1      south  clk_core  high in the cycle before clk_fab and clk_smp rise together
+ing_sample         in   128    west   clk_smp   eight signed 16-bit samples, sample i in bits 16i+15:16i
+ing_group          in   3      west   clk_smp   group g: sample i is channel 8g+i
+ing_valid          in   8      west   clk_smp   bit i: sample i is present
+axis_tdata         out  64     east   clk_core  stream data
+axis_tvalid        out  1      east   clk_core  stream valid
+axis_tlast         out  1      east   clk_core  last beat of a block
+axis_tready        in   1      east   clk_core  stream ready
+ahb_hsel           in   1      north  clk_fab   slave select
+ahb_haddr          in   12     north  clk_fab   byte address
+ahb_htrans         in   2      north  clk_fab   transfer type
+ahb_hwrite         in   1      north  clk_fab   write
+ahb_hsize          in   3      north  clk_fab   transfer size
+ahb_hwdata         in   32     north  clk_fab   write data
+ahb_hready         in   1      north  clk_fab   previous transfer done
+ahb_hrdata         out  32     north  clk_fab   read data
+ahb_hreadyout      out  1      north  clk_fab   transfer done
+ahb_hresp          out  1      north  clk_fab   error response
+scan_mode          in   1      south  static    1 in mode shift
+scan_en            in   1      south  clk_core  shift enable
+scan_in            in   8      south  clk_core  scan chain inputs
+scan_out           out  8      south  clk_core  scan chain outputs (0 until the chains are stitched)
+=================  ===  =====  =====  ========  ====================================================
+
+``scan_mode`` and ``scan_en`` are 0 in mode func.
+
+Ingest
+------
+
+The decimators present one word per clk_smp cycle with no handshake. The
+block registers ``ing_sample``, ``ing_group`` and ``ing_valid`` at each
+clk_smp rising edge. Words are used only while ``STATUS.RUNNING`` is 1 at
+the clk_core edge that follows, and are otherwise ignored and not
+counted. A channel may get a sample in every clk_smp cycle.
+
+AXI4-Stream
+-----------
+
+Each block is one packet of 17 beats: the header, the timestamp and
+fifteen code words (see the specification, sections Block format and
+Drain). ``axis_tlast`` marks the 17th beat. Once ``axis_tvalid`` is 1,
+it and ``axis_tdata`` and ``axis_tlast`` hold until ``axis_tready`` is 1
+at a clk_core rising edge. ``axis_tkeep`` and ``axis_tuser`` are not
+used.
+
+Blocks of one channel leave in the order in which they closed, with
+sequence numbers that rise by one modulo 2^16. The order between channels
+is the weighted round robin of the specification, section Drain.
+
+AHB-Lite
+--------
+
+The slave decodes every address that ``ahb_hsel`` selects. Only 32-bit
+transfers (``ahb_hsize = 2``) are supported.
+
+=========================================  ===================================================
+Transfer                                   Response
+=========================================  ===================================================
+IDLE or BUSY                               zero-wait OKAY
+write, 32-bit                              zero-wait OKAY; the register changes at the end of the data phase
+read, 32-bit                               one wait state, then OKAY with the data
+any size other than 32 bits                two-cycle ERROR; a write changes nothing
+any transfer while clk_fab is in reset     two-cycle ERROR; a write changes nothing
+unmapped address                           as a 32-bit transfer; reads give 0, writes change nothing
+=========================================  ===================================================
+
+``ahb_hreadyout`` and ``ahb_hresp`` are registers loaded from the
+unregistered ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, so they
+change only at clk_fab edges. The address and write data are registered.
+A read returns the register as it is one clk_fab cycle after its address
+phase.
+
+The clk_fab domain leaves reset at the second clk_fab rising edge at
+which ``rst_n`` is seen high. A transfer whose address phase ends at the
+first or second clk_fab rising edge after ``rst_n`` rises gets ERROR, and
+one whose address phase ends at the third or later is served.
+
+Registers
+---------
+
+Byte addresses. Reserved bits read 0.
+
+=======  ============  ====  ==========  ===========================================================
+Offset   Name          Type  Reset       Fields
+=======  ============  ====  ==========  ===========================================================
+0x000    CTRL          RW    0x00000000  [0] ENABLE, [4] K_MODE (1: k fixed at K_INIT), [11:8] K_INIT
+0x004    FLUSH         W     -           [0] write 1 to start a flush; reads 0
+0x008    STATUS        RO    0x00000000  [0] FLUSH_BUSY, [1] RUNNING
+0x00C    DROP_SAMPLES  RC    0x00000000  samples dropped for lack of a free block, saturating
+0x010    DROP_WORDS    RC    0x00000000  words dropped for an out-of-range group, saturating
+0x014    BLOCKS_SENT   RC    0x00000000  blocks whose last beat was accepted, wrapping
+0x018    FREE_BLOCKS   RO    0x00400040  [6:0] free blocks of the even lane, [22:16] of the odd lane
+0x020    WEIGHT0       RW    0x00000000  channel 16n+i of WEIGHTn has bits 2i+1:2i
+0x024    WEIGHT1       RW    0x00000000
+0x028    WEIGHT2       RW    0x00000000
+0x02C    WEIGHT3       RW    0x00000000
+0x030    TIME_LO       RO    0x00000000  timestamp bits 31:0; a read also captures bits 63:32
+0x034    TIME_HI       RO    0x00000000  timestamp bits 63:32 as captured by the last TIME_LO read
+0x0FC    ID            RO    0x00400100  [23:16] CHANNELS, [15:0] version 0x0100
+=======  ============  ====  ==========  ===========================================================
+
+RC registers are cleared by any 32-bit write, and the clear wins over a
+count in the same cycle. Counters are in clk_core and are read as they
+stand at the start of the read's data phase.
+
+A write to CTRL while a flush runs is taken, but ENABLE takes effect only
+when the flush ends. A FLUSH write is accepted only while CTRL.ENABLE is 0
+and no flush runs.
+
+Where requests meet
+-------------------
+
+==========================================  ==========================================================
+Requests                                    Outcome
+==========================================  ==========================================================
+both lanes write the pool in one cycle      never the same bank pair: each lane owns two pairs
+lane write and drain read on one macro      different ports, never the same row (a block is open or sending)
+two closes and a take in one cycle          all three performed; closes are for channels of different parity
+close into an empty queue and a take        the block can be taken from the next cycle on
+block returned and taken in one cycle       both performed; the returned block can be taken from the next cycle
+counter increment and clearing write        the clear wins; the increment is lost
+ENABLE set while a flush runs               takes effect when the flush ends
+FLUSH while ENABLE is 1 or a flush runs     ignored
+AHB transfer during rst_n                   two-cycle ERROR, nothing written
+ingest word during rst_n                    ignored, not counted
+==========================================  ==========================================================

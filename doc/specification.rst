@@ -1,0 +1,383 @@
+Salida-AGG specification
+========================
+
+Salida-AGG is the stream aggregator of a 64-channel continuous data
+recorder. It takes one word of eight decimated samples per clk_smp cycle,
+Rice-codes every sample in two coder lanes, packs the codes into
+per-channel blocks held in a pool of eight 512x32 SRAMs, and sends full
+blocks with a header on a 64-bit AXI4-Stream at 75 MHz. An AHB-Lite slave
+on clk_fab holds control and status. The kit is sky130hd and the block is
+implemented flat as one level, ``salida_agg``.
+
+The ports and registers are given in the interface specification
+(``doc/interface.rst``), chip-level notes in the integration notes
+(``doc/integration.rst``) and the review findings in the design review
+table (``doc/design_review.rst``).
+
+Units
+-----
+
+=====================  ==============================  ===========================================================
+Module                 Clock                           Job
+=====================  ==============================  ===========================================================
+``agg_clocks``         clk_core, clk_ts                divide counter, three clock gates, clk_ts scan mux, resets
+``agg_ingest``         clk_smp into clk_core           port registers, copy into clk_core, sample slots
+``agg_lane`` (x2)      clk_core                        four-stage coder loop, packing, block open and close
+``agg_chan_state``     clk_core                        32 channel records per lane, one clock gate per record
+``agg_flush``          clk_core                        flush sequencer and effective enable
+``agg_blocks``         clk_core                        free lists, descriptors, per-channel queues
+``agg_pool``           clk_core                        eight ``agg_sram`` as four bank pairs, read registers
+``agg_drain``          clk_core                        weighted round robin, header, reads, output FIFO, AXI
+``agg_timestamp``      clk_ts into clk_core            64-bit counter, Gray crossing
+``agg_regs``           clk_fab                         AHB-Lite slave, control and status registers
+``agg_sram``           clk_core                        macro wrapper
+``agg_clock_gate``                                     clock gate wrapper
+``agg_clock_mux``                                      clock mux wrapper
+``agg_sync``                                           two-stage synchronizer wrapper
+=====================  ==============================  ===========================================================
+
+The top has one parameter, ``CHANNELS``, fixed at 64. The pool bound in
+`Rate and pool budget`_ holds up to 64 channels only.
+
+Ingest
+------
+
+The decimator word (``ing_sample``, ``ing_group``, ``ing_valid``) is
+registered at every clk_smp rising edge by port registers at the west
+edge. At the next clk_core rising edge the word is copied into clk_core,
+when the block is running (`Control`_). Sample ``i`` of a word of group
+``g`` belongs to channel ``8g+i``. Even channels go to the even lane and
+odd channels to the odd lane, and a lane numbers its channels
+``c/2``, so lane channel ``4g+j`` takes sample ``2j`` (even lane) or
+``2j+1`` (odd lane).
+
+In the four clk_core cycles after the copy, slot ``j = 0..3`` offers
+sample ``2j`` to the even lane and sample ``2j+1`` to the odd lane. A
+sample whose ``ing_valid`` bit is 0 leaves an idle slot. A channel's next
+sample therefore reaches its lane four clk_core cycles after the last one
+at the earliest.
+
+A word whose group is ``CHANNELS/8`` or more is dropped and counted in
+``DROP_WORDS``. At 64 channels the 3-bit group has no such value and the
+check is not built.
+
+Coder lane
+----------
+
+Code
+~~~~
+
+For each sample ``x`` (signed 16 bits) of a channel the lane forms
+
+* the difference ``d = x - p``, where ``p`` is the channel's previous
+  sample in the same block, or 0 for the first sample of a block;
+* the zigzag value ``u = 2d`` for ``d >= 0`` and ``u = -2d - 1`` for
+  ``d < 0`` (17 bits, at most 131,070);
+* the parameter ``k``: K_INIT when the block's K_MODE is 1 (fixed), else
+  ``clamp(bitlen(S) - 5, 0, 15)``, where ``S`` is the running magnitude
+  sum and ``bitlen(0) = 0``;
+* the code: with ``q = u >> k``, if ``q >= 8`` the code is eight ones
+  followed by the 17 bits of ``u`` (25 bits, the escape); otherwise ``q``
+  ones, a zero and the ``k`` low bits of ``u`` (at most 23 bits);
+* the new sum ``S' = S - (S >> 4) + u`` (21 bits, no overflow since
+  ``S`` stays below ``16 x 131,071``).
+
+At a block's open, ``S`` is set to ``16 << K_INIT``, so the first code of
+a block uses ``k = K_INIT`` in either mode. Bits of a code and of ``u``
+are sent most significant first.
+
+Pipeline
+~~~~~~~~
+
+Each lane is a four-stage loop with no bypass.
+
+====  ==================================================================
+L0    read the channel record through a 32-to-1 multiplexer
+L1    difference, zigzag value, k in force
+L2    code and length, free block taken when the record is not open
+L3    merge into the open word, one pool write, sum update, record write
+====  ==================================================================
+
+The record is written at the end of L3, which is the clock edge at which
+the same channel's next sample may enter L0.
+
+Channel record
+~~~~~~~~~~~~~~
+
+=========  =====  ==========================================================
+Field      Bits   Meaning
+=========  =====  ==========================================================
+prev       16     previous sample of the open block
+sum        21     running magnitude sum
+kmode      1      K_MODE copied at the block's open
+kinit      4      K_INIT copied at the block's open
+block      6      the open block, lane-local number (pool block lane*64+block)
+word       4      index of the open word, 1 to 15
+acc        64     open word, filled from bit 63 down
+fill       6      bits used in the open word
+open       1      a block is open
+gap        1      while open: this block's gap flag; while closed: a sample was dropped
+=========  =====  ==========================================================
+
+Only ``open`` and ``gap`` are reset. The other fields are loaded when a
+block opens.
+
+Block format
+------------
+
+The pool holds 128 blocks of sixteen 64-bit words. Word 0 is the
+timestamp. Words 1 to 15 hold the codes of the block's samples in order,
+from bit 63 of word 1 on, without gaps. A code never straddles two blocks.
+
+* **Open.** A sample of a channel with no open block opens one: the lane
+  takes a free block of its own, writes the timestamp to word 0, sets
+  ``p = 0`` and ``S = 16 << K_INIT``, copies K_MODE and K_INIT from the
+  control register, and codes the sample into word 1. If the lane has no
+  free block the sample is dropped, ``DROP_SAMPLES`` counts it and the
+  channel's next block carries the gap flag.
+* **Word complete.** When a code fills the open word, that word is
+  written and the rest of the code starts the next word.
+* **Close.** When a code ends in word 15 with fewer than 25 bits left,
+  the rest of word 15 is set to ones, the word is written and the block
+  joins its channel's queue. The channel's next sample opens a new block.
+* Word 14 can complete only with at least 40 bits left in word 15, so no
+  code both completes a word and closes the block. Each sample causes at
+  most one pool write: a complete word, the padded word 15, or a new
+  block's timestamp.
+
+A run of 25 ones at a code boundary never occurs in data, since no
+difference of two 16-bit samples gives ``u = 2^17 - 1``. A decoder
+therefore stops at 25 ones, or when fewer than 25 bits are left in word
+15.
+
+Flush
+~~~~~
+
+A flush closes every open block with the flush flag. The open word is
+padded with ones and written. If fewer than 25 bits were left in it, the
+next word is also written as all ones. Words beyond that keep stale data,
+which the decoder never reads.
+
+Control
+-------
+
+``CTRL.ENABLE`` starts and stops the block. The core domain runs
+(``STATUS.RUNNING``) while ENABLE is 1 and no flush is in progress. A
+word is copied into clk_core only while running, and a word that was
+copied is always coded to the end.
+
+A write of 1 to ``FLUSH`` is accepted only while ``CTRL.ENABLE`` is 0 and
+no flush is in progress, and is otherwise ignored. The flush sequencer
+then
+
+1. waits until the ingest has no slot left to offer and both lane
+   pipelines are empty,
+2. sends one flush operation for each of the 32 channels of each lane,
+   one per cycle, through the lane pipeline,
+3. sends a second round of 32 operations, which write the all-ones word
+   where the first round left fewer than 25 bits,
+4. waits for the pipelines to empty, and ends.
+
+``STATUS.FLUSH_BUSY`` is 1 from the accepted write to the end. ENABLE
+written as 1 during a flush takes effect when the flush ends. A flush
+operation on a record that is not open does nothing.
+
+K_MODE and K_INIT are copied into a channel's record when its block
+opens, so a write while running only affects blocks opened later.
+
+Block manager
+-------------
+
+Each lane owns 64 blocks: the even lane blocks 0 to 63 (bank pairs 0 and
+1) and the odd lane blocks 64 to 127 (pairs 2 and 3). A lane's free
+blocks are kept in a list. Which free block a lane takes is not visible
+at the ports and is left free.
+
+A closed block's descriptor (gap, flush, K_MODE and K_INIT at open) and
+its place in its channel's queue are held in flip-flops. Queues are
+linked lists through a 128-entry next-block table, with a head, a tail
+and an empty flag per channel, so each channel's blocks leave in the
+order in which they closed. Both lanes can close a block in the same
+cycle, always for channels of different parity, and the drain can take a
+channel's head in that cycle too. A close and a take on the same channel
+in one cycle are both performed, and a block closed into an empty queue
+can be taken in the next cycle.
+
+A block goes back to its lane's free list in the cycle after the read of
+its word 15 has been issued, so the macro has sampled that read address
+before any new owner can write the block.
+
+Block states:
+
+========  =========================  ==========================
+State     Held by                    Left by
+========  =========================  ==========================
+free      the lane's free list       open (lane, stage L2)
+open      the channel record         close or flush (lane, L3)
+queued    the channel's queue        take (drain)
+sending   the drain                  read of word 15 issued
+========  =========================  ==========================
+
+Pool
+----
+
+Block ``b`` lives in bank pair ``b[6:5]`` at rows ``{b[4:0], word[3:0]}``.
+Bank pair ``p`` is macros ``2p`` (bits 31:0) and ``2p+1`` (bits 63:32) of
+sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 is used only for writes, from
+the lane that owns the pair. Port 1 is used only for reads, by the drain.
+Since a block is written only while open and read only while sending, a
+read and a write never meet on one row.
+
+A read address is sampled at a rising edge. The macro gives the data
+after the falling edge, a register beside the macro takes it at the next
+rising edge, and the drain's output FIFO takes it one cycle later.
+
+Drain
+-----
+
+Arbitration
+~~~~~~~~~~~
+
+The drain takes blocks by weighted round robin over the channels. It
+keeps the current channel and the number of blocks taken from it in the
+current visit. When it is ready for a block, it takes the current
+channel's head again if that queue is not empty and fewer than
+``WEIGHT[c] + 1`` blocks were taken in this visit. Otherwise it moves to
+the first channel after the current one, in index order and wrapping,
+whose queue is not empty, and the count starts again. After reset the
+search starts at channel 0.
+
+The drain is ready for a block in the cycle after it issued the previous
+block's last read, so blocks leave back to back while any block is
+queued. It never waits while a block is queued and the output FIFO has
+room.
+
+Beats
+~~~~~
+
+Each block is sent as 17 beats: the header, then words 0 to 15.
+``axis_tlast`` is 1 on the last beat.
+
+=======  ======  ==========================================================
+Bits     Field   Value
+=======  ======  ==========================================================
+63:56    marker  0xA5
+55:54            0
+53:48    chan    channel number
+47:32    seq     per-channel block sequence number, from 0 after reset
+31:26            0
+25       flush   the block was closed by a flush
+24       gap     a sample of this channel was dropped before this block
+23:21            0
+20       kmode   K_MODE at open
+19:16    kinit   K_INIT at open
+15:0             0
+=======  ======  ==========================================================
+
+The output FIFO has room for every beat in flight, so reads are issued
+only while it has space for them. ``axis_tvalid``, ``axis_tdata`` and
+``axis_tlast`` come from the FIFO's output register, and
+``axis_tready`` feeds only that register's load logic.
+
+Timestamp
+---------
+
+A 64-bit counter on clk_ts counts from 0 after ``ts_rst_n``. Its Gray
+code is registered on clk_ts and crosses to clk_core through a two-stage
+synchronizer. The core side converts it to binary and takes the new value
+only when two consecutive synchronized samples agree, so a reset of
+clk_ts, which makes the Gray value jump to zero, cannot give a mixed
+value. Word 0 of a block is the core value in the cycle in which the
+opening sample is in stage L2.
+
+Clocks and resets
+-----------------
+
+========  ===============  =========  =================================================
+Clock     Source           Period     Notes
+========  ===============  =========  =================================================
+clk_core  pin, south       13.333 ns  root of the synchronous clocks
+clk_fab   divide by 2      26.667 ns  clock gate output, rises on every second clk_core edge
+clk_smp   divide by 4      53.333 ns  clock gate output, rises with every second clk_fab edge
+clk_ts    pin, south       100 ns     asynchronous to the rest
+========  ===============  =========  =================================================
+
+A two-bit divide counter runs on clk_core. It has no reset and is loaded
+by ``div_sync``, which the chip drives high in the cycle before clk_fab
+and clk_smp rise together: ``phase`` becomes 0 at that edge and counts
+0, 1, 2, 3. The clk_smp gate is enabled in phase 3 and the clk_fab gate in
+phases 1 and 3. The clk_core tree goes through the same gate cell,
+enabled always, so all three clocks see the same cells. The divided
+clocks keep running and keep their phase through ``rst_n``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk_core, clk_fab and clk_smp domains, and
+``ts_rst_n`` the clk_ts domain.
+
+* ``rst_n`` is taken through a two-stage synchronizer in each of the
+  three synchronous domains, for assertion and release alike, so no
+  register at a port changes between edges of its own clock. A domain
+  enters reset at the second rising edge of its clock at which ``rst_n``
+  is seen low, and leaves it at the second at which it is seen high.
+* ``ts_rst_n`` asserts the clk_ts domain at once and is released through
+  a two-stage synchronizer on clk_ts.
+* ``rst_n`` must stay low for at least 8 clk_core cycles (two clk_smp
+  periods), so that every domain sees it. ``ts_rst_n`` must stay low for
+  at least 2 clk_ts periods.
+
+While its domain is in reset no port accepts a transfer. ``axis_tvalid``
+is 0, ingest words are ignored, and the AHB slave holds ``ahb_hreadyout``
+high and answers every transfer with a two-cycle ERROR response. That
+response comes from a small block that is never reset and follows the
+synchronized clk_fab reset, so ``ahb_hreadyout`` changes only at clk_fab
+edges.
+
+A reset of ``rst_n`` alone empties the lanes, the queues and the drain,
+returns every block to its free list, clears the counters and sequence
+numbers and sets the registers to their reset values. A block that was
+being sent is cut off: ``axis_tvalid`` falls without ``axis_tlast``, and
+the receiver discards the partial block. The timestamp counter runs on.
+A reset of ``ts_rst_n`` alone restarts the timestamp from 0. The core
+keeps its last value until two agreeing samples of the new count arrive.
+
+Scan
+~~~~
+
+In mode ``shift``, ``scan_mode`` and ``scan_en`` are 1 and clk_core runs
+at 25 MHz. The three clock gates are forced on, so the dividers are
+bypassed, the clk_ts domain is clocked from clk_core through the clock
+mux, and the reset synchronizers are bypassed, so that ``rst_n`` drives
+every reset. There are eight scan chains, stitched by location after the
+first global placement. No chain ends on the first stage of a
+synchronizer.
+
+Rate and pool budget
+--------------------
+
+================================  ==================================================
+Item                              Figure
+================================  ==================================================
+Input                             8 samples per clk_smp = 2 per clk_core cycle = 150 Msample/s
+Longest code                      25 bits, so at most 3.75 Gb/s of codes
+Codes per block                   used bits exceed 935 of 960, so at least 38 codes
+Beats per block                   17 (header, timestamp, 15 code words) = 1,088 bits
+Worst output                      150e6 / 38 x 1,088 = 4.295 Gb/s, against 4.8 Gb/s (89.5% busy)
+Pool per lane                     64 blocks, 32 open at 64 channels
+Peak need per lane (lockstep)     32 open plus 32 queued = 64
+Drain of one burst                64 x 17 = 1,088 of the 1,216 cycles between bursts
+2 us of TREADY low                150 cycles: the last block leaves at cycle 1,238, reopening starts at 1,248
+================================  ==================================================
+
+With K_MODE 1, K_INIT 0 and full-scale random samples every code is an
+escape. Every channel then fills at the same rate, the blocks of a lane
+close within one group rotation, and a cycle model drops nothing at 64
+channels with the worst-placed 2 us stall. This is the bench's workload.
+
+The pool does not cover every rate pattern. After a lockstep close with
+TREADY low, all 128 blocks are in use (64 open, 64 queued). If the
+decimators then send only group 0, its channels close again 148 cycles
+later, while the drain has freed about four blocks, so a few samples are
+dropped and counted and the next blocks carry the gap flag. The design
+review table lists this case as open.
