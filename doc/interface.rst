@@ -86,10 +86,12 @@ change only at clk_fab edges. The address and write data are registered.
 A read returns the register as it is one clk_fab cycle after its address
 phase.
 
-The clk_fab domain leaves reset at the second clk_fab rising edge at
-which ``rst_n`` is seen high. A transfer whose address phase ends at the
-first or second clk_fab rising edge after ``rst_n`` rises gets ERROR, and
-one whose address phase ends at the third or later is served.
+A transfer whose address phase ends at the first or second clk_fab
+rising edge at which ``rst_n`` is seen high gets ERROR, and one whose
+address phase ends at the third or later is served. When ``rst_n`` falls,
+a transfer is refused if its data phase would fall in reset. One that was
+accepted before completes, and a write it made is then cleared by the
+reset.
 
 Registers
 ---------
@@ -116,8 +118,7 @@ Offset   Name          Type  Reset       Fields
 =======  ============  ====  ==========  ===========================================================
 
 RC registers are cleared by any 32-bit write, and the clear wins over a
-count in the same cycle. Counters are in clk_core and are read as they
-stand at the start of the read's data phase.
+count in the same cycle.
 
 A write to CTRL while a flush runs is taken, but ENABLE takes effect only
 when the flush ends. A FLUSH write is accepted only while CTRL.ENABLE is 0
@@ -138,5 +139,6 @@ counter increment and clearing write        the clear wins; the increment is los
 ENABLE set while a flush runs               takes effect when the flush ends
 FLUSH while ENABLE is 1 or a flush runs     ignored
 AHB transfer during rst_n                   two-cycle ERROR, nothing written
+write accepted just before rst_n acts       completes with OKAY, then cleared by the reset
 ingest word during rst_n                    ignored, not counted
 ==========================================  ==========================================================

@@ -318,9 +318,12 @@ Resets
 
 * ``rst_n`` is taken through a two-stage synchronizer in each of the
   three synchronous domains, for assertion and release alike, so no
-  register at a port changes between edges of its own clock. A domain
-  enters reset at the second rising edge of its clock at which ``rst_n``
-  is seen low, and leaves it at the second at which it is seen high.
+  register at a port changes between edges of its own clock. The clk_core
+  and clk_smp domains enter reset at the second rising edge of their clock
+  at which ``rst_n`` is seen low, and leave it at the second at which it
+  is seen high. The clk_fab domain follows one edge later, so that its
+  synchronizer output, one edge ahead, lets the AHB response refuse a
+  transfer whose data phase would fall in reset.
 * ``ts_rst_n`` asserts the clk_ts domain at once and is released through
   a two-stage synchronizer on clk_ts.
 * ``rst_n`` must stay low for at least 8 clk_core cycles (two clk_smp
