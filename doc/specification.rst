@@ -99,7 +99,16 @@ L3    merge into the open word, one pool write, sum update, record write
 ====  ==================================================================
 
 The record is written at the end of L3, which is the clock edge at which
-the same channel's next sample may enter L0.
+the same channel's next sample may enter L0. Each field is read through
+its own 32-to-1 multiplexer in the stage that first needs it: prev, sum,
+kmode, kinit and open in L0, word, fill and gap in L1, block and acc in
+L3. This is safe because a record changes only at the end of its own
+channel's L3, and it keeps wide fields out of the pipeline registers.
+
+The lane's pool write and close are registered at the end of L3, and the
+pool registers the write once more beside the macros, so a block's last
+write reaches the macro one cycle after its close. The drain's first read
+of a block comes at least two cycles after the close.
 
 Channel record
 ~~~~~~~~~~~~~~
