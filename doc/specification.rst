@@ -167,6 +167,13 @@ padded with ones and written. If fewer than 25 bits were left in it, the
 next word is also written as all ones. Words beyond that keep stale data,
 which the decoder never reads.
 
+A block closes at the flush operation that writes its last word. When the
+first round leaves fewer than 25 bits in a word below word 15, the record
+stays open at the next word with nothing in it, and the second round pads
+that word to all ones, writes it and closes the block. A second round
+that wrote through a record already closed would write a queued or
+sending block.
+
 Control
 -------
 
@@ -209,8 +216,9 @@ and an empty flag per channel, so each channel's blocks leave in the
 order in which they closed. Both lanes can close a block in the same
 cycle, always for channels of different parity, and the drain can take a
 channel's head in that cycle too. A close and a take on the same channel
-in one cycle are both performed, and a block closed into an empty queue
-can be taken in the next cycle.
+in one cycle are both performed: when the queue held one block, the
+closing block becomes both head and tail. A block closed into an empty
+queue can be taken in the next cycle.
 
 A block goes back to its lane's free list in the cycle after the read of
 its word 15 has been issued, so the macro has sampled that read address
@@ -253,7 +261,9 @@ current visit. When it is ready for a block, it takes the current
 channel's head again if that queue is not empty and fewer than
 ``WEIGHT[c] + 1`` blocks were taken in this visit. Otherwise it moves to
 the first channel after the current one, in index order and wrapping,
-whose queue is not empty, and the count starts again. After reset the
+whose queue is not empty, and the count starts again. The search wraps
+round to the current channel itself, so a channel whose visit is used up
+starts a new visit when no other queue holds a block. After reset the
 search starts at channel 0.
 
 The drain is ready for a block in the cycle after it issued the previous
