@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH          = gatesyn
+SYNTH_SCRIPT   = tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_SDC_DIR  = /opt/signoff
+
+# PLACE AND ROUTE
+PNR            = laypnr
+PNR_RUN        = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# LOG CHECKS
+LOG_CHECK      = $(PYTHON) tools/check_log.py
+
+# EQUIVALENCE AND SIMULATION
+EQUIV          = eqcheck
+SIM            = poppy
