@@ -1,0 +1,114 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOORPLAN_DATA)
+
+# NETLIST
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+read_timing_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# OUTLINE
+set core_right [expr {$fp_core_x + $fp_core_width}]
+set core_top [expr {$fp_core_y + $fp_core_height}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $fp_die_width $fp_die_height] \
+  -core_area [list $fp_core_x $fp_core_y $core_right $core_top]
+source $::env(TRACKS_FILE)
+set_layers
+
+# KEEP-OUT
+# Rows that reach into the keep-out are shortened to start at its east edge,
+# so that neither taps nor rails are drawn there. The first row above it is
+# shortened too, because its lower rail would straddle the keep-out edge.
+set keepout_right [micron $fp_keepout_width]
+set keepout_top [micron $fp_keepout_height]
+set row_limit [expr {$keepout_top + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  lassign $origin row_x row_y
+  if {$row_y >= $row_limit || $row_x >= $keepout_right} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set cut_sites [expr {($keepout_right - $row_x) / $spacing}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set sites [expr {[$row getSiteCount] - $cut_sites}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$row_x + $cut_sites * $spacing}] $row_y \
+    $orient $direction $sites $spacing
+}
+
+create_blockage -region [list 0 0 $fp_keepout_width $fp_keepout_height]
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer 0 0 $keepout_right $keepout_top
+  }
+}
+
+# MACROS
+# Rows 0 and 2 face their read pins north and rows 1 and 3 south, so each
+# read channel collects the read data of two bank pairs.
+set placed_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $fp_macro_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {g_pair\\?\[(\d+)\\?\]\.u_(low|high)} $name -> pair half]} {
+    error "macro $name is not a bank pair half"
+  }
+  foreach slot $fp_macros {
+    lassign $slot slot_pair slot_half x y orientation
+    if {$slot_pair == $pair && $slot_half eq $half} {
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+      $inst setPlacementStatus FIRM
+      incr placed_macros
+    }
+  }
+}
+if {$placed_macros != 8} {
+  error "placed $placed_macros of 8 macros"
+}
+
+# ROWS AND TAPS
+tapcell -distance $fp_tap_distance -tapcell_master $::env(TAP_CELL) \
+  -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
+
+# CHANNELS
+# Logic in the channels is held to a partial density, which leaves room for
+# the read and write buses that cross the macro field there.
+lassign $fp_macro_field field_west field_east
+foreach channel $fp_channels {
+  lassign $channel channel_name channel_y channel_height
+  create_blockage -region [list $field_west $channel_y $field_east [expr {$channel_y + $channel_height}]] \
+    -max_density $::env(CHANNEL_DENSITY)
+}
+
+# PINS
+foreach region $fp_pins {
+  lassign $region group edge from to patterns
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+}
+place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) \
+  -exclude left:0-$fp_keepout_height -exclude bottom:0-$fp_keepout_width
+
+# SCAN FLIP-FLOPS
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+save_stage 2_floorplan

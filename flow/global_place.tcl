@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $::env(FLOW_OUT)/3_pdn.odb
+set reports $::env(FLOW_REPORTS)
+
+# FIRST PLACEMENT
+global_placement -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+# The placer's own buffering is turned off. On this design it added about
+# 8,000 cells for 0.25 ns at the worst clk_core endpoint, which repair after
+# the clock tree can win back more cheaply.
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 \
+  -density $::env(PLACE_DENSITY)
+
+# PORT BUFFERS AND DESIGN REPAIR
+# Repair for slew and load also builds the buffer tree of scan_en, which
+# reaches every scan flip-flop and record clock gate.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+global_connect
+
+save_stage 4_global_place
+
+# REPORTS
+source $::env(FLOW_DIR)/checks.tcl
+report_worst_slack -max > $reports/4_global_place_slack.rpt
+report_tns >> $reports/4_global_place_slack.rpt
+report_design_area >> $reports/4_global_place_slack.rpt

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $::env(FLOW_OUT)/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The met5 straps are the block's supply pins. The keep-out carries a routing
+# obstruction on every layer, which the grid stays clear of.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width $::env(PDN_RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer met4 -width $::env(PDN_MET4_WIDTH) \
+  -pitch $::env(PDN_MET4_PITCH) -offset [expr {$::env(PDN_MET4_PITCH) / 2}]
+add_pdn_stripe -grid core -layer met5 -width $::env(PDN_MET5_WIDTH) \
+  -pitch $::env(PDN_MET5_PITCH) -offset [expr {$::env(PDN_MET5_PITCH) / 2}]
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# MACRO GRID
+# Each SRAM has its own met4 ring, which the met5 straps cross and join by via4.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

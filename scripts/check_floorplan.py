@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 45.0
+UTILIZATION_TOLERANCE = 3.0
+SCAN_CHAINS = 8
+ROW_ORIENTATIONS = ["N", "FS", "N", "FS"]    # R0 and MX in DEF names
+TOP_EDGE_PITCH = 6.9
+TOP_EDGE_OFFSET = 0.8
+COLUMN_GAP = 60.0
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
+PIN_SIDES = [("ing_*", "left"), ("axis_*", "right"), ("ahb_*", "top"),
+             ("clk_core", "bottom"), ("clk_ts", "bottom"), ("rst_n", "bottom"),
+             ("ts_rst_n", "bottom"), ("div_sync", "bottom"), ("scan_*", "bottom")]
+
+
+def read_lef(paths):
+    masters = {}
+    pins = defaultdict(dict)
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = macro.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            cell_class = re.search(r"CLASS\s+(\w+)", body)
+            masters[name] = (float(size.group(1)), float(size.group(2)), cell_class.group(1) if cell_class else "")
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[name][pin.group(1)] = direction.group(1) if direction else ""
+    return masters, pins
+
+
+def sections(path):
+    found = {}
+    current = None
+    lines = []
+    with open(path) as source:
+        for line in source:
+            stripped = line.strip()
+            match = re.match(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;", stripped)
+            if match:
+                current = match.group(1)
+                lines = []
+                continue
+            if current and stripped == "END " + current:
+                found[current] = " ".join(lines)
+                current = None
+                continue
+            if current:
+                lines.append(stripped)
+            elif stripped.startswith(("DIEAREA", "UNITS")):
+                found.setdefault("HEADER", []).append(stripped)
+    return found
+
+
+def statements(text):
+    return [item.strip() for item in text.split(";") if item.strip().startswith("-")]
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    with open(args.plan) as source:
+        plan = json.load(source)
+    masters, master_pins = read_lef(args.lef)
+    found = sections(args.def_file)
+    header = " ".join(found.get("HEADER", []))
+    dbu = float(re.search(r"DISTANCE MICRONS (\d+)", header).group(1))
+    failures = []
+    figures = {}
+
+    def um(value):
+        return float(value) / dbu
+
+    # SETTINGS
+    with open(args.config) as source:
+        config = source.read()
+    layers = re.search(r"^export SIGNAL_LAYERS\s*=\s*(\S+)", config, re.M)
+    if not layers or layers.group(1) != "met1-met4":
+        failures.append("signal layers are %s, not met1-met4" % (layers.group(1) if layers else "unset"))
+    chains = re.search(r"^export SCAN_CHAINS\s*=\s*(\d+)", config, re.M)
+    if not chains or int(chains.group(1)) != SCAN_CHAINS:
+        failures.append("the flow stitches %s scan chains, not %d" % (chains.group(1) if chains else "no", SCAN_CHAINS))
+
+    core = plan["core"]
+    core_box = (core["x"], core["y"], core["x"] + core["width"], core["y"] + core["height"])
+    keepout = plan["keepout"]
+    keepout_box = (keepout["x"], keepout["y"], keepout["x"] + keepout["width"], keepout["y"] + keepout["height"])
+    die_width = plan["die"]["width"]
+    die_height = plan["die"]["height"]
+
+    # COMPONENTS
+    cells = {}
+    std_area = 0.0
+    macro_area = 0.0
+    macros = []
+    for item in statements(found["COMPONENTS"]):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
+        if not match:
+            failures.append("component not placed: %s" % item.split()[1])
+            continue
+        name, master, _, x, y, orientation = match.groups()
+        width, height, cell_class = masters[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (um(x), um(y), um(x) + width, um(y) + height)
+        cells[name] = master
+        if overlaps(box, keepout_box):
+            failures.append("cell %s lies in the keep-out" % name)
+        if cell_class == "BLOCK":
+            macro_area += width * height
+            macros.append((name, box, orientation))
+        else:
+            std_area += width * height
+    keepout_core = (keepout_box[2] - core_box[0]) * (keepout_box[3] - core_box[1])
+    core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
+    utilization = 100.0 * (std_area + macro_area) / (core_area - keepout_core)
+    figures["utilization_pct"] = round(utilization, 2)
+    figures["standard_cell_area_um2"] = round(std_area)
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append("utilization %.1f%% is outside %.0f%% +- %.0f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+
+    # MACROS
+    if len(macros) != 8:
+        failures.append("%d macros, not 8" % len(macros))
+    rows = sorted({round(box[1], 3) for _, box, _ in macros})
+    columns = sorted({round(box[0], 3) for _, box, _ in macros})
+    for name, box, orientation in macros:
+        row = rows.index(round(box[1], 3))
+        if row < len(ROW_ORIENTATIONS) and orientation != ROW_ORIENTATIONS[row]:
+            failures.append("macro %s in row %d is %s, not %s" % (name, row, orientation, ROW_ORIENTATIONS[row]))
+        if box[0] < core_box[0] or box[1] < core_box[1] or box[2] > core_box[2] + 1e-6 or box[3] > core_box[3]:
+            failures.append("macro %s leaves the core" % name)
+        if box[0] < (core_box[0] + core_box[2]) / 2:
+            failures.append("macro %s lies outside the east half" % name)
+        offset = (box[3] - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
+        if min(offset, TOP_EDGE_PITCH - offset) > 0.05:
+            failures.append("macro %s top edge %.2f um is off the %.1f um grid" % (name, box[3], TOP_EDGE_PITCH))
+    if len(rows) != 4 or len(columns) != 2:
+        failures.append("macros stand in %d rows and %d columns, not 4 by 2" % (len(rows), len(columns)))
+    elif abs(columns[1] - columns[0] - (macros[0][1][2] - macros[0][1][0]) - COLUMN_GAP) > 0.5:
+        failures.append("columns are not %.0f um apart" % COLUMN_GAP)
+    if rows and max(box[2] for _, box, _ in macros) < core_box[2] - 0.5:
+        failures.append("macro field is not flush with the east core edge")
+    for channel in plan["channels"]:
+        figures["channel_%s_um" % channel["name"].replace(" ", "_").replace("-", "_")] = channel["height"]
+
+    # BLOCKAGES
+    blocked_layers = set()
+    hard_placement = False
+    for item in statements(found.get("BLOCKAGES", "")):
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        box = tuple(um(value) for value in rect.groups())
+        covers = box[0] <= keepout_box[0] and box[1] <= keepout_box[1] and box[2] >= keepout_box[2] and box[3] >= keepout_box[3]
+        layer = re.match(r"-\s+LAYER\s+(\S+)", item)
+        if layer and covers:
+            blocked_layers.add(layer.group(1))
+        if item.startswith("- PLACEMENT") and "PARTIAL" not in item and "SOFT" not in item and covers:
+            hard_placement = True
+    if not hard_placement:
+        failures.append("the keep-out has no hard placement blockage")
+    for layer in ROUTING_LAYERS:
+        if layer not in blocked_layers:
+            failures.append("the keep-out has no routing blockage on %s" % layer)
+
+    # SUPPLY SHAPES
+    for net in statements(found.get("SPECIALNETS", "")):
+        name = net.split()[1]
+        for segment in re.split(r"\bNEW\b|\+ ROUTED\b", net)[1:]:
+            layer_width = re.match(r"\s*(\S+)\s+(\d+)", segment)
+            if not layer_width:
+                continue
+            half = um(layer_width.group(2)) / 2
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(?:-?\d+\s*)?\)", segment)
+            resolved = []
+            for x, y in points:
+                last = resolved[-1] if resolved else (None, None)
+                resolved.append((um(x) if x != "*" else last[0], um(y) if y != "*" else last[1]))
+            for start, end in zip(resolved, resolved[1:] or resolved):
+                # Special wires have no end extension, so only their width
+                # widens them.
+                across_x = half if start[0] == end[0] else 0.0
+                across_y = half if start[1] == end[1] else 0.0
+                box = (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
+                       max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y)
+                if overlaps(box, keepout_box):
+                    failures.append("supply net %s has a %s shape in the keep-out" % (name, layer_width.group(1)))
+                    break
+
+    # PINS
+    pin_count = 0
+    for item in statements(found["PINS"]):
+        name = item.split()[1]
+        if "+ SPECIAL" in item or "USE POWER" in item or "USE GROUND" in item:
+            continue
+        pin_count += 1
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if not layer or not place:
+            failures.append("pin %s is not placed" % name)
+            continue
+        if layer.group(1) not in SIGNAL_LAYERS:
+            failures.append("pin %s is on %s" % (name, layer.group(1)))
+        x, y = um(place.group(2)), um(place.group(3))
+        if keepout_box[0] <= x <= keepout_box[2] and keepout_box[1] <= y <= keepout_box[3]:
+            failures.append("pin %s lies on the keep-out edge" % name)
+        distances = {"left": x, "right": die_width - x, "bottom": y, "top": die_height - y}
+        side = min(distances, key=distances.get)
+        for pattern, wanted in PIN_SIDES:
+            if fnmatch.fnmatch(name, pattern):
+                if side != wanted:
+                    failures.append("pin %s is on the %s edge, not %s" % (name, side, wanted))
+                if wanted == "top" and x > plan["macro_field"]["west"]:
+                    failures.append("pin %s is not over the west region" % name)
+                break
+        else:
+            failures.append("pin %s has no side in the plan" % name)
+    figures["signal_pins"] = pin_count
+
+    # SCAN CHAINS
+    net_sinks = defaultdict(list)
+    pin_nets = {}
+    driven = {}
+    for item in statements(found["NETS"]):
+        name = item.split()[1]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]):
+            if inst == "PIN":
+                pin_nets[pin] = name
+                continue
+            direction = master_pins[cells[inst]].get(pin, "") if inst in cells else ""
+            if direction == "OUTPUT":
+                driven[(inst, pin)] = name
+            else:
+                net_sinks[name].append((inst, pin))
+        if re.search(r"\+\s+ROUTED\s+(met5|li1)\b|\bNEW\s+met5\b", item):
+            failures.append("signal net %s is routed outside met1 to met4" % name)
+    out_nets = {pin_nets.get("scan_out[%d]" % chain): chain for chain in range(SCAN_CHAINS)}
+
+    def next_stage(net):
+        # Buffers that repair put on the chain are followed to the next scan
+        # data pin or scan output.
+        queue = [net]
+        seen = set()
+        hits = []
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in out_nets:
+                hits.append(("PORT", current))
+            for inst, pin in net_sinks.get(current, []):
+                if pin == "SCD":
+                    hits.append((inst, pin))
+                elif PASS_THROUGH.match(cells.get(inst, "")):
+                    for output in ("X", "Y"):
+                        if (inst, output) in driven:
+                            queue.append(driven[(inst, output)])
+        return hits
+
+    scan_flops = {name for name, master in cells.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", master)}
+    stitched = set()
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        net = pin_nets.get("scan_in[%d]" % chain)
+        length = 0
+        last = None
+        while net is not None:
+            hits = next_stage(net)
+            flops = [hit for hit in hits if hit[0] != "PORT"]
+            ports = [hit for hit in hits if hit[0] == "PORT"]
+            if len(flops) == 1 and not ports:
+                last = flops[0][0]
+                if last in stitched:
+                    failures.append("scan chain %d loops back at %s" % (chain, last))
+                    break
+                stitched.add(last)
+                length += 1
+                net = driven.get((last, "Q"))
+            elif ports and not flops:
+                if out_nets[ports[0][1]] != chain:
+                    failures.append("scan chain %d ends at scan_out[%d]" % (chain, out_nets[ports[0][1]]))
+                break
+            else:
+                failures.append("scan chain %d forks or stops after %d flip-flops" % (chain, length))
+                break
+        else:
+            failures.append("scan chain %d is open after %d flip-flops" % (chain, length))
+        if last and "stage1" in last:
+            failures.append("scan chain %d ends on synchronizer stage %s" % (chain, last))
+        lengths.append(length)
+    missing = scan_flops - stitched
+    if missing:
+        failures.append("%d scan flip-flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    figures["scan_chain_lengths"] = lengths
+
+    for name, value in figures.items():
+        print("%-28s %s" % (name, value))
+    for failure in failures[:40]:
+        print("FAIL " + failure)
+    if len(failures) > 40:
+        print("FAIL ... and %d more" % (len(failures) - 40))
+    print("floorplan check: %s, %d failures" % ("fail" if failures else "pass", len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
