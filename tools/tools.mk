@@ -14,3 +14,7 @@ LOG_CHECK      = $(PYTHON) tools/check_log.py
 # EQUIVALENCE AND SIMULATION
 EQUIV          = eqcheck
 SIM            = poppy
+
+# EQUIVALENCE RUN
+EQUIV_WALL_S  ?= 1800
+EQUIV_RUN      = EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
