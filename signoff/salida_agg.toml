@@ -1,0 +1,58 @@
+include = "signoff/salida_agg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/salida_agg.v"
+def = "build/flow/final/salida_agg.def"
+gds = "build/flow/final/salida_agg.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The layout reads a copy of the SRAM LEF with antenna gate areas on its inputs.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and chains are added in the layout. The RTL only ties the scan outputs low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timestamp.gray"]
+reason = "The timestamp Gray count on clk_ts enters a two-stage synchronizer on clk_core. One bit changes at each clk_ts edge."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ts_rst_n"]
+modes = ["func"]
+reason = "Both resets come from the chip reset controller and pass a two-stage synchronizer in each domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ts_rst_n"]
+modes = ["shift"]
+reason = "In shift the synchronizers are bypassed, so rst_n reaches every clear directly. The tester drives both resets on clk_core, and the shift SDC times them as inputs."
+
+[[timing.macro_pin]]
+name = ["u_pool.*.u_macro/addr0*", "u_pool.*.u_macro/addr1*", "u_pool.*.u_macro/wmask0*"]
+reason = "The SRAM view limits these pins to 0.04 ns, which no cell of the kit can drive. They are held to the 0.5 ns of the SDC, which is the SRAM limit on its other inputs."
+
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
