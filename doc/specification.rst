@@ -309,6 +309,32 @@ clk_ts, which makes the Gray value jump to zero, cannot give a mixed
 value. Word 0 of a block is the core value in the cycle in which the
 opening sample is in stage L2.
 
+Size
+----
+
+The plan estimated 34,400 cells before the clock tree and 38,000 placed.
+The first syntheses of the full RTL counted more, mostly in the block
+manager, whose queue and descriptor tables are written through wide
+multiplexers. The planned size is corrected to the count below rather
+than the design changed. The limits allow twice the plan's figure.
+
+=====================================  ==========  ===========  ==================================
+Part (64 channels)                     Flip-flops  Cells        Source
+=====================================  ==========  ===========  ==================================
+Both lanes, records and datapaths      8,728       15,150       trial synthesis of one lane, x2
+Block manager                          3,113       12,699       trial synthesis of the unit
+Drain                                  1,462       5,407        trial synthesis of the unit
+Registers, counters and timestamp      694         2,047        trial synthesis of the units
+Ingest, flush, clocks and pool         about 700   about 1,000  flat synthesis less the above
+Whole design, flat synthesis           14,698      33,771       flow run 001
+Placed, with scan, port buffers and    14,698      42,174       flow run 001
+repair, before the clock tree
+=====================================  ==========  ===========  ==================================
+
+Flat synthesis shares logic across units, so the unit figures add up to
+more than the whole. The corrected plan is about 42,000 placed cells
+before the clock tree and about 45,000 after it.
+
 Clocks and resets
 -----------------
 
