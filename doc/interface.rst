@@ -122,7 +122,9 @@ count in the same cycle.
 
 A write to CTRL while a flush runs is taken, but ENABLE takes effect only
 when the flush ends. A FLUSH write is accepted only while CTRL.ENABLE is 0
-and no flush runs.
+and no flush runs. STATUS.FLUSH_BUSY is 1 for a read whose address phase
+directly follows that of an accepted FLUSH write, so a second FLUSH write
+right behind the first is refused.
 
 Where requests meet
 -------------------
