@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work by reviewers who had only
 the requirements and the plan. Every finding came with a failing case. The
 table keeps each finding, what was changed, and the bench run (``+test=``
-name) or flow run that covers it.
+name) or flow run that covers it. Rows R1 to R11 come from the first
+review, S1 to S3 from the second, and B1 from a bench run.
 
 =====  ========  ==========================================================  ==========================================================  ==========================================
 Id     Severity  Failing case                                                Fix, or reason for none                                      Covered by
@@ -45,4 +46,8 @@ S2     serious   FLUSH accepted while a sample is still in the lanes, so     FLU
 S3     serious   ``rst_n`` asserted asynchronously clears the AXI            ``rst_n`` is asserted as well as released through each      bench ``axi_reset``; timing of the reset
                  registers between clk_core edges, inside the receiver's     synchronous domain's synchronizer. The minimum reset length  synchronizer outputs as ordinary paths
                  setup window.                                               is 8 clk_core cycles.
+B1     minor     Found by the bench, not the review: ENABLE set again at    None in the pool, for the reason of S1. The integration     bench ``enable_flush`` (full-traffic variant
+                 once after a flush under full-scale traffic. The flush      notes tell software to wait for FREE_BLOCKS before          checks that the drops are counted exactly)
+                 queues every open block, so the pool is empty when the      setting ENABLE. Drops are counted and flagged.
+                 channels reopen and samples drop.
 =====  ========  ==========================================================  ==========================================================  ==========================================

@@ -1,7 +1,7 @@
 Salida-AGG integration notes
 ============================
 
-Salida-AGG is one hard block, ``salida_agg``, of about 3,170 x 2,115 um in
+Salida-AGG is one hard block, ``salida_agg``, of about 3,273 x 2,182 um in
 sky130hd, with eight SRAM macros inside. These notes give what the chip
 team needs to place it, clock it, reset it and power it. The ports and
 registers themselves are specified in the interface specification.
@@ -107,6 +107,19 @@ the first or second clk_fab edge at which ``rst_n`` is seen high gets
 ERROR, and from the third edge on transfers are served.
 A fabric master should therefore wait three clk_fab cycles after
 ``rst_n`` is released, or retry on ERROR.
+
+Starting and stopping
+---------------------
+
+Software starts the block by writing CTRL with ENABLE set, and stops it
+by clearing ENABLE. A flush (FLUSH written while ENABLE is 0) closes every
+open block, so that a stopped recording leaves nothing behind in the pool.
+Every block it closes is queued at once. Under full-scale traffic the pool
+is then nearly empty, and channels that reopen straight away find no free
+block, so their first samples are dropped, counted in DROP_SAMPLES and
+flagged in the next block's header. To avoid that, software should wait
+until FREE_BLOCKS shows at least 32 free blocks in each lane before it
+sets ENABLE again.
 
 Timestamp
 ---------
