@@ -19,7 +19,7 @@ FLOW_ENV    = NUM_CORES SDC_FUNC SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CHANNE
 COMMON_TCL  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(LIB_SLOW)
 
 .PHONY: all views synth floorplan pdn global_place detail_place place ci-flow flow-checks \
-        early flow-summary clean-flow
+        early flow-summary clean-flow cts global_route route final picture clock-report
 
 all: place
 
@@ -95,6 +95,84 @@ detail_place: global_place
 
 place: detail_place
 	@cat $(FLOW_REPORTS)/5_detail_place_slack.rpt
+
+# CLOCK TREE AND REPAIR
+CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA CTS_MAX_SKEW CTS_MAX_SLEW CTS_NDR CTS_CLUSTER_SIZE \
+            CTS_CLUSTER_DIAMETER
+ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
+
+cts: detail_place
+	@$(STAGE) --name cts --stamp $(FLOW_OUT)/6_cts.sha256 --log $(LOGS)/6_cts.log \
+	  --inputs flow/cts.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) $(COMMON_TCL) \
+	  --env $(CTS_ENV) \
+	  --outputs $(FLOW_OUT)/6_cts.odb -- \
+	  $(PNR_RUN) flow/cts.tcl
+	@$(STAGE) --name cts_repair --stamp $(FLOW_OUT)/6_repair.sha256 --log $(LOGS)/6_repair.log \
+	  --inputs flow/cts_repair.tcl $(FLOW_OUT)/6_cts.odb $(ROUTE_TCL) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(FLOW_OUT)/6_repair.odb -- \
+	  $(PNR_RUN) flow/cts_repair.tcl
+	@$(STAGE) --name shift_repair --stamp $(FLOW_OUT)/6_shift.sha256 --log $(LOGS)/6_shift.log \
+	  --inputs flow/shift_repair.tcl $(FLOW_OUT)/6_repair.odb $(ROUTE_TCL) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(FLOW_OUT)/6_shift.odb -- \
+	  $(PNR_RUN) flow/shift_repair.tcl
+	@grep -E '^(worst|Design)' $(LOGS)/6_shift.log
+
+# ROUTING
+global_route: cts
+	@$(STAGE) --name global_route --stamp $(FLOW_OUT)/7_global_route.sha256 \
+	  --log $(LOGS)/7_global_route.log \
+	  --inputs flow/global_route.tcl $(FLOW_OUT)/6_shift.odb $(ROUTE_TCL) \
+	  --env $(ROUTE_ENV) ROUTE_LAYER_ADJUSTMENTS \
+	  --outputs $(FLOW_OUT)/7_global_route.odb -- \
+	  $(PNR_RUN) flow/global_route.tcl
+	@grep -E '^(worst|Design)|GRT-9010' $(LOGS)/7_global_route.log
+
+route: global_route
+	@$(STAGE) --name detail_route --stamp $(FLOW_OUT)/8_detail_route.sha256 \
+	  --log $(LOGS)/8_detail_route.log \
+	  --inputs flow/detail_route.tcl $(FLOW_OUT)/7_global_route.odb $(ROUTE_TCL) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(FLOW_OUT)/8_detail_route.odb -- \
+	  $(PNR_RUN) flow/detail_route.tcl
+	@grep -E 'Number of violations' $(LOGS)/8_detail_route.log | tail -1
+
+# FILL, EXTRACTION AND GDS
+FINAL = $(FLOW_OUT)/final/$(DESIGN_NAME)
+
+final: route
+	@$(STAGE) --name final --stamp $(FLOW_OUT)/9_final.sha256 --log $(LOGS)/9_final.log \
+	  --inputs flow/final.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
+	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
+	  --env $(ROUTE_ENV) FILL_CELLS TAP_CELL RCX_RULES_SLOW RCX_RULES_FAST DESIGN_NAME \
+	  --outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).slow.spef $(FINAL).fast.spef -- \
+	  $(PNR_RUN) flow/final.tcl
+	@$(STAGE) --name gds --stamp $(FLOW_OUT)/9_gds.sha256 --log $(LOGS)/9_gds.log \
+	  --inputs flow/gds.py $(FINAL).def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+	    $(SC_GDS) $(SRAM_GDS) \
+	  --outputs $(FINAL).gds -- \
+	  $(PYTHON) flow/gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) \
+	    --lef $(SC_LEF) --lef $(SRAM_LEF) --gds $(SC_GDS) --gds $(SRAM_GDS) \
+	    --top $(DESIGN_NAME) --out $(FINAL).gds
+	@$(STAGE) --name final_shift --stamp $(FLOW_OUT)/9_shift.sha256 --log $(LOGS)/9_shift.log \
+	  --inputs flow/final_shift.tcl $(FINAL).odb $(FINAL).slow.spef $(FINAL).fast.spef $(ROUTE_TCL) \
+	  --env $(ROUTE_ENV) DESIGN_NAME \
+	  --outputs $(FLOW_REPORTS)/9_shift_slack.rpt -- \
+	  $(PNR_RUN) flow/final_shift.tcl
+	@grep -E '^(worst|Design)|check_drc' $(LOGS)/9_final.log
+	@grep -E '^worst' $(LOGS)/9_shift.log
+
+picture: final
+	@$(STAGE) --name picture --stamp $(FLOW_OUT)/picture.sha256 --log $(LOGS)/picture.log \
+	  --inputs flow/picture.py $(FINAL).gds $(KLAYOUT_LAYERS) \
+	  --outputs doc/layout.png -- \
+	  $(PYTHON) flow/picture.py --gds $(FINAL).gds --layers $(KLAYOUT_LAYERS) --out doc/layout.png
+
+# CLOCK MEASUREMENT
+clock-report: final
+	scripts/clock_report.sh $(BUILD)
 
 # CHECKS
 flow-checks:

@@ -44,3 +44,29 @@ export PLACE_DENSITY      = 0.55
 export CHANNEL_DENSITY    = 40
 export SCAN_CHAINS        = 8
 export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
+
+# CLOCK TREE
+export CTS_MAX_SKEW         = 0.3
+export CTS_MAX_SLEW         = 0.40
+export CTS_NDR              = half
+export CTS_CLUSTER_SIZE     = 40
+export CTS_CLUSTER_DIAMETER = 150
+export SETUP_MARGIN         = 0.05
+export HOLD_MARGIN          = 0.10
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
+export SDC_SHIFT           ?= constraints/shift.sdc
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.10
+
+# FINISHING
+RCX_DIR               = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+export FILL_CELLS     = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+                        sky130_fd_sc_hd__fill_8
+KLAYOUT_TECH          = $(PLATFORM_DIR)/$(PLATFORM).lyt
+KLAYOUT_LAYERS        = $(PLATFORM_DIR)/$(PLATFORM).lyp
+SC_GDS                = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS              = $(SRAM_DIR)/gds/$(MACRO_NAME).gds

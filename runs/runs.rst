@@ -1,0 +1,22 @@
+Runs
+====
+
+WNS and TNS are setup figures at the slow corner in mode func, and hold is
+the worst hold slack at the fast corner in either mode. From run 002 on
+they come from extracted parasitics. Overflow counts the global-route edges
+over their adjusted capacity (none was over its real track count). Area is
+the design area with the macros, and utilization of the core.
+
+=====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
+Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold      Overflow            DRC    Area
+=====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
+001-tree-settings      2026-12-25  clock tree    -10.45     -10.45     0.100     not routed          n/a    3.046 mm2, 43%
+002-first-route        2026-12-25  GDS           -10.59     -10.59     0.063     611 edges           0      3.055 mm2, 43%
+003-slew-margin        2026-12-25  GDS           -10.08     -10.08     0.053     274 edges           0      3.018 mm2, 43%
+004-insertion-delay    2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
+=====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
+
+Every negative WNS in this table is one path, from ``scan_in[6]`` to the
+scan input of the first clk_ts flop of chain 6, which the functional
+constraints time from clk_core into clk_ts. The worst clk_core setup slack
+in run 003 is +1.047 ns.

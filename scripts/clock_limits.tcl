@@ -1,0 +1,5 @@
+set limit(skew) 0.6
+set limit(insertion,clk_core) 3.5
+set limit(insertion,clk_fab) 4.0
+set limit(insertion,clk_smp) 4.0
+set limit(crossing) 0.6

@@ -1,0 +1,64 @@
+#!/bin/bash
+set -euo pipefail
+
+build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS]}
+limits=${2:-scripts/clock_limits.tcl}
+top=${DESIGN_NAME:-salida_agg}
+final=$build/flow/final
+reports=$build/flow/reports/clock
+mkdir -p "$reports"
+rm -f "$reports"/*
+
+for input in "$final/$top.v" "$final/$top.slow.spef" "$final/$top.fast.spef" \
+             "$LIB_SLOW" "$LIB_FAST" "$SRAM_LIB" "$SDC_FUNC" "$SDC_SHIFT" "$limits"; do
+  if [ ! -f "$input" ]; then
+    echo "clock_report: missing $input" >&2
+    exit 2
+  fi
+done
+
+# One timer session for each mode and corner, four at a time.
+declare -A liberty=([slow]=$LIB_SLOW [fast]=$LIB_FAST)
+declare -A sdc=([func]=$SDC_FUNC [shift]=$SDC_SHIFT)
+runs=()
+for corner in slow fast; do
+  for mode in func shift; do
+    run=$mode.$corner
+    CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_LIMITS=$limits CLOCK_TOP=$top \
+    CLOCK_RESULTS=$reports/$run.txt CLOCK_LIBERTY=${liberty[$corner]} \
+    CLOCK_MACRO_LIBERTY=$SRAM_LIB CLOCK_NETLIST=$final/$top.v \
+    CLOCK_SDC=${sdc[$mode]} CLOCK_SPEF=$final/$top.$corner.spef \
+      sta -no_init -exit scripts/clock_report.tcl > "$reports/$run.log" 2>&1 &
+    runs+=("$run:$!")
+  done
+done
+
+status=0
+for entry in "${runs[@]}"; do
+  run=${entry%%:*}
+  code=0
+  wait "${entry##*:}" || code=$?
+  if [ "$code" -ne 0 ] && [ "$code" -ne 1 ]; then
+    echo "clock_report: $run could not run (exit $code), see $reports/$run.log" >&2
+    grep -h "^clock_report:" "$reports/$run.log" >&2 || true
+    status=2
+  elif [ "$code" -eq 1 ] && [ "$status" -eq 0 ]; then
+    status=1
+  fi
+  if [ "$code" -le 1 ] && [ ! -s "$reports/$run.txt" ]; then
+    echo "clock_report: $run wrote no results" >&2
+    status=2
+  fi
+done
+
+# TABLE
+table=$reports/clock_report.rst
+cat "$reports"/*.txt 2>/dev/null | python3 scripts/clock_table.py > "$table"
+cat "$table"
+if [ "$status" -ne 0 ]; then
+  echo "clock_report: FAIL" >&2
+  grep -h " FAIL$" "$reports"/*.txt >&2 || true
+else
+  echo "clock_report: every figure within its limit"
+fi
+exit $status
