@@ -98,6 +98,14 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
+# The clk_ts flops lead one chain, so in this mode scan_in reaches their scan
+# inputs from clk_core. That path carries nothing while scan_en is 0, and
+# clk_ts is unrelated to clk_core, so it takes the crossing bound instead of
+# a clk_core to clk_ts setup check.
+set_max_delay 13.3 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_ts]
+# No hold relation exists with an unrelated clock.
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk_ts]
+
 # RESETS
 # The zero delays only give the timer a start for the bounds below.
 set_input_delay -clock clk_core 0.0 [get_ports rst_n]
