@@ -81,7 +81,8 @@ global_place: pdn
 	  --inputs flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl \
 	    $(FLOW_OUT)/3_pdn.odb $(COMMON_TCL) \
 	  --env $(FLOW_ENV) \
-	  --outputs $(FLOW_OUT)/4_global_place.odb $(FLOW_OUT)/4_global_place.def -- \
+	  --outputs $(FLOW_OUT)/4_global_place.odb $(FLOW_OUT)/4_global_place.def \
+    $(FLOW_OUT)/scan_chains.txt -- \
 	  $(PNR_RUN) flow/global_place.tcl
 
 # DETAILED PLACEMENT
@@ -192,3 +193,52 @@ flow-summary:
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(BUILD)/synth $(BUILD)/views
+
+# PLACED NETLIST FOR EQUIVALENCE
+ci-equiv: global_place
+	@$(STAGE) --name place_netlist --stamp $(FLOW_OUT)/4_netlist.sha256 --log $(LOGS)/4_netlist.log \
+	  --inputs flow/write_netlist.tcl $(FLOW_OUT)/4_global_place.odb \
+	  --env NETLIST_DB NETLIST_OUT \
+	  --outputs $(FLOW_OUT)/4_global_place.v -- \
+	  env NETLIST_DB=$(FLOW_OUT)/4_global_place.odb NETLIST_OUT=$(FLOW_OUT)/4_global_place.v \
+	  $(PNR_RUN) flow/write_netlist.tcl
+	EQUIV_DIR=$(BUILD)/equiv $(EQUIV_RUN) $(FLOW_OUT)/4_global_place.v $(BUILD)/synth/stages
+
+# BENCH, MODELS AND OWN CHECKS
+.PHONY: bench bench-files sim model model-check xcheck scan-shift signoff
+
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only design,bench --out $(BUILD)/signoff/bench -j $(NUM_CORES)
+
+bench-files:
+	@mkdir -p $(BUILD)/bench
+	@$(PYTHON) scripts/bench_files.py --design design.json --out $(BUILD)/bench
+
+TEST ?= workload
+sim: bench-files
+	SIM_THREADS=$(NUM_CORES) tools/sim.sh $(BUILD)/bench/files.f salida_agg_tb +test=$(TEST) +period_ns=13.333
+
+model:
+	$(PYTHON) model/salida_model.py --self-test
+	model/murphi/run.sh $(BUILD)/model
+
+model-check: bench-files
+	scripts/model_check.sh $(BUILD)/bench
+
+xcheck:
+	XCHECK_DIR=$(BUILD)/xcheck/rtl scripts/reset_xcheck.sh rtl
+	XCHECK_DIR=$(BUILD)/xcheck/final scripts/reset_xcheck.sh $(FINAL).v
+
+scan-shift:
+	scripts/scan_shift.sh $(FINAL).v $(FLOW_OUT)/scan_chains.txt
+
+# SIGN-OFF
+# Every own check runs even when an earlier one fails, and the target fails
+# if any of them did.
+signoff: final
+	@status=0; \
+	scripts/clock_report.sh $(BUILD) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) || status=1; \
+	exit $$status

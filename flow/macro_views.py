@@ -28,6 +28,19 @@ def add_antenna_area(text):
     return text
 
 
+def add_foreign(text):
+    # Without a FOREIGN reference the GDS merge places flipped (FS) macros one
+    # macro height too low, so the origin of the macro's own GDS is stated.
+    if re.search(r"^\s*FOREIGN\s", text, re.M):
+        return text
+    pattern = re.compile(r"^(\s*)MACRO (\S+)\s*\n((?:.*\n)*?)(\s*)SIZE ", re.M)
+    text, count = pattern.subn(lambda m: "%sMACRO %s\n%s%sFOREIGN %s 0 0 ;\n%sSIZE " % (
+        m.group(1), m.group(2), m.group(3), m.group(4), m.group(2), m.group(4)), text, count=1)
+    if count == 0:
+        sys.exit("macro_views: no MACRO with a SIZE found in the LEF view")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
@@ -42,7 +55,7 @@ def main():
         target.write(liberty)
 
     with open(args.lef) as source:
-        lef = add_antenna_area(source.read())
+        lef = add_foreign(add_antenna_area(source.read()))
     with open(args.lef_out, "w") as target:
         target.write(lef)
 

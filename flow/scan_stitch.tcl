@@ -86,6 +86,7 @@ proc port_net {block port} {
 # The flops are split into one vertical stripe per chain, with equal counts.
 # Each chain climbs the west half of its stripe and comes back down the east
 # half, so both ends lie near the scan pins on the south edge.
+set chain_lines {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -149,7 +150,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $out_term connect $previous_net
   puts "scan: chain $chain holds [llength $order] flip-flops, ends at [[lindex $order end] getName]"
+  lappend chain_lines "chain $chain [llength $order]"
+  foreach inst $order {
+    lappend chain_lines "  [$inst getName]"
+  }
 }
+
+# CHAIN LIST
+# Read by the scan shift simulation of the final netlist.
+set chain_file [open $::env(FLOW_OUT)/scan_chains.txt w]
+puts $chain_file [join $chain_lines "\n"]
+close $chain_file
 if {[llength $group] > 0} {
   error "scan: [llength $group] flip-flops on $::env(SCAN_GROUP_CLOCK_PIN) were left out"
 }

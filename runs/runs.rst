@@ -14,6 +14,7 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 002-first-route        2026-12-25  GDS           -10.59     -10.59     0.063     611 edges           0      3.055 mm2, 43%
 003-slew-margin        2026-12-25  GDS           -10.08     -10.08     0.053     274 edges           0      3.018 mm2, 43%
 004-insertion-delay    2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
+005-clock-trunk        2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the

@@ -56,3 +56,8 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 30]
 output_pct = [0, 30]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "The slave serves 32-bit transfers only, so the byte lane bits of the address are not read, and it treats NONSEQ and SEQ alike, so HTRANS[0] is not read. The ports stay for AHB-Lite."
