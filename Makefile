@@ -242,3 +242,24 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The timing views are written from a copy of the functional constraints
+# without the port driving cells, which would otherwise be counted into every
+# arc of the view.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: final
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/views.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then lib=$(LIB_SLOW); else lib=$(LIB_FAST); fi; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$$lib HANDOFF_SDC=$(HANDOFF)/views.sdc HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(FINAL).v $(FINAL).slow.spef $(FINAL).fast.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(BUILD)/flow/reports/clock/clock_report.rst $(HANDOFF)/ 2>/dev/null || \
+	  { echo "handoff: no clock report; run make clock-report"; exit 1; }
+	@ls -l $(HANDOFF)
