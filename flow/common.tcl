@@ -27,6 +27,18 @@ proc save_stage {name} {
   write_def $::env(FLOW_OUT)/$name.def
 }
 
+# Both scan controls are constant under case analysis in either mode, and the
+# repair skips nets that it sees as constant. Their case is lifted while the
+# design is repaired, so that scan_mode and scan_en get buffer trees that meet
+# the slew limit when they switch. Only stages timed in mode func call this,
+# so the case goes back to 0.
+proc repair_design_with_scan_controls {args} {
+  set controls [get_ports {scan_mode scan_en}]
+  unset_case_analysis $controls
+  repair_design {*}$args
+  set_case_analysis 0 $controls
+}
+
 proc micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

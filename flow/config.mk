@@ -47,10 +47,12 @@ export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
 
 # CLOCK TREE
 export CTS_MAX_SKEW         = 0.3
-export CTS_MAX_SLEW         = 0.40
+# The tree aims at 0.22 ns at the slow corner, so that register clock pins
+# stay under 150 ps at the typical corner after routing.
+export CTS_MAX_SLEW         = 0.22
 export CTS_NDR              = half
-export CTS_CLUSTER_SIZE     = 40
-export CTS_CLUSTER_DIAMETER = 150
+export CTS_CLUSTER_SIZE     = 32
+export CTS_CLUSTER_DIAMETER = 100
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
 export SLEW_MARGIN          = 20

@@ -9,7 +9,7 @@ set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 
 # DESIGN REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -16,11 +16,11 @@ global_placement -timing_driven -incremental -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY)
 
 # PORT BUFFERS AND DESIGN REPAIR
-# Repair for slew and load also builds the buffer tree of scan_en, which
-# reaches every scan flip-flop and record clock gate.
+# Repair for slew and load also builds the buffer trees of scan_en, which
+# reaches every scan flip-flop and record clock gate, and of scan_mode.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_controls
 global_connect
 
 save_stage 4_global_place

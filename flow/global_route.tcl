@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports/7_congestion.rpt
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
