@@ -42,7 +42,8 @@
       "+test=enable_flush",
       "+test=kchange",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",
