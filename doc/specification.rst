@@ -326,8 +326,8 @@ Block manager                          3,113       12,699       trial synthesis 
 Drain                                  1,462       5,407        trial synthesis of the unit
 Registers, counters and timestamp      694         2,047        trial synthesis of the units
 Ingest, flush, clocks and pool         about 700   about 1,000  flat synthesis less the above
-Whole design, flat synthesis           14,698      33,771       flow run 001
-Placed, with scan, port buffers and    14,698      42,174       flow run 001
+Whole design, flat synthesis           14,698      33,771       flow run 000
+Placed, with scan, port buffers and    14,698      42,174       flow run 000
 repair, before the clock tree
 =====================================  ==========  ===========  ==================================
 

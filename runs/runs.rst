@@ -10,6 +10,7 @@ the design area with the macros, and utilization of the core.
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold      Overflow            DRC    Area
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
+000-first-placement    2026-12-25  placement     -8.00      -8.00      n/a       not routed          n/a    2.978 mm2, 45%
 001-tree-settings      2026-12-25  clock tree    -10.45     -10.45     0.100     not routed          n/a    3.046 mm2, 43%
 002-first-route        2026-12-25  GDS           -10.59     -10.59     0.063     611 edges           0      3.055 mm2, 43%
 003-slew-margin        2026-12-25  GDS           -10.08     -10.08     0.053     274 edges           0      3.018 mm2, 43%
