@@ -70,15 +70,15 @@ channel. Columns of SRAMs have routed cleanly with each top edge 0.8 um
 above a multiple of 6.9 um, so each row is lifted onto that grid, which
 widens each gap by up to 6.9 um.
 
-==============  ==========  ===============
-Channel         Planned     Placed
-==============  ==========  ===============
-Bottom margin   60 um       63.28 um
-Read, rows 0-1  100 um      100.96 um
-Write, rows 1-2 100 um      100.96 um
-Read, rows 2-3  100 um      100.96 um
-Top margin      60 um       127.36 um
-==============  ==========  ===============
+================  ==========  ===============
+Channel           Planned     Placed
+================  ==========  ===============
+Bottom margin     60 um       63.28 um
+Read, rows 0-1    100 um      100.96 um
+Write, rows 1-2   100 um      100.96 um
+Read, rows 2-3    100 um      100.96 um
+Top margin        60 um       127.36 um
+================  ==========  ===============
 
 Four rows and three channels take 2,086 um of the 2,160 um core height
 before the lift, and the script fails if the top margin falls under 60 um.

@@ -17,19 +17,19 @@ repair and the clock tree, and the taps:
     channels: bottom 63.3, read 101.0, write 101.0, read 101.0, top 127.4 um
     utilization 44.96% (cells, taps and macros over the core less the keep-out)
 
-============================  ==================
-Figure                        Value
-============================  ==================
-Cells after synthesis         33,771 and 8 SRAMs
-Cells placed, before the tree 42,174
-Taps                          58,032
-Scan flip-flops               14,698 in 8 chains
-Utilization, placed           44.6%
-clk_core setup, slow, ideal   +0.94 ns
-clk_fab setup                 +8.39 ns
-clk_smp setup                 +10.01 ns
-clk_ts setup                  -8.00 ns (one scan path)
-============================  ==================
+==============================  ==================
+Figure                          Value
+==============================  ==================
+Cells after synthesis           33,771 and 8 SRAMs
+Cells placed, before the tree   42,174
+Taps                            58,032
+Scan flip-flops                 14,698 in 8 chains
+Utilization, placed             44.6%
+clk_core setup, slow, ideal     +0.94 ns
+clk_fab setup                   +8.39 ns
+clk_smp setup                   +10.01 ns
+clk_ts setup                    -8.00 ns (one scan path)
+==============================  ==================
 
 The placed count is 11% over the plan's 38,000, mostly in the block
 manager's table write multiplexers, so the specification's planned size
