@@ -53,6 +53,11 @@ export CTS_MAX_SLEW         = 0.22
 export CTS_NDR              = half
 export CTS_CLUSTER_SIZE     = 32
 export CTS_CLUSTER_DIAMETER = 100
+# Bounds of the clock cell sizing after the tree, at the slow corner on the
+# placement estimate.
+export CTS_TREE_SLEW        = 0.38
+export CTS_LEAF_SLEW        = 0.30
+export CTS_WEAK_LEAF_SLEW   = 0.16
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
 export SLEW_MARGIN          = 20

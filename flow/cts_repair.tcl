@@ -8,6 +8,69 @@ load_corners $::env(FLOW_OUT)/6_cts.odb $::env(SDC_FUNC)
 set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 
+# CLOCK CELL SIZING
+# The tree holds its slew aim only at the register pins, and its inner nets
+# come out over the 0.5 ns limit once routed. Tree buffers and inverters whose
+# net is over its bound at the slow corner are sized up a step at a time. Leaf
+# drivers of size 1 and 2 get a tighter bound, since their slew grows most with
+# the routed wire.
+set block [ord::get_db_block]
+for {set round 0} {$round < 5} {incr round} {
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      if {[[$iterm getMTerm] getName] in {CLK clk0 clk1 GATE}} {
+        incr sinks
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv|bufbuf)_)([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    if {$sinks == 0} {
+      set bound $::env(CTS_TREE_SLEW)
+    } elseif {$size <= 2} {
+      set bound $::env(CTS_WEAK_LEAF_SLEW)
+    } else {
+      set bound $::env(CTS_LEAF_SLEW)
+    }
+    if {$worst <= $bound} {
+      continue
+    }
+    set larger ""
+    foreach cell [get_lib_cells ${family}*] {
+      if {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> step] && $step > $size
+          && ($larger eq "" || $step < $larger)} {
+        set larger $step
+      }
+    }
+    if {$larger ne ""} {
+      lappend resized [$driver getName] $family$larger
+    }
+  }
+  foreach {name master} $resized {
+    replace_cell $name $master
+  }
+  puts [format "clock cell sizing round %d: %d cells" $round [expr {[llength $resized] / 2}]]
+  if {[llength $resized] == 0} {
+    break
+  }
+}
+
 # DESIGN REPAIR
 repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

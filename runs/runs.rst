@@ -17,6 +17,7 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 004-insertion-delay    2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
 005-clock-trunk        2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
 006-electrical         2026-12-25  GDS           +0.614     0.000      0.100     357 edges           0      3.030 mm2, 43%
+007-clock-slew         2026-12-25  GDS           +0.610     0.000      0.094     376 edges           0      3.029 mm2, 43%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
