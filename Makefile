@@ -139,13 +139,19 @@ route: global_route
 	  --outputs $(FLOW_OUT)/8_detail_route.odb -- \
 	  $(PNR_RUN) flow/detail_route.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_detail_route.log | tail -1
+	@$(STAGE) --name eco --stamp $(FLOW_OUT)/8_eco.sha256 --log $(LOGS)/8_eco.log \
+	  --inputs flow/eco.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
+	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST \
+	  --outputs $(FLOW_OUT)/8_eco.odb -- \
+	  $(PNR_RUN) flow/eco.tcl
+	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1
 
 # FILL, EXTRACTION AND GDS
 FINAL = $(FLOW_OUT)/final/$(DESIGN_NAME)
 
 final: route
 	@$(STAGE) --name final --stamp $(FLOW_OUT)/9_final.sha256 --log $(LOGS)/9_final.log \
-	  --inputs flow/final.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
+	  --inputs flow/final.tcl $(FLOW_OUT)/8_eco.odb $(ROUTE_TCL) \
 	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) FILL_CELLS TAP_CELL RCX_RULES_SLOW RCX_RULES_FAST DESIGN_NAME \
 	  --outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).slow.spef $(FINAL).fast.spef -- \

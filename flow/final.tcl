@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_corners $::env(FLOW_OUT)/8_detail_route.odb $::env(SDC_FUNC)
+load_corners $::env(FLOW_OUT)/8_eco.odb $::env(SDC_FUNC)
 set reports $::env(FLOW_REPORTS)
 set final $::env(FLOW_OUT)/final
 set name $::env(DESIGN_NAME)

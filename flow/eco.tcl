@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+load_corners $::env(FLOW_OUT)/8_detail_route.odb $::env(SDC_FUNC)
+set reports $::env(FLOW_REPORTS)
+set scratch $::env(FLOW_OUT)/eco
+file mkdir $scratch
+
+# ROUNDS
+# Each round extracts the routed wires at both corners, so that repair sees
+# the slews and loads that sign-off will see rather than the placement
+# estimate, buffers only the nets that still break a limit, and reroutes
+# just the nets whose pins changed. A buffer that lands far along a long
+# net can leave a miss of its own, hence a second round.
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+for {set round 1} {$round <= 2} {incr round} {
+  foreach corner {slow fast} rules [list $::env(RCX_RULES_SLOW) $::env(RCX_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $scratch/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $scratch/$corner.spef
+  }
+  report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_round$round.rpt
+
+  global_route -start_incremental
+  repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -hold -hold_margin 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+
+  detailed_route -output_drc $reports/8_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+check_antennas -report_file $reports/8_eco_antennas.rpt
+
+save_stage 8_eco
