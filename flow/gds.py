@@ -23,6 +23,9 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
+    # Blockages steer the tools only, so they stay out of the mask data.
+    options.lefdef_config.produce_blockages = False
+    options.lefdef_config.produce_placement_blockages = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)
