@@ -61,3 +61,26 @@ output_pct = [0, 30]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "The slave serves 32-bit transfers only, so the byte lane bits of the address are not read, and it treats NONSEQ and SEQ alike, so HTRANS[0] is not read. The ports stay for AHB-Lite."
+
+# OUTLINE AT RTL FREEZE
+# The outline is fixed from here on: a 3:2 die sized for 45% utilization of
+# the core less the PLL keep-out, as derived in the floorplan notes.
+[[goal]]
+figure = "die_width_um"
+min = 3272.99
+max = 3273.01
+
+[[goal]]
+figure = "die_height_um"
+min = 2181.99
+max = 2182.01
+
+[[goal]]
+figure = "core_width_um"
+min = 3252.65
+max = 3252.67
+
+[[goal]]
+figure = "core_height_um"
+min = 2159.67
+max = 2159.69
