@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,10 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, and a macro
+    # whose LEF it misses is flipped about its own origin, so the paths are
+    # made absolute.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     # Blockages steer the tools only, so they stay out of the mask data.
     options.lefdef_config.produce_blockages = False
