@@ -15,7 +15,9 @@ TOP_EDGE_OFFSET = 0.8
 COLUMN_GAP = 60.0
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+# Fill and decap cells take no part in utilization.
+NOT_COUNTED = re.compile(r"sky130_(fd|ef)_sc_hd__(fill|decap)\w*$")
 PIN_SIDES = [("ing_*", "left"), ("axis_*", "right"), ("ahb_*", "top"),
              ("clk_core", "bottom"), ("clk_ts", "bottom"), ("rst_n", "bottom"),
              ("ts_rst_n", "bottom"), ("div_sync", "bottom"), ("scan_*", "bottom")]
@@ -127,7 +129,7 @@ def main():
         if cell_class == "BLOCK":
             macro_area += width * height
             macros.append((name, box, orientation))
-        else:
+        elif not NOT_COUNTED.match(master):
             std_area += width * height
     keepout_core = (keepout_box[2] - core_box[0]) * (keepout_box[3] - core_box[1])
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
