@@ -329,11 +329,14 @@ Ingest, flush, clocks and pool         about 700   about 1,000  flat synthesis l
 Whole design, flat synthesis           14,698      33,771       flow run 000
 Placed, with scan, port buffers and    14,698      42,174       flow run 000
 repair, before the clock tree
+Placed and routed, with the tree,      14,698      50,209       sign-off run 009
+hold and slew repair and diodes
 =====================================  ==========  ===========  ==================================
 
 Flat synthesis shares logic across units, so the unit figures add up to
 more than the whole. The corrected plan is about 42,000 placed cells
-before the clock tree and about 45,000 after it.
+before the clock tree and about 50,000 once routed, taps and fill not
+counted.
 
 Clocks and resets
 -----------------
