@@ -86,7 +86,7 @@ var
   block_state: array[block_t] of state_t;
   owner: array[block_t] of chan_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function global_chan(l: lane_t; c: lane_chan_t): chan_t;
 begin

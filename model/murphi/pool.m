@@ -57,7 +57,7 @@ var
   return_pending: boolean;
   return_block: block_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function chan_lane(c: chan_t): lane_t;
 begin
