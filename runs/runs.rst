@@ -18,7 +18,7 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 005-clock-trunk        2026-12-25  clock tree    n/a        n/a        n/a       not routed          n/a    n/a
 006-electrical         2026-12-25  GDS           +0.614     0.000      0.100     357 edges           0      3.030 mm2, 43%
 007-clock-slew         2026-12-25  GDS           +0.610     0.000      0.094     376 edges           0      3.029 mm2, 43%
-008-first-signoff      2026-12-25  sign-off      passed     0.000      passed    n/a                 3.2 M  3.030 mm2, 43%
+008-first-signoff      2026-12-25  sign-off      +0.855     0.000      0.044     n/a                 3.2 M  3.030 mm2, 43%
 009-signoff-freeze     2026-12-25  sign-off      +0.712     0.000      0.068     n/a                 FILL   3.030 mm2, 43%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
