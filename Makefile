@@ -211,7 +211,7 @@ ci-equiv: global_place
 	EQUIV_DIR=$(BUILD)/equiv $(EQUIV_RUN) $(FLOW_OUT)/4_global_place.v $(BUILD)/synth/stages
 
 # BENCH, MODELS AND OWN CHECKS
-.PHONY: bench bench-files sim model model-check xcheck scan-shift signoff
+.PHONY: bench bench-files sim model model-check xcheck scan-shift final-checks signoff
 
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only design,bench --out $(BUILD)/signoff/bench -j $(NUM_CORES)
@@ -238,12 +238,18 @@ xcheck:
 scan-shift:
 	scripts/scan_shift.sh $(FINAL).v $(FLOW_OUT)/scan_chains.txt
 
+final-checks:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL).def \
+	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  --lef $(SRAM_LEF)
+
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails
 # if any of them did.
 signoff: final
 	@status=0; \
 	scripts/clock_report.sh $(BUILD) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) || status=1; \

@@ -15,7 +15,7 @@ TOP_EDGE_OFFSET = 0.8
 COLUMN_GAP = 60.0
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 # Fill and decap cells take no part in utilization.
 NOT_COUNTED = re.compile(r"sky130_(fd|ef)_sc_hd__(fill|decap)\w*$")
 PIN_SIDES = [("ing_*", "left"), ("axis_*", "right"), ("ahb_*", "top"),
