@@ -19,7 +19,9 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 006-electrical         2026-12-25  GDS           +0.614     0.000      0.100     357 edges           0      3.030 mm2, 43%
 007-clock-slew         2026-12-25  GDS           +0.610     0.000      0.094     376 edges           0      3.029 mm2, 43%
 008-first-signoff      2026-12-25  sign-off      +0.855     0.000      0.044     n/a                 3.2 M  3.030 mm2, 43%
-009-signoff-freeze     2026-12-25  sign-off      +0.712     0.000      0.068     n/a                 FILL   3.030 mm2, 43%
+009-signoff-freeze     2026-12-25  sign-off      +0.712     0.000      0.068     n/a                 n/a    3.030 mm2, 43%
+010-drc-lvs            2026-12-25  DRC, LVS      n/a        n/a        n/a       n/a                 1      3.030 mm2, 43%
+011-npc-fix-trial      2026-12-25  GDS           +1.006     0.000      0.036     n/a                 n/a    n/a
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
