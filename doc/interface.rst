@@ -2,7 +2,7 @@ Salida-AGG interface
 ====================
 
 All that is visible at the ports of ``salida_agg`` is given here, fully
-enough to verify the block from. Sizes are for ``CHANNELS = 64``.
+enough to verify the block from. Sizes are for ``CHANNELS = 56``.
 
 Ports
 -----
@@ -47,7 +47,9 @@ The decimators present one word per clk_smp cycle with no handshake. The
 block registers ``ing_sample``, ``ing_group`` and ``ing_valid`` at each
 clk_smp rising edge. Words are used only while ``STATUS.RUNNING`` is 1 at
 the clk_core edge that follows, and are otherwise ignored and not
-counted. A channel may get a sample in every clk_smp cycle.
+counted. A channel may get a sample in every clk_smp cycle. Groups 0 to
+6 carry channels 0 to 55. A word of group 7 is dropped and counted in
+DROP_WORDS.
 
 AXI4-Stream
 -----------
@@ -60,8 +62,10 @@ at a clk_core rising edge. ``axis_tkeep`` and ``axis_tuser`` are not
 used.
 
 Blocks of one channel leave in the order in which they closed, with
-sequence numbers that rise by one modulo 2^16. The order between channels
-is the weighted round robin of the specification, section Drain.
+sequence numbers that rise by one modulo 2^16. Whenever both lanes have
+a block queued, blocks of even and odd channels alternate. Within a lane
+the order is the weighted round robin of the specification, section
+Drain.
 
 AHB-Lite
 --------
@@ -103,7 +107,7 @@ Offset   Name          Type  Reset       Fields
 =======  ============  ====  ==========  ===========================================================
 0x000    CTRL          RW    0x00000000  [0] ENABLE, [4] K_MODE (1: k fixed at K_INIT), [11:8] K_INIT
 0x004    FLUSH         W     -           [0] write 1 to start a flush; reads 0
-0x008    STATUS        RO    0x00000000  [0] FLUSH_BUSY, [1] RUNNING
+0x008    STATUS        RO    0x00000000  [0] FLUSH_BUSY, [1] RUNNING, [2] ENABLE_PENDING
 0x00C    DROP_SAMPLES  RC    0x00000000  samples dropped for lack of a free block, saturating
 0x010    DROP_WORDS    RC    0x00000000  words dropped for an out-of-range group, saturating
 0x014    BLOCKS_SENT   RC    0x00000000  blocks whose last beat was accepted, wrapping
@@ -111,18 +115,20 @@ Offset   Name          Type  Reset       Fields
 0x020    WEIGHT0       RW    0x00000000  channel 16n+i of WEIGHTn has bits 2i+1:2i
 0x024    WEIGHT1       RW    0x00000000
 0x028    WEIGHT2       RW    0x00000000
-0x02C    WEIGHT3       RW    0x00000000
+0x02C    WEIGHT3       RW    0x00000000  channels 48 to 55 in bits 15:0, bits 31:16 reserved
 0x030    TIME_LO       RO    0x00000000  timestamp bits 31:0; a read also captures bits 63:32
 0x034    TIME_HI       RO    0x00000000  timestamp bits 63:32 as captured by the last TIME_LO read
-0x0FC    ID            RO    0x00400100  [23:16] CHANNELS, [15:0] version 0x0100
+0x0FC    ID            RO    0x00380200  [23:16] CHANNELS, [15:0] version 0x0200
 =======  ============  ====  ==========  ===========================================================
 
 RC registers are cleared by any 32-bit write, and the clear wins over a
 count in the same cycle.
 
-A write to CTRL while a flush runs is taken, but ENABLE takes effect only
-when the flush ends. A FLUSH write is accepted only while CTRL.ENABLE is 0
-and no flush runs. STATUS.FLUSH_BUSY is 1 for a read whose address phase
+A write of ENABLE = 1 takes effect only when no flush runs and no block
+is queued in either lane. Until then STATUS.ENABLE_PENDING is 1 and
+ingest words are ignored. ENABLE = 0 takes effect at once.
+
+A FLUSH write is accepted only while CTRL.ENABLE is 0 and no flush runs. STATUS.FLUSH_BUSY is 1 for a read whose address phase
 directly follows that of an accepted FLUSH write, so a second FLUSH write
 right behind the first is refused.
 
@@ -138,7 +144,8 @@ two closes and a take in one cycle          all three performed; closes are for 
 close into an empty queue and a take        the block can be taken from the next cycle on
 block returned and taken in one cycle       both performed; the returned block can be taken from the next cycle
 counter increment and clearing write        the clear wins; the increment is lost
-ENABLE set while a flush runs               takes effect when the flush ends
+ENABLE set while a flush runs               takes effect when the flush has ended and every queue is empty
+ENABLE set while a block is queued          takes effect when every queue is empty
 FLUSH while ENABLE is 1 or a flush runs     ignored
 AHB transfer during rst_n                   two-cycle ERROR, nothing written
 write accepted just before rst_n acts       completes with OKAY, then cleared by the reset

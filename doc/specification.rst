@@ -1,9 +1,9 @@
 Salida-AGG specification
 ========================
 
-Salida-AGG is the stream aggregator of a 64-channel continuous data
-recorder. It takes one word of eight decimated samples per clk_smp cycle,
-Rice-codes every sample in two coder lanes, packs the codes into
+Salida-AGG is the stream aggregator of a continuous data recorder. It
+serves 56 of the recorder's 64 channels (`Rate and pool budget`_). It
+takes one word of eight decimated samples per clk_smp cycle, Rice-codes every sample in two coder lanes, packs the codes into
 per-channel blocks held in a pool of eight 512x32 SRAMs, and sends full
 blocks with a header on a 64-bit AXI4-Stream at 75 MHz. An AHB-Lite slave
 on clk_fab holds control and status. The kit is sky130hd and the block is
@@ -23,7 +23,7 @@ Module                 Clock                           Job
 ``agg_clocks``         clk_core, clk_ts                divide counter, three clock gates, clk_ts scan mux, resets
 ``agg_ingest``         clk_smp into clk_core           port registers, copy into clk_core, sample slots
 ``agg_lane`` (x2)      clk_core                        four-stage coder loop, packing, block open and close
-``agg_chan_state``     clk_core                        32 channel records per lane, one clock gate per record
+``agg_chan_state``     clk_core                        28 channel records per lane, one clock gate per record
 ``agg_flush``          clk_core                        flush sequencer and effective enable
 ``agg_blocks``         clk_core                        free lists, descriptors, per-channel queues
 ``agg_pool``           clk_core                        eight ``agg_sram`` as four bank pairs, read registers
@@ -36,8 +36,8 @@ Module                 Clock                           Job
 ``agg_sync``                                           two-stage synchronizer wrapper
 =====================  ==============================  ===========================================================
 
-The top has one parameter, ``CHANNELS``, fixed at 64. The pool bound in
-`Rate and pool budget`_ holds up to 64 channels only.
+The top has one parameter, ``CHANNELS``, fixed at 56. The pool bound in
+`Rate and pool budget`_ holds up to 56 channels only.
 
 Ingest
 ------
@@ -58,8 +58,8 @@ sample therefore reaches its lane four clk_core cycles after the last one
 at the earliest.
 
 A word whose group is ``CHANNELS/8`` or more is dropped and counted in
-``DROP_WORDS``. At 64 channels the 3-bit group has no such value and the
-check is not built.
+``DROP_WORDS``. At 56 channels that is group 7, the one value of the
+3-bit group beyond the last group.
 
 Coder lane
 ----------
@@ -92,7 +92,7 @@ Pipeline
 Each lane is a four-stage loop with no bypass.
 
 ====  ==================================================================
-L0    read the channel record through a 32-to-1 multiplexer
+L0    read the channel record through a 28-to-1 multiplexer
 L1    difference, zigzag value, k in force
 L2    code and length, free block taken when the record is not open
 L3    merge into the open word, one pool write, sum update, record write
@@ -100,7 +100,7 @@ L3    merge into the open word, one pool write, sum update, record write
 
 The record is written at the end of L3, which is the clock edge at which
 the same channel's next sample may enter L0. Each field is read through
-its own 32-to-1 multiplexer in the stage that first needs it: prev, sum,
+its own 28-to-1 multiplexer in the stage that first needs it: prev, sum,
 kmode, kinit and open in L0, word, fill and gap in L1, block and acc in
 L3. This is safe because a record changes only at the end of its own
 channel's L3, and it keeps wide fields out of the pipeline registers.
@@ -178,9 +178,20 @@ Control
 -------
 
 ``CTRL.ENABLE`` starts and stops the block. The core domain runs
-(``STATUS.RUNNING``) while ENABLE is 1 and no flush is in progress. A
+(``STATUS.RUNNING``) from the moment ENABLE is 1, no flush is in
+progress, the ingest and both lane pipelines are empty and no block is
+queued in either lane, until ENABLE is written as 0. A
 word is copied into clk_core only while running, and a word that was
 copied is always coded to the end.
+
+A write of 1 to ENABLE therefore takes effect only when every queue is
+empty. ``STATUS.ENABLE_PENDING`` is 1 while ENABLE is 1 and the block is
+not yet running. Words that arrive meanwhile are ignored and not
+counted. Starting from an empty pool keeps the worst case at the
+lockstep bound of `Rate and pool budget`_. Without the rule, a flush
+right after a lockstep close and reopen leaves 56 blocks queued in each
+lane, and the 28 channels of a lane that reopen at once find 8 free
+blocks.
 
 A write of 1 to ``FLUSH`` is accepted only while ``CTRL.ENABLE`` is 0 and
 no flush is in progress, and is otherwise ignored. The flush sequencer
@@ -188,15 +199,16 @@ then
 
 1. waits until the ingest has no slot left to offer and both lane
    pipelines are empty,
-2. sends one flush operation for each of the 32 channels of each lane,
+2. sends one flush operation for each of the 28 channels of each lane,
    one per cycle, through the lane pipeline,
-3. sends a second round of 32 operations, which write the all-ones word
+3. sends a second round of 28 operations, which write the all-ones word
    where the first round left fewer than 25 bits,
 4. waits for the pipelines to empty, and ends.
 
 ``STATUS.FLUSH_BUSY`` is 1 from the accepted write to the end. ENABLE
-written as 1 during a flush takes effect when the flush ends. A flush
-operation on a record that is not open does nothing.
+written as 1 during a flush takes effect when the flush has ended and
+the drain has sent every queued block. A flush operation on a record
+that is not open does nothing.
 
 K_MODE and K_INIT are copied into a channel's record when its block
 opens, so a write while running only affects blocks opened later.
@@ -255,16 +267,31 @@ Drain
 Arbitration
 ~~~~~~~~~~~
 
-The drain takes blocks by weighted round robin over the channels. It
-keeps the current channel and the number of blocks taken from it in the
-current visit. When it is ready for a block, it takes the current
+The drain chooses a lane first and then a channel within it. When it
+is ready for a block and both lanes have a block queued, it takes from
+the lane other than that of the previous block. When only one lane has
+a block queued, it takes from that lane. After reset the even lane goes
+first when both hold a block.
+
+Within a lane the drain takes blocks by weighted round robin over the
+lane's 28 channels, in lane channel order (channel ``2i`` or ``2i+1`` is
+lane channel ``i``). Each lane keeps its own current channel and the
+number of blocks taken from it in the current visit, and they change
+only when a block is taken from that lane. The lane takes the current
 channel's head again if that queue is not empty and fewer than
 ``WEIGHT[c] + 1`` blocks were taken in this visit. Otherwise it moves to
-the first channel after the current one, in index order and wrapping,
-whose queue is not empty, and the count starts again. The search wraps
-round to the current channel itself, so a channel whose visit is used up
-starts a new visit when no other queue holds a block. After reset the
-search starts at channel 0.
+the first channel after the current one, in lane channel order and
+wrapping, whose queue is not empty, and the count starts again. The
+search wraps round to the current channel itself, so a channel whose
+visit is used up starts a new visit when no other queue of the lane
+holds a block. After reset each lane's search starts at its lane
+channel 0.
+
+Alternation gives each lane at least one block in two whenever it has
+one queued, whatever the weights. With a single round robin over all
+channels, WEIGHT 1 on the odd channels and 0 on the even ones would give
+the even lane one block in three after a lockstep close, about one per
+51 cycles, while group 0 alone refills it at one per 38.
 
 The drain is ready for a block in the cycle after it issued the previous
 block's last read, so blocks leave back to back while any block is
