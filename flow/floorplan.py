@@ -7,12 +7,28 @@ import sys
 
 # TARGETS
 UTILIZATION = 0.45
-ASPECT = 1.5                    # die width over height
 KEEPOUT_WIDTH_SHARE = 0.20
 KEEPOUT_HEIGHT_SHARE = 0.25
 REPAIR_SHARE = 0.15             # clock tree, repair and port buffers over scanned cells
 
+# OUTLINE
+# Fixed at RTL freeze: the 3:2 die that 45% utilization gave at 64 channels.
+DIE_WIDTH = 3273.0
+DIE_HEIGHT = 2182.0
+
+# CLOCK REACH
+# Manhattan distance from the clk_core pin. Every clock sink stays within the
+# limit, and standard cells within the smaller cell reach, which the clock
+# budget in the specification allows with a tap and one leaf level.
+REACH_LIMIT = 4100.0
+CELL_REACH = 3100.0
+CLOCK_PIN_OFFSET = 60.0         # clk_core east of the keep-out edge
+CLOCK_PINS = ["clk0", "clk1"]
+
 # MACRO FIELD
+# The field stands just east of the keep-out, so its clock pins and read
+# registers stay within the cell reach.
+FIELD_KEEPOUT_GAP = 140.0
 COLUMN_GAP = 60.0
 READ_CHANNEL = 100.0
 WRITE_CHANNEL = 100.0
@@ -34,6 +50,7 @@ TAP_AREA = 0.46 * 2.72
 # PINS
 PIN_SPAN_INGEST = 600.0
 PIN_SPAN_CONTROL = 160.0
+PIN_SPAN_STREAM = 500.0
 PIN_GAP_KEEPOUT = 20.0
 
 
@@ -54,10 +71,28 @@ def liberty_areas(paths):
 def macro_size(lef_path, master):
     with open(lef_path) as source:
         text = source.read()
-    match = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(master), text, re.S)
+    match = re.search(r"MACRO\s+%s\b(.*?)END\s+%s\b" % (re.escape(master), re.escape(master)), text, re.S)
     if not match:
         sys.exit("floorplan: macro %s not found in %s" % (master, lef_path))
-    return float(match.group(1)), float(match.group(2))
+    body = match.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = {}
+    for name in CLOCK_PINS:
+        pin = re.search(r"PIN\s+%s\b.*?RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)" % name, body, re.S)
+        if not pin:
+            sys.exit("floorplan: no pin %s on %s" % (name, master))
+        x0, y0, x1, y1 = (float(value) for value in pin.groups())
+        pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return float(size.group(1)), float(size.group(2)), pins
+
+
+def oriented(point, width, height, orientation):
+    x, y = point
+    if orientation in ("MX", "R180"):
+        y = height - y
+    if orientation in ("MY", "R180"):
+        x = width - x
+    return x, y
 
 
 def netlist_masters(path):
@@ -111,12 +146,11 @@ def outline(width, height):
     return core, keepout
 
 
-def macro_rows(core, macro_width, macro_height):
-    # Columns sit flush with the east core edge, rows stack from the south
-    # edge with their channel below each.
-    core_right = core["x"] + core["width"]
-    east_x = snap_down(core_right - macro_width, SITE_WIDTH, core["x"])
-    west_x = snap_down(east_x - COLUMN_GAP - macro_width, SITE_WIDTH, core["x"])
+def macro_rows(core, keepout, macro_width, macro_height):
+    # Columns start just east of the keep-out, rows stack from the south edge
+    # with their channel below each.
+    west_x = snap_up(keepout["width"] + FIELD_KEEPOUT_GAP, SITE_WIDTH, core["x"])
+    east_x = snap_up(west_x + macro_width + COLUMN_GAP, SITE_WIDTH, core["x"])
     gaps_below = [EDGE_MARGIN, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL]
     rows = []
     floor = core["y"]
@@ -128,10 +162,10 @@ def macro_rows(core, macro_width, macro_height):
     return west_x, east_x, rows, floor
 
 
-def count_taps(core, keepout, macro_spans, macro_height):
+def count_taps(core, keepout, macro_spans, macro_width, macro_height):
     # Taps alternate between even and odd rows, so each row holds one tap for
     # every two tap distances of its free length.
-    west_x, _, rows, _ = macro_spans
+    west_x, east_x, rows, _ = macro_spans
     core_right = core["x"] + core["width"]
     row_count = int(round(core["height"] / ROW_HEIGHT))
     taps = 0
@@ -142,7 +176,8 @@ def count_taps(core, keepout, macro_spans, macro_height):
         beside_macros = any(row["y"] - MACRO_HALO < y + ROW_HEIGHT and y < row["y"] + macro_height + MACRO_HALO
                             for row in rows)
         if beside_macros:
-            pieces = [west_x - MACRO_HALO - start, COLUMN_GAP - 2 * MACRO_HALO]
+            pieces = [west_x - MACRO_HALO - start, COLUMN_GAP - 2 * MACRO_HALO,
+                      core_right - (east_x + macro_width + MACRO_HALO)]
         taps += sum(math.ceil(max(piece, 0.0) / (2 * TAP_DISTANCE)) for piece in pieces)
     return taps
 
@@ -150,7 +185,7 @@ def count_taps(core, keepout, macro_spans, macro_height):
 def build(args):
     areas = liberty_areas(args.liberty)
     masters = netlist_masters(args.netlist)
-    macro_width, macro_height = macro_size(args.macro_lef, args.macro)
+    macro_width, macro_height, macro_pins = macro_size(args.macro_lef, args.macro)
 
     # MEASURED AREAS
     macro_count = masters.get(args.macro, 0)
@@ -179,25 +214,15 @@ def build(args):
     repair_area = REPAIR_SHARE * (cell_area + scan_area)
 
     # OUTLINE
-    # Start from the die that the target gives with the core equal to the die,
-    # then grow it in steps of 2 um until the rows, the keep-out and the taps
-    # that the real core holds leave the utilization at or under the target.
-    placed_base = cell_area + scan_area + repair_area
-    height = math.sqrt((placed_base + macro_area) / UTILIZATION
-                       / (ASPECT * (1 - KEEPOUT_WIDTH_SHARE * KEEPOUT_HEIGHT_SHARE)))
-    height = math.ceil(height / 2.0) * 2.0
-    while True:
-        width = ASPECT * height
-        core, keepout = outline(width, height)
-        macro_spans = macro_rows(core, macro_width, macro_height)
-        tap_area = count_taps(core, keepout, macro_spans, macro_height) * TAP_AREA
-        placed_area = placed_base + tap_area
-        keepout_core = (keepout["width"] - core["x"]) * (keepout["height"] - core["y"])
-        core_area = core["width"] * core["height"]
-        utilization = (placed_area + macro_area) / (core_area - keepout_core)
-        if utilization <= UTILIZATION:
-            break
-        height += 2.0
+    width = DIE_WIDTH
+    height = DIE_HEIGHT
+    core, keepout = outline(width, height)
+    macro_spans = macro_rows(core, keepout, macro_width, macro_height)
+    tap_area = count_taps(core, keepout, macro_spans, macro_width, macro_height) * TAP_AREA
+    placed_area = cell_area + scan_area + repair_area + tap_area
+    keepout_core = (keepout["width"] - core["x"]) * (keepout["height"] - core["y"])
+    core_area = core["width"] * core["height"]
+    utilization = (placed_area + macro_area) / (core_area - keepout_core)
 
     # MACRO FIELD
     core_top = core["y"] + core["height"]
@@ -208,8 +233,22 @@ def build(args):
         problems.append("macro column does not fit: top margin %.2f um under %.1f um" % (top_margin, EDGE_MARGIN))
     if west_x < keepout["width"] + 100.0:
         problems.append("macro field reaches the keep-out")
-    if west_x < core["x"] + core["width"] / 2:
-        problems.append("macro field leaves the east half")
+
+    # CLOCK REACH
+    clock_pin = (snap_down(keepout["width"] + CLOCK_PIN_OFFSET, SITE_WIDTH) + SITE_WIDTH / 2, 0.0)
+    reach = {}
+    for row in rows:
+        for half, x in (("low", west_x), ("high", east_x)):
+            for name, point in macro_pins.items():
+                pin_x, pin_y = oriented(point, macro_width, macro_height, row["orientation"])
+                distance = abs(x + pin_x - clock_pin[0]) + abs(row["y"] + pin_y - clock_pin[1])
+                reach["pair%d.%s/%s" % (row["row"], half, name)] = round(distance, 1)
+    farthest_macro_pin = max(reach, key=reach.get)
+    if reach[farthest_macro_pin] > REACH_LIMIT:
+        problems.append("macro clock pin %s lies %.0f um from clk_core, over %.0f"
+                        % (farthest_macro_pin, reach[farthest_macro_pin], REACH_LIMIT))
+    if CELL_REACH > REACH_LIMIT:
+        problems.append("cell reach %.0f um is over the limit %.0f" % (CELL_REACH, REACH_LIMIT))
 
     macros = []
     for row in rows:
@@ -219,16 +258,14 @@ def build(args):
 
     # PIN REGIONS
     middle = (core["y"] + core_top) / 2
-    write_channel_low = rows[1]["y"] + macro_height
-    write_channel_high = rows[2]["y"]
     south_start = keepout["width"] + PIN_GAP_KEEPOUT
     pins = {
         "ingest": {"edge": "left", "from": round(max(middle - PIN_SPAN_INGEST / 2, keepout["height"] + PIN_GAP_KEEPOUT), 2),
                    "to": round(middle + PIN_SPAN_INGEST / 2, 2), "patterns": ["ing_*"]},
-        "stream": {"edge": "right", "from": round(write_channel_low + 5.0, 2),
-                   "to": round(write_channel_high - 5.0, 2), "patterns": ["axis_*"]},
+        "stream": {"edge": "right", "from": round(core["y"] + EDGE_MARGIN, 2),
+                   "to": round(core["y"] + EDGE_MARGIN + PIN_SPAN_STREAM, 2), "patterns": ["axis_*"]},
         "bus": {"edge": "top", "from": round(keepout["width"] * 0.5, 2),
-                "to": round(west_x - 100.0, 2), "patterns": ["ahb_*"]},
+                "to": round(west_x + macro_width / 2, 2), "patterns": ["ahb_*"]},
         "control": {"edge": "bottom", "from": round(south_start, 2),
                     "to": round(south_start + PIN_SPAN_CONTROL, 2),
                     "patterns": ["clk_core", "clk_ts", "rst_n", "ts_rst_n", "div_sync", "scan_*"]},
@@ -250,6 +287,9 @@ def build(args):
         "channels": channels,
         "macro_field": {"west": west_x, "east": east_x + macro_width, "column_gap": COLUMN_GAP},
         "pins": pins,
+        "clock_pin": {"name": "clk_core", "x": round(clock_pin[0], 3), "y": clock_pin[1]},
+        "reach": {"limit_um": REACH_LIMIT, "cell_reach_um": CELL_REACH,
+                  "farthest_macro_pin": farthest_macro_pin, "macro_pins_um": reach},
         "tap_distance": TAP_DISTANCE,
         "areas": {
             "synthesized_cells_um2": round(cell_area, 1),
@@ -288,6 +328,8 @@ def write_tcl(plan, path):
     for name, region in plan["pins"].items():
         lines.append("  {%s %s %s %s {%s}}" % (name, region["edge"], region["from"], region["to"], " ".join(region["patterns"])))
     lines.append("}")
+    lines.append("set fp_clock_pin {%s %s}" % (plan["clock_pin"]["x"], plan["clock_pin"]["y"]))
+    lines.append("set fp_cell_reach %s" % plan["reach"]["cell_reach_um"])
     with open(path, "w") as target:
         target.write("\n".join(lines) + "\n")
 
@@ -316,6 +358,10 @@ def main():
     print("utilization %.1f%% of the core less the keep-out" % (100 * areas["utilization"]))
     for channel in plan["channels"]:
         print("channel %-13s %8.2f um" % (channel["name"], channel["height"]))
+    reach = plan["reach"]
+    print("clk_core pin at x %.2f um; farthest macro clock pin %s at %.0f um, limit %.0f; cells within %.0f um"
+          % (plan["clock_pin"]["x"], reach["farthest_macro_pin"], reach["macro_pins_um"][reach["farthest_macro_pin"]],
+             reach["limit_um"], reach["cell_reach_um"]))
     for problem in plan["problems"]:
         print("error: " + problem)
     return 1 if plan["problems"] else 0

@@ -47,6 +47,30 @@ foreach row [$block getRows] {
     $orient $direction $sites $spacing
 }
 
+# CELL REACH
+# Rows end where their upper edge leaves the cell reach of the clk_core pin,
+# so the north-east corner holds no standard cells and no clock sinks.
+lassign $fp_clock_pin clock_x clock_y
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set row_top [expr {$row_y + [$site getHeight]}]
+  set limit [expr {[micron [expr {$clock_x + $fp_cell_reach}]] - ($row_top - [micron $clock_y])}]
+  set row_end [expr {$row_x + [$row getSiteCount] * $spacing}]
+  if {$limit >= $row_end} {
+    continue
+  }
+  set sites [expr {($limit - $row_x) / $spacing}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+  }
+}
+
 create_blockage -region [list 0 0 $fp_keepout_width $fp_keepout_height]
 
 foreach layer [$tech getLayers] {
@@ -95,12 +119,19 @@ foreach channel $fp_channels {
 }
 
 # PINS
+# clk_core is placed first, at the point that the clock reach counts from.
+set pin_layer [$tech findLayer $::env(PIN_LAYER_VER)]
+set pin_width [expr {[$pin_layer getWidth] / double([$block getDbUnitsPerMicron])}]
+place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VER) -location [list $clock_x $clock_y] \
+  -pin_size [list $pin_width [expr {2 * $pin_width}]]
 foreach region $fp_pins {
   lassign $region group edge from to patterns
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+      if {[get_full_name $port] ne "clk_core"} {
+        lappend names [get_full_name $port]
+      }
     }
   }
   set_io_pin_constraint -pin_names $names -region $edge:$from-$to
