@@ -98,15 +98,14 @@ place: detail_place
 	@cat $(FLOW_REPORTS)/5_detail_place_slack.rpt
 
 # CLOCK TREE AND REPAIR
-CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA CTS_TRUNK_CELL CTS_LEAF_CELL CTS_MACRO_CELL CTS_HOP \
-            CTS_GRID CTS_GRID_GROWTH CTS_TAP_LOADS CTS_GROUP_LOADS CTS_ROOT_LOADS CTS_LEAF_GRID \
-            CTS_LEAF_SINKS CTS_LEAF_MIN CTS_GATE_SINKS
+CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA CTS_MAX_SKEW CTS_MAX_SLEW CTS_NDR CTS_CLUSTER_SIZE \
+            CTS_CLUSTER_DIAMETER
 ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
 
 cts: detail_place
 	@$(STAGE) --name cts --stamp $(FLOW_OUT)/6_cts.sha256 --log $(LOGS)/6_cts.log \
-	  --inputs flow/cts.tcl flow/clock_tree.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) $(COMMON_TCL) \
+	  --inputs flow/cts.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) $(COMMON_TCL) \
 	  --env $(CTS_ENV) \
 	  --outputs $(FLOW_OUT)/6_cts.odb -- \
 	  $(PNR_RUN) flow/cts.tcl

@@ -41,26 +41,18 @@ export PDN_MET5_PITCH     = 40.8
 export SIGNAL_LAYERS      = met1-met4
 export CLOCK_LAYERS       = met3-met4
 export PLACE_DENSITY      = 0.55
-export CHANNEL_DENSITY    = 40
+export CHANNEL_DENSITY    = 25
 export SCAN_CHAINS        = 8
 export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
 
 # CLOCK TREE
-# A trunk of clkbuf_16 from the root at the pin, one hop per millimetre,
-# taps over the leaf clusters, and a buffer of its own for each macro pin.
-export CTS_TRUNK_CELL       = sky130_fd_sc_hd__clkbuf_16
-export CTS_LEAF_CELL        = sky130_fd_sc_hd__clkbuf_8
-export CTS_MACRO_CELL       = sky130_fd_sc_hd__clkbuf_8
-export CTS_HOP              = 1200
-export CTS_GRID             = 300
-export CTS_GRID_GROWTH      = 2.5
-export CTS_TAP_LOADS        = 24
-export CTS_GROUP_LOADS      = 4
-export CTS_ROOT_LOADS       = 4
-export CTS_LEAF_GRID        = 70
-export CTS_LEAF_SINKS       = 24
-export CTS_LEAF_MIN         = 4
-export CTS_GATE_SINKS       = 16
+export CTS_MAX_SKEW         = 0.3
+# The tree aims at 0.22 ns at the slow corner, so that register clock pins
+# stay under 150 ps at the typical corner after routing.
+export CTS_MAX_SLEW         = 0.22
+export CTS_NDR              = half
+export CTS_CLUSTER_SIZE     = 32
+export CTS_CLUSTER_DIAMETER = 100
 # Bounds of the clock cell sizing after the tree, at the slow corner on the
 # placement estimate.
 export CTS_TREE_SLEW        = 0.38

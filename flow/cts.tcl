@@ -1,79 +1,55 @@
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOORPLAN_DATA)
 load_stage $::env(FLOW_OUT)/5_detail_place.odb
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set ::clock_cells {}
-set ::trunk_nets {}
-set ::tap_nets {}
 
-# ROOT CELLS
-# The divider gates and the clk_core root buffer stand at the clk_core pin,
-# and the scan clock mux at the clk_ts pin, so every tree starts at the south
-# edge and no clock runs to the west region first.
-set core_pin [$block findBTerm clk_core]
+# CLOCK GATES
+# The two divider gates stand side by side at the centre of the west region,
+# where the clk_fab and clk_smp sinks are. The clk_core tree feeds them there
+# and balances the divided trees to its own sinks, gate included. With the
+# gates at the clk_core pin the tree came out 0.7 ns later.
+set west_centre_x [expr {($fp_core_x + [lindex $fp_macro_field 0]) / 2}]
+set west_centre_y [expr {$fp_core_y + $fp_core_height / 2}]
+set offset -6.0
+foreach name {u_clocks.u_gate_smp.u_cell u_clocks.u_gate_fab.u_cell} {
+  if {[$block findInst $name] eq "NULL"} {
+    error "no clock gate $name"
+  }
+  place_inst -name $name -location [list [expr {$west_centre_x + $offset}] $west_centre_y]
+  set offset [expr {$offset + 12.0}]
+}
+
+# The scan clock mux sits beside the clk_ts pin, so the clk_ts tree stays in
+# the south.
 set ts_pin [$block findBTerm clk_ts]
-set ts_mux [$block findInst u_clocks.u_mux_ts.u_cell]
-set fab_gate [$block findInst u_clocks.u_gate_fab.u_cell]
-set smp_gate [$block findInst u_clocks.u_gate_smp.u_cell]
-if {"NULL" in [list $core_pin $ts_pin $ts_mux $fab_gate $smp_gate]} {
-  error "clock pins, divider gates or scan clock mux not found"
+set ts_mux u_clocks.u_mux_ts.u_cell
+if {$ts_pin eq "NULL" || [$block findInst $ts_mux] eq "NULL"} {
+  error "no clk_ts pin or scan clock mux"
 }
-set core_x [expr {[[$core_pin getBBox] xMin] / double($dbu)}]
-set ts_x [expr {[[$ts_pin getBBox] xMin] / double($dbu)}]
-set root_y [expr {$fp_core_y + 8.0}]
-place_inst -name [$smp_gate getName] -location [list [expr {$core_x - 14.0}] [expr {$root_y + 8.0}]]
-place_inst -name [$fab_gate getName] -location [list [expr {$core_x + 14.0}] [expr {$root_y + 8.0}]]
-place_inst -name [$ts_mux getName] -location [list $ts_x $root_y]
+set ts_pin_x [expr {[[$ts_pin getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
+place_inst -name $ts_mux -location [list $ts_pin_x [expr {$fp_core_y + 8.0}]]
 
-# CLK_CORE
-set port_net [$core_pin getNet]
-set kept [list [$smp_gate findITerm CLK] [$fab_gate findITerm CLK] [$ts_mux findITerm A1]]
-set core_sinks {}
-foreach iterm [clock_sinks $port_net] {
-  if {$iterm ni $kept} {
-    lappend core_sinks $iterm
-  }
-}
-set core_root [add_clock_buffer clock_core_root $::env(CTS_TRUNK_CELL) $core_x $root_y $port_net]
-lappend ::trunk_nets $core_root
-set taps [build_clock_tree clock_core $core_root $core_x $root_y $core_sinks]
-puts [format "clk_core: %d sinks, %d taps" [llength $core_sinks] $taps]
-
-# DIVIDED CLOCKS AND CLK_TS
-foreach driver [list $fab_gate $smp_gate $ts_mux] prefix {clock_fab clock_smp clock_ts} {
-  set net [output_net $driver]
-  set sinks [clock_sinks $net]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      lassign [pin_point $iterm] x y
-    }
-  }
-  set root [add_clock_buffer ${prefix}_root $::env(CTS_TRUNK_CELL) $x [expr {$y + 8.0}] $net]
-  lappend ::trunk_nets $root
-  set taps [build_clock_tree $prefix $root $x [expr {$y + 8.0}] $sinks]
-  puts [format "%s: %d sinks, %d taps" $prefix [llength $sinks] $taps]
-}
-
-# RULES
-# Trunk wires take twice the width and spacing on met3 and met4, which halves
-# their resistance and most of their coupling.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net $::trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
-# LEGALIZATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-check_placement -verbose
-foreach inst [concat $::clock_cells [list $fab_gate $smp_gate $ts_mux]] {
+foreach name [list u_clocks.u_gate_smp.u_cell u_clocks.u_gate_fab.u_cell $ts_mux] {
+  set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "placed %s at %.2f %.2f" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-puts [format "clock cells: %d, trunk nets %d, taps %d" [llength $::clock_cells] [llength $::trunk_nets] \
-  [llength $::tap_nets]]
+
+# TREE
+# Without a skew bound the tree builder trades skew for slack on data paths,
+# which would use up the 0.6 ns that each domain and every crossing may have.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR) \
+  -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
 
 save_stage 6_cts
 

@@ -29,9 +29,9 @@ CLOCK_PINS = ["clk0", "clk1"]
 # The field stands just east of the keep-out, so its clock pins and read
 # registers stay within the cell reach.
 FIELD_KEEPOUT_GAP = 140.0
-COLUMN_GAP = 60.0
+COLUMN_GAP = 80.0
 READ_CHANNEL = 100.0
-WRITE_CHANNEL = 100.0
+WRITE_CHANNEL = 150.0
 EDGE_MARGIN = 60.0
 ROW_ORIENTATION = ["R0", "MX", "R0", "MX"]
 # Columns of SRAMs routed cleanly with each top edge this far above a

@@ -7,12 +7,16 @@ import sys
 from collections import defaultdict
 
 UTILIZATION = 45.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
+REACH_LIMIT = 4100.0
+# Registers, latches and clock gates: every standard cell with a clock pin.
+CLOCKED = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+|dl\w+|sdlclkp\w+)$")
+MACRO_CLOCK_PINS = ("clk0", "clk1")
 SCAN_CHAINS = 8
 ROW_ORIENTATIONS = ["N", "FS", "N", "FS"]    # R0 and MX in DEF names
 TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
-COLUMN_GAP = 60.0
+COLUMN_GAP = 80.0
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
@@ -26,6 +30,7 @@ PIN_SIDES = [("ing_*", "left"), ("axis_*", "right"), ("ahb_*", "top"),
 def read_lef(paths):
     masters = {}
     pins = defaultdict(dict)
+    points = defaultdict(dict)
     for path in paths:
         with open(path) as source:
             text = source.read()
@@ -37,7 +42,11 @@ def read_lef(paths):
             for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[name][pin.group(1)] = direction.group(1) if direction else ""
-    return masters, pins
+                rect = re.search(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin.group(2))
+                if rect:
+                    x0, y0, x1, y1 = (float(value) for value in rect.groups())
+                    points[name][pin.group(1)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return masters, pins, points
 
 
 def sections(path):
@@ -81,7 +90,7 @@ def main():
 
     with open(args.plan) as source:
         plan = json.load(source)
-    masters, master_pins = read_lef(args.lef)
+    masters, master_pins, macro_pins = read_lef(args.lef)
     found = sections(args.def_file)
     header = " ".join(found.get("HEADER", []))
     dbu = float(re.search(r"DISTANCE MICRONS (\d+)", header).group(1))
@@ -110,6 +119,7 @@ def main():
 
     # COMPONENTS
     cells = {}
+    clock_points = []
     std_area = 0.0
     macro_area = 0.0
     macros = []
@@ -124,6 +134,17 @@ def main():
             width, height = height, width
         box = (um(x), um(y), um(x) + width, um(y) + height)
         cells[name] = master
+        if CLOCKED.match(master):
+            clock_points.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        elif cell_class == "BLOCK":
+            for pin in MACRO_CLOCK_PINS:
+                px, py = macro_pins[master][pin]
+                width0, height0 = masters[master][0], masters[master][1]
+                if orientation in ("FS", "S"):
+                    py = height0 - py
+                if orientation in ("FN", "S"):
+                    px = width0 - px
+                clock_points.append(("%s/%s" % (name, pin), box[0] + px, box[1] + py))
         if overlaps(box, keepout_box):
             failures.append("cell %s lies in the keep-out" % name)
         if cell_class == "BLOCK":
@@ -150,8 +171,6 @@ def main():
             failures.append("macro %s in row %d is %s, not %s" % (name, row, orientation, ROW_ORIENTATIONS[row]))
         if box[0] < core_box[0] or box[1] < core_box[1] or box[2] > core_box[2] + 1e-6 or box[3] > core_box[3]:
             failures.append("macro %s leaves the core" % name)
-        if box[0] < (core_box[0] + core_box[2]) / 2:
-            failures.append("macro %s lies outside the east half" % name)
         offset = (box[3] - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
         if min(offset, TOP_EDGE_PITCH - offset) > 0.05:
             failures.append("macro %s top edge %.2f um is off the %.1f um grid" % (name, box[3], TOP_EDGE_PITCH))
@@ -159,8 +178,10 @@ def main():
         failures.append("macros stand in %d rows and %d columns, not 4 by 2" % (len(rows), len(columns)))
     elif abs(columns[1] - columns[0] - (macros[0][1][2] - macros[0][1][0]) - COLUMN_GAP) > 0.5:
         failures.append("columns are not %.0f um apart" % COLUMN_GAP)
-    if rows and max(box[2] for _, box, _ in macros) < core_box[2] - 0.5:
-        failures.append("macro field is not flush with the east core edge")
+    planned = {(round(macro["x"], 2), round(macro["y"], 2)) for macro in plan["macros"]}
+    for name, box, orientation in macros:
+        if (round(box[0], 2), round(box[1], 2)) not in planned:
+            failures.append("macro %s at (%.2f, %.2f) is not where the plan puts it" % (name, box[0], box[1]))
     for channel in plan["channels"]:
         figures["channel_%s_um" % channel["name"].replace(" ", "_").replace("-", "_")] = channel["height"]
 
@@ -208,6 +229,7 @@ def main():
 
     # PINS
     pin_count = 0
+    pin_places = {}
     for item in statements(found["PINS"]):
         name = item.split()[1]
         if "+ SPECIAL" in item or "USE POWER" in item or "USE GROUND" in item:
@@ -221,6 +243,7 @@ def main():
         if layer.group(1) not in SIGNAL_LAYERS:
             failures.append("pin %s is on %s" % (name, layer.group(1)))
         x, y = um(place.group(2)), um(place.group(3))
+        pin_places[name] = (x, y)
         if keepout_box[0] <= x <= keepout_box[2] and keepout_box[1] <= y <= keepout_box[3]:
             failures.append("pin %s lies on the keep-out edge" % name)
         distances = {"left": x, "right": die_width - x, "bottom": y, "top": die_height - y}
@@ -229,12 +252,28 @@ def main():
             if fnmatch.fnmatch(name, pattern):
                 if side != wanted:
                     failures.append("pin %s is on the %s edge, not %s" % (name, side, wanted))
-                if wanted == "top" and x > plan["macro_field"]["west"]:
-                    failures.append("pin %s is not over the west region" % name)
+                if wanted == "right" and y > die_height / 2:
+                    failures.append("pin %s is not in the southern half of the east edge" % name)
                 break
         else:
             failures.append("pin %s has no side in the plan" % name)
     figures["signal_pins"] = pin_count
+
+    # CLOCK REACH
+    # Manhattan distance from the clk_core pin to every clock pin of a macro
+    # and to every clocked standard cell.
+    if "clk_core" not in pin_places:
+        failures.append("clk_core is not placed, so the clock reach cannot be measured")
+    elif not clock_points:
+        failures.append("no clock sinks found, so the clock reach cannot be measured")
+    else:
+        clock_x, clock_y = pin_places["clk_core"]
+        reach, farthest = max((abs(x - clock_x) + abs(y - clock_y), name) for name, x, y in clock_points)
+        figures["clock_reach_um"] = round(reach, 1)
+        figures["clock_reach_sink"] = farthest
+        figures["clock_sinks"] = len(clock_points)
+        if reach > REACH_LIMIT:
+            failures.append("clock sink %s lies %.0f um from clk_core, over %.0f" % (farthest, reach, REACH_LIMIT))
 
     # SCAN CHAINS
     net_sinks = defaultdict(list)
