@@ -381,9 +381,41 @@ A two-bit divide counter runs on clk_core. It has no reset and is loaded
 by ``div_sync``, which the chip drives high in the cycle before clk_fab
 and clk_smp rise together: ``phase`` becomes 0 at that edge and counts
 0, 1, 2, 3. The clk_smp gate is enabled in phase 3 and the clk_fab gate in
-phases 1 and 3. The clk_core tree goes through the same gate cell,
-enabled always, so all three clocks see the same cells. The divided
-clocks keep running and keep their phase through ``rst_n``.
+phases 1 and 3. The divided clocks keep running and keep their phase
+through ``rst_n``.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core reaches its tree without a gate. The two divider gates stand at
+the centre of the west region and are fed by the clk_core tree, which
+balances the divided trees to its own registers, gate delay included. At
+the slow corner a gate costs 0.35 to 0.63 ns, so the balance is measured
+at every synchronous crossing at both corners rather than assumed.
+
+The insertion delay follows the distance from the clk_core pin. With
+chained slews on the placement estimate, a clkbuf_16 hop costs about
+0.54 ns per 900 um at the slow corner (``scripts/clock_budget.py`` derives
+it from the Liberty tables)::
+
+   port and pin wire            0.33 ns
+   root buffer, first hop       0.45 ns
+   each further 900 um hop      0.54 ns
+   macro buffer and pin         0.39 ns
+   tap and two leaf levels      1.06 ns
+   divider gate                 0.40 ns
+
+A register 3.1 mm from the pin therefore needs about 3.5 ns at the
+placement estimate and a macro clock pin there about 2.8 ns, and every
+further millimetre costs about 0.6 ns. The
+floorplan holds the reach, the Manhattan distance from the clk_core pin
+to the farthest clock sink, to 4.1 mm, and keeps standard cells within
+3.1 mm of the pin (floorplan notes, section Clock reach).
+
+In mode shift every gate is open and clk_core is the only clock, so the
+divided registers and the clk_ts registers behind the scan clock mux
+belong to the clk_core domain. The clock report measures skew in shift
+over every register.
 
 Resets
 ~~~~~~
