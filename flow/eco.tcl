@@ -24,6 +24,28 @@ for {set round 1} {$round <= 2} {incr round} {
   report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_round$round.rpt
 
   global_route -start_incremental
+
+  # and2_0 beside o21ai_0 leaves an npc.2 notch. Each is swapped for the
+  # and2_1 of the same size, and its nets are routed again. Keeping the cell
+  # out of synthesis instead redrew the clock tree (runs 011 and 013).
+  if {$round == 1} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
+        continue
+      }
+      replace_cell [$inst getName] sky130_fd_sc_hd__and2_1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr swapped
+    }
+    puts "eco: $swapped and2_0 swapped for and2_1"
+  }
+
   repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -hold -hold_margin 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
