@@ -242,20 +242,35 @@ def check_block(words, kmode, kinit, flushed):
 
 
 # DRAIN ORDER
-def drain_order(queued, weights, current=0, taken=0):
-    """Channel of every block sent while the queues hold `queued` blocks and nothing new closes."""
+def drain_order(queued, weights, state=None):
+    """Channel of every block sent while the queues hold `queued` blocks and nothing new closes.
+
+    The drain takes from the lane other than the previous block's when both
+    lanes hold a block, and by weighted round robin within the lane. `state`
+    is (previous lane, current lane channel per lane, blocks taken in the
+    current visit per lane); the default is the state after reset.
+    """
     queued = list(queued)
+    lane_chans = len(queued) // 2
+    if state is None:
+        state = (1, [lane_chans - 1, lane_chans - 1], [max(weights) + 1] * 2)
+    previous, current, taken = state[0], list(state[1]), list(state[2])
     order = []
     while sum(queued):
-        if not (queued[current] and taken < weights[current] + 1):
+        waiting = [any(queued[2 * index + lane] for index in range(lane_chans)) for lane in (0, 1)]
+        lane = 1 - previous if waiting[0] and waiting[1] else waiting.index(True)
+        chan = 2 * current[lane] + lane
+        if not (queued[chan] and taken[lane] < weights[chan] + 1):
             step = 1
-            while not queued[(current + step) % len(queued)]:
+            while not queued[2 * ((current[lane] + step) % lane_chans) + lane]:
                 step += 1
-            current = (current + step) % len(queued)
-            taken = 0
-        order.append(current)
-        queued[current] -= 1
-        taken += 1
+            current[lane] = (current[lane] + step) % lane_chans
+            taken[lane] = 0
+            chan = 2 * current[lane] + lane
+        order.append(chan)
+        queued[chan] -= 1
+        taken[lane] += 1
+        previous = lane
     return order
 
 
@@ -353,8 +368,8 @@ def self_test(seed, streams):
         print("self-test: %d of 200 corrupted blocks passed" % (200 - caught))
         return False
 
-    order = drain_order([2, 0, 1, 3], [1, 0, 0, 0])
-    if order != [0, 0, 2, 3, 3, 3]:
+    order = drain_order([2, 0, 1, 3, 0, 1, 1, 0], [1, 0, 0, 0, 0, 2, 0, 0])
+    if order != [0, 3, 0, 5, 2, 3, 6, 3]:
         print("self-test: drain order %s" % order)
         return False
     print("self-test: %d blocks round-tripped, %d flush fills, 200 of 200 corruptions caught"
