@@ -2,49 +2,35 @@ Floorplan
 =========
 
 The die is a 3:2 rectangle with a keep-out for the chip PLL in its
-south-west corner. The eight SRAMs stand in two columns and four rows in
-the east half, flush with the east core edge, and the logic fills the west
-half and the channels between the macro rows. ``flow/floorplan.py``
-derives every number below from the synthesized netlist, the Liberty areas
-and the SRAM LEF, and the layout scripts read its output.
+south-west corner. The eight SRAMs stand in two columns and four rows just
+east of the keep-out, the lanes and the ingest fill the region west of
+them, and the drain sits east of them by the AXI pins. Standard cells are
+kept within 3.1 mm of the clk_core pin, which leaves the north-east corner
+empty. ``flow/floorplan.py`` derives every number below from the frozen
+outline, the synthesized netlist, the Liberty areas and the SRAM LEF, and
+the layout scripts read its output.
 
 Outline
 -------
 
-The outline is sized so that standard cells, taps and macros fill 45% of
-the core less the part of the keep-out that lies in the core. The cell
-area counts what the placed design will hold, not what synthesis gives.
-
-======================================  ==============  =====================================
-Item                                    Area (um2)      Source
-======================================  ==============  =====================================
-Synthesized cells (33,771)              477,255         netlist and slow Liberty
-Scan flip-flops (14,698 swapped)        92,133          scan twin less plain flop, per master
-Repair, port buffers, tree and hold     85,408          15% of the scanned cells
-Taps (57,400 estimated)                 71,818          rows less keep-out and macro rows
-Standard cells in total                 726,614
-Macros (8 x 683.1 x 416.54 um)          2,276,308       SRAM LEF
-======================================  ==============  =====================================
-
-The 15% allowance rests on the first placement. Repair for slew and load
-and the port buffers added 59,400 um2 (10.4% of the scanned cells) at
-global placement, which leaves 4.6% for the clock tree and the hold
-buffers of the fast corner. The tap count came out at 58,032 against
-57,400 estimated.
-
-With these areas the core less the keep-out must hold 6.68 mm2. The script
-starts from the die that this gives, grows its height in steps of 2 um and
-stops at the first die whose real core, cut to whole rows and sites, meets
-the target.
+The outline was fixed at RTL freeze, when it was sized for 45% utilization
+of the core less the keep-out at 64 channels. It has not moved since, so
+utilization follows the cell area.
 
 ==================  ===============================  =====================
 Figure              Value                            Note
 ==================  ===============================  =====================
-Die                 3,273.0 x 2,182.0 um             3:2
+Die                 3,273.0 x 2,182.0 um             3:2, 7.1417 mm2
 Core                3,252.66 x 2,159.68 um           at (10.12, 10.88) um
 Keep-out            655.04 x 546.72 um               south-west die corner
-Utilization         45.0% by estimate                44.6% at placement
+Utilization         44.2% by estimate                44.59% on the final layout (run 013)
 ==================  ===============================  =====================
+
+The estimate counts the synthesized cells (444,075 um2 at 56 channels),
+the scan flip-flops (84,355 um2 more than plain ones), 15% of the scanned
+cells for repair, port buffers, tree and hold buffers, the taps and the
+macros (2,276,308 um2). The floorplan check measures utilization on the
+placed and final layouts and fails outside 45% +- 1.
 
 The keep-out is a fifth of the die width by a quarter of its height,
 rounded up to the site and row grid. It carries a hard placement blockage
@@ -52,20 +38,40 @@ and a routing obstruction on li1 to met5. Rows are cut at its east edge,
 and also in the first row above it, whose lower rail would otherwise
 straddle the edge. The power grid and the pins stay out of it.
 
+Clock reach
+-----------
+
+The clk_core insertion delay grows with the distance from the pin, by
+about 0.6 ns a millimetre at the slow corner (specification, section
+Clock tree). The first layout put the macro field flush with the east
+edge, 4.2 mm from clk_core, and missed 3.5 ns. The field now starts
+140 um east of the keep-out, and rows end where their upper edge leaves
+3.1 mm of Manhattan distance from the clk_core pin, so no register can be
+placed beyond that.
+
+=====================================  ==========  ======================
+Figure                                 Value       Limit
+=====================================  ==========  ======================
+clk_core pin                           x 715.07    placed by script
+Farthest macro clock pin               3,180 um    4,100 um
+Farthest standard cell                 3,100 um    by the row ends
+Clock reach on the final layout        3,180 um    4,100 um, floorplan check
+=====================================  ==========  ======================
+
 Macro field
 -----------
 
 Each macro row holds one bank pair, with bits 31:0 in the west column and
-bits 63:32 in the east column. The columns are 60 um apart and the east
-column ends at the east core edge, so no sliver of row is left without a
-tap. Rows 0 and 2 are R0 and rows 1 and 3 are MX. In R0 the read data and
-``clk1`` leave the north edge and the write data the south edge, so the
-channel between rows 0 and 1 and the one between rows 2 and 3 carry read
-data, and the channel between rows 1 and 2 and the two margins carry write
-data and ``addr1[8:7]``.
+bits 63:32 in the east column. The columns are 80 um apart. Rows 0 and 2
+are R0 and rows 1 and 3 are MX. In R0 the read data and ``clk1`` leave
+the north edge and the write data the south edge, so the channel between
+rows 0 and 1 and the one between rows 2 and 3 carry read data, and the
+channel between rows 1 and 2 and the two margins carry write data and
+``addr1[8:7]``. In the top row, MX puts ``clk1`` on the south edge, which
+keeps the farthest clock pin 0.4 mm nearer the clk_core pin than R0.
 
 The column is stacked from the south core edge with a 60 um margin, then a
-100 um read channel, a 100 um write channel and another 100 um read
+100 um read channel, a 150 um write channel and another 100 um read
 channel. Columns of SRAMs have routed cleanly with each top edge 0.8 um
 above a multiple of 6.9 um, so each row is lifted onto that grid, which
 widens each gap by up to 6.9 um.
@@ -75,16 +81,17 @@ Channel           Planned     Placed
 ================  ==========  ===============
 Bottom margin     60 um       63.28 um
 Read, rows 0-1    100 um      100.96 um
-Write, rows 1-2   100 um      100.96 um
+Write, rows 1-2   150 um      156.16 um
 Read, rows 2-3    100 um      100.96 um
-Top margin        60 um       127.36 um
+Top margin        60 um       72.16 um
 ================  ==========  ===============
 
-Four rows and three channels take 2,086 um of the 2,160 um core height
-before the lift, and the script fails if the top margin falls under 60 um.
-Logic in the channels is held to 40% density during global placement, so
-the buses that cross the field keep room. The channel heights are to be
-confirmed against global-route overflow.
+With the drain east of the field, the write channel also carries the
+block manager's and the registers' traffic to the drain. At 100 um it
+overflowed at global route (706 nets across the east column, run 012).
+The wider channel, the 80 um column gap and a 25% density limit on logic
+in the channels during global placement cleared it. The script fails if
+the top margin falls under 60 um.
 
 Pins
 ----
@@ -93,15 +100,17 @@ Pins
 Ports                                    Edge    Range
 =======================================  ======  ==========================================
 ``ing_*``                                west    600 um centred on the core's mid-height
-``axis_*``                               east    the write channel, between the read channels
-``ahb_*``                                north   from half the keep-out width to 100 um
-                                                 short of the macro field
-``clk_core``, ``clk_ts``, resets,        south   160 um, starting 20 um east of the keep-out
-``div_sync``, ``scan_*``
+``axis_*``                               east    500 um from 60 um above the core's south edge
+``ahb_*``                                north   from half the keep-out width to the middle
+                                                 of the west macro column
+``clk_core``                             south   60 um east of the keep-out, placed first
+``clk_ts``, resets, ``div_sync``,        south   160 um, starting 20 um east of the keep-out
+``scan_*``
 =======================================  ======  ==========================================
 
 Pins are on met2 (north and south) and met3 (east and west). Signals are
-routed on met1 to met4 only.
+routed on met1 to met4 only. The floorplan check holds every port to its
+edge and the AXI pins to the southern half of the east edge.
 
 Power grid
 ----------
@@ -126,8 +135,10 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` reads the placed DEF and the flow settings
-and fails on a utilization outside 45% +- 3 points, a cell, supply shape,
+and fails on a utilization outside 45% +- 1 point, a cell, supply shape,
 pin or missing blockage in the keep-out, a pin on the wrong edge or layer,
-a macro in the wrong orientation, off the top-edge grid or outside the
-east half, a layer range other than met1 to met4, and anything other than
-eight closed scan chains that hold every scan flop.
+an AXI pin in the northern half, a macro in the wrong orientation, off the
+top-edge grid or away from the plan's place, a clock sink more than
+4.1 mm from the clk_core pin, a layer range other than met1 to met4, and
+anything other than eight closed scan chains that hold every scan flop.
+CI runs it on the placed design, and ``make signoff`` on the final layout.

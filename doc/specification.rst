@@ -339,31 +339,33 @@ opening sample is in stage L2.
 Size
 ----
 
-The plan estimated 34,400 cells before the clock tree and 38,000 placed.
-The first syntheses of the full RTL counted more, mostly in the block
+The plan estimated 34,400 cells before the clock tree and 38,000 placed,
+at 64 channels. The first syntheses counted more, mostly in the block
 manager, whose queue and descriptor tables are written through wide
-multiplexers. The planned size is corrected to the count below rather
-than the design changed. The limits allow twice the plan's figure.
+multiplexers, and the planned size was corrected to the counts rather
+than the design changed. At 56 channels the channel records and the
+drain's per-channel tables shrink by an eighth. The pool, the block
+manager's 128-entry tables and the eight macros do not change. Sizes are
+stated at the stage where they were counted, since the tree, hold repair
+and antenna diodes are added after placement.
 
-=====================================  ==========  ===========  ==================================
-Part (64 channels)                     Flip-flops  Cells        Source
-=====================================  ==========  ===========  ==================================
-Both lanes, records and datapaths      8,728       15,150       trial synthesis of one lane, x2
-Block manager                          3,113       12,699       trial synthesis of the unit
-Drain                                  1,462       5,407        trial synthesis of the unit
-Registers, counters and timestamp      694         2,047        trial synthesis of the units
-Ingest, flush, clocks and pool         about 700   about 1,000  flat synthesis less the above
-Whole design, flat synthesis           14,698      33,771       flow run 000
-Placed, with scan, port buffers and    14,698      42,174       flow run 000
-repair, before the clock tree
-Placed and routed, with the tree,      14,698      50,209       sign-off run 009
-hold and slew repair and diodes
-=====================================  ==========  ===========  ==================================
+=========================================  ==========  ===========  ==================================
+Stage                                      Flip-flops  Cells        Source
+=========================================  ==========  ===========  ==================================
+64 channels, flat synthesis                14,698      33,708       sign-off run 009
+64 channels, placed before the tree        14,698      42,174       flow run 000
+64 channels, placed and routed             14,698      50,209       sign-off run 009
+56 channels, flat synthesis                13,454      32,786       flow run 013
+56 channels, placed before the tree        13,454      41,243       flow run 013
+56 channels, placed and routed             13,454      47,091       flow run 013
+=========================================  ==========  ===========  ==================================
 
-Flat synthesis shares logic across units, so the unit figures add up to
-more than the whole. The corrected plan is about 42,000 placed cells
-before the clock tree and about 50,000 once routed, taps and fill not
-counted.
+Placed and routed counts leave out taps, fill and decap cells, and count
+the macros. The clock gates of the records are counted among the cells.
+Between synthesis and placement the 56-channel design gains 8,457 cells
+of port buffers and slew and timing repair, against 8,466 at 64 channels,
+so the placed count falls by less than the synthesized one. We did not
+look further into where those buffers sit.
 
 Clocks and resets
 -----------------
@@ -474,20 +476,50 @@ Longest code                      25 bits, so at most 3.75 Gb/s of codes
 Codes per block                   used bits exceed 935 of 960, so at least 38 codes
 Beats per block                   17 (header, timestamp, 15 code words) = 1,088 bits
 Worst output                      150e6 / 38 x 1,088 = 4.295 Gb/s, against 4.8 Gb/s (89.5% busy)
-Pool per lane                     64 blocks, 32 open at 64 channels
-Peak need per lane (lockstep)     32 open plus 32 queued = 64
-Drain of one burst                64 x 17 = 1,088 of the 1,216 cycles between bursts
-2 us of TREADY low                150 cycles: the last block leaves at cycle 1,238, reopening starts at 1,248
+Pool per lane                     64 blocks, 28 open at 56 channels
+Peak need per lane (lockstep)     28 open plus 28 queued = 56
+Drain of one burst                56 x 17 = 952 of the 1,064 cycles between bursts
+2 us of TREADY low                150 cycles
+Worst case found                  59 of 64 blocks per lane, no drop
 ================================  ==================================================
 
 With K_MODE 1, K_INIT 0 and full-scale random samples every code is an
-escape. Every channel then fills at the same rate, the blocks of a lane
-close within one group rotation, and a cycle model drops nothing at 64
-channels with the worst-placed 2 us stall. This is the bench's workload.
+escape. Every channel then fills at the same rate and the blocks of a lane
+close within one group rotation. This is the bench's workload.
 
-The pool does not cover every rate pattern. After a lockstep close with
-TREADY low, all 128 blocks are in use (64 open, 64 queued). If the
-decimators then send only group 0, its channels close again 148 cycles
-later, while the drain has freed about four blocks, so a few samples are
-dropped and counted and the next blocks carry the gap flag. The design
-review table lists this case as open.
+Rates need not be equal. A channel's next sample may come one clk_smp
+period after its last, so after a lockstep close and reopen the
+decimators may send one group alone. A lane then holds its open blocks,
+the blocks queued by the close and the blocks that the one group closes
+again before the drain has freed enough. At 64 channels that is 32 + 32 +
+4 against 64 blocks, and no drain or allocation order helps while TREADY
+is low. 56 is the largest multiple of 8 channels that rides it out.
+
+The project's cycle model (``model/pool_cycle.py``) follows the ingest
+slots, the lane pipeline, the queues, the drain's two-cycle search and
+block return cycle by cycle. Its search covers the 2 us stall at every
+cycle over more than a burst period, open blocks prefilled from 0 to 37
+codes, each group alone after a lockstep close, a greedy group order that
+feeds the channels nearest to closing, 300 random group sequences and
+valid masks, skewed weights (WEIGHT 1 or 3 on one parity and 0 on the
+other), drain gaps of one to three cycles per block, and a flush or
+``rst_n`` in the window. It repeats the bench's 64-channel ``uneven`` run
+exactly (57 samples dropped).
+
+========  ==================  =================  ==============  ===========
+Channels  Lockstep and stall  One group alone    Worst, any      Drops
+========  ==================  =================  ==============  ===========
+48        49 of 64            51 of 64           51 (54 gap 3)   0
+56        56 of 64            59 of 64           59 (62 gap 3)   0
+64        64 of 64            64 of 64           64              up to 58
+========  ==================  =================  ==============  ===========
+
+Drain gaps are outside this specification and are shown as margin. With
+three idle cycles per block the drain is slower than full-rate escapes
+and drops after about 8,500 cycles even at 56 channels. Both drain rules
+of `Control`_ and `Drain`_ are needed: with one round robin over all
+channels, WEIGHT 3 on the odd channels drops 223 samples at 56 channels,
+and a FLUSH right after a lockstep close followed by ENABLE drops 328 with
+TREADY high when ENABLE takes effect at once. The worst 56-channel
+pattern is replayed by the bench run ``worst``
+(``tests/cases/pool_worst.json``).
