@@ -256,22 +256,15 @@ signoff: final
 	exit $$status
 
 # HAND-OFF VIEWS
-# The timing views are written from a copy of the functional constraints
-# without the port driving cells, which would otherwise be counted into every
-# arc of the view.
-HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
+# handoff-views reads only the final files, so that it can run on a layout
+# copied from elsewhere without the stages being redone.
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_INPUTS = $(FINAL).odb $(FINAL).v $(FINAL).pg.v $(FINAL).gds $(FINAL).slow.spef \
+                 $(FINAL).fast.spef $(FLOW_OUT)/floorplan.json
+.PHONY: handoff handoff-views
 
 handoff: final
-	@mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/views.sdc
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then lib=$(LIB_SLOW); else lib=$(LIB_FAST); fi; \
-	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$$lib HANDOFF_SDC=$(HANDOFF)/views.sdc HANDOFF_DIR=$(HANDOFF) \
-	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL).gds $(FINAL).v $(FINAL).slow.spef $(FINAL).fast.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	cp $(BUILD)/flow/reports/clock/clock_report.rst $(HANDOFF)/ 2>/dev/null || \
-	  { echo "handoff: no clock report; run make clock-report"; exit 1; }
-	@ls -l $(HANDOFF)
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_INPUTS)
+	PNR_RUN="$(PNR_RUN)" HANDOFF=$(HANDOFF) PYTHON=$(PYTHON) scripts/handoff_views.sh

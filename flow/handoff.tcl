@@ -1,6 +1,5 @@
 set_thread_count $::env(NUM_CORES)
 set corner $::env(HANDOFF_CORNER)
-set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 set final $::env(FLOW_OUT)/final/$name
 
@@ -9,13 +8,11 @@ set final $::env(FLOW_OUT)/final/$name
 read_liberty $::env(HANDOFF_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $final.odb
-read_sdc $::env(HANDOFF_SDC)
 read_spef $final.$corner.spef
 
-# TIMING VIEW
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+# The hand-off constraints propagate the clocks, so the view carries the
+# latency of the routed tree.
+read_sdc $::env(HANDOFF_SDC)
 
-# ABSTRACT
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$name.lef
-}
+# TIMING VIEW
+write_timing_model -library_name ${name}_$corner $::env(HANDOFF_DIR)/${name}_$corner.lib

@@ -1,11 +1,11 @@
 #!/bin/bash
 set -euo pipefail
 
-build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS]}
+build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS] [REPORT_DIR]}
 limits=${2:-scripts/clock_limits.tcl}
 top=${DESIGN_NAME:-salida_agg}
 final=$build/flow/final
-reports=$build/flow/reports/clock
+reports=${3:-$build/flow/reports/clock}
 mkdir -p "$reports"
 rm -f "$reports"/*
 
@@ -46,14 +46,21 @@ for entry in "${runs[@]}"; do
     status=1
   fi
   if [ "$code" -le 1 ] && [ ! -s "$reports/$run.txt" ]; then
-    echo "clock_report: $run wrote no results" >&2
+    echo "clock_report: $run wrote no results, see $reports/$run.log" >&2
+    status=2
+  elif [ "$code" -eq 1 ] && ! grep -q " FAIL$" "$reports/$run.txt"; then
+    echo "clock_report: $run failed without a figure over its limit, see $reports/$run.log" >&2
     status=2
   fi
 done
 
 # TABLE
+# The table refuses a line that it can't read, and that fails the report.
 table=$reports/clock_report.rst
-cat "$reports"/*.txt 2>/dev/null | python3 scripts/clock_table.py > "$table"
+if ! cat "$reports"/*.txt 2>/dev/null | python3 scripts/clock_table.py > "$table"; then
+  echo "clock_report: the results could not be read into a table" >&2
+  status=2
+fi
 cat "$table"
 if [ "$status" -ne 0 ]; then
   echo "clock_report: FAIL" >&2

@@ -1,15 +1,19 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
-set results [open $::env(CLOCK_RESULTS) w]
+# Results go to a side file that takes its name only at the end, so that a
+# session that stops on an error leaves no results behind.
+set results [open $::env(CLOCK_RESULTS).part w]
 
 proc fail_read {what message} {
   puts stderr "clock_report: $what: $message"
   exit 2
 }
 
+# A pin that the clock doesn't reach reads as empty or as a huge number, and
+# either must stop the report rather than pass as a small figure.
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
-  if {$value eq "" || ![string is double $value]} {
+  if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e3} {
     fail_read "arrival" "no clock arrival at [get_full_name $pin]"
   }
   return $value
@@ -26,52 +30,89 @@ foreach key {skew insertion,clk_core insertion,clk_fab insertion,clk_smp crossin
 }
 
 # DESIGN
+# The parasitics are read ahead of the constraints, as sign-off does, so that
+# the port budgets of the constraints are set against the routed tree.
 if {[catch {
   read_liberty $::env(CLOCK_LIBERTY)
   read_liberty $::env(CLOCK_MACRO_LIBERTY)
   read_verilog $::env(CLOCK_NETLIST)
   link_design $::env(CLOCK_TOP)
+  read_spef $::env(CLOCK_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(CLOCK_SDC)
-  read_spef $::env(CLOCK_SPEF)
 } message]} {
   fail_read "design" $message
 }
 
 # SINKS
 # Every register and macro clock pin counts, by the clocks that reach it in
-# this mode. Clock gate cells are part of the tree, not sinks.
+# this mode. Clock gate cells are part of the tree, not sinks. A register that
+# no clock reaches stops the report, since its latency would be left out.
 set sinks [dict create]
+set clock_pin [dict create]
+set unclocked {}
+set sink_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match "*dlclkp*" [get_property $cell ref_name]]} {
     continue
   }
-  foreach clock [get_property $pin clocks] {
+  incr sink_pins
+  dict lappend clock_pin [get_full_name $cell] $pin
+  set clocks [get_property $pin clocks]
+  if {$clocks eq ""} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  foreach clock $clocks {
     dict lappend sinks [get_name $clock] $pin
   }
 }
-if {[dict size $sinks] == 0} {
-  fail_read "sinks" "no register clock pin has a clock"
+if {[llength $unclocked] > 0} {
+  fail_read "sinks" "[llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
+}
+foreach clock [all_clocks] {
+  if {![dict exists $sinks [get_name $clock]]} {
+    fail_read "sinks" "clock [get_name $clock] reaches no register"
+  }
+}
+puts "$mode $corner: $sink_pins clock pins of [dict size $clock_pin] registers and macros"
+
+# In shift every gate is open and the clk_ts registers take clk_core through
+# the scan clock mux, so clk_core must reach every register, and its skew is
+# taken across all of them.
+if {$mode eq "shift"} {
+  set reached [expr {[dict exists $sinks clk_core] ? [llength [dict get $sinks clk_core]] : 0}]
+  if {$reached != $sink_pins} {
+    fail_read "sinks" "in shift clk_core reaches $reached of $sink_pins register clock pins"
+  }
 }
 
 proc check {figure clock value limit_value} {
   global results mode corner failures
-  set status [expr {$value <= $limit_value ? "pass" : "FAIL"}]
-  if {$status ne "pass"} {
+  if {$limit_value eq "-"} {
+    set status info
+    set shown_limit -
+  } else {
+    set status [expr {$value <= $limit_value ? "pass" : "FAIL"}]
+    set shown_limit [format %.3f $limit_value]
+  }
+  if {$status eq "FAIL"} {
     incr failures
   }
-  puts $results [format "%s %s %s %s %.3f %.3f %s" $mode $corner $figure $clock $value $limit_value $status]
-  puts [format "%-6s %-5s %-10s %-20s %7.3f ns  limit %5.2f  %s" $mode $corner $figure $clock $value $limit_value $status]
+  puts $results [format "%s %s %s %s %.3f %s %s" $mode $corner $figure $clock $value $shown_limit $status]
+  puts [format "%-6s %-5s %-10s %-24s %7.3f ns  limit %5s  %s" $mode $corner $figure $clock $value \
+    $shown_limit $status]
 }
 set failures 0
 
-# SKEW AND INSERTION
-set synchronous {clk_core clk_fab clk_smp}
-foreach clock [lsort [dict keys $sinks]] {
+proc spread {pins} {
   set earliest ""
   set latest ""
-  foreach pin [dict get $sinks $clock] {
+  set total 0.0
+  foreach pin $pins {
     set time [arrival $pin]
+    set total [expr {$total + $time}]
     if {$earliest eq "" || $time < $earliest} {
       set earliest $time
       set earliest_pin $pin
@@ -81,12 +122,61 @@ foreach clock [lsort [dict keys $sinks]] {
       set latest_pin $pin
     }
   }
+  return [list $earliest $earliest_pin $latest $latest_pin [expr {$total / [llength $pins]}]]
+}
+
+# SKEW AND INSERTION
+set synchronous {clk_core clk_fab clk_smp}
+foreach clock [lsort [dict keys $sinks]] {
+  lassign [spread [dict get $sinks $clock]] earliest earliest_pin latest latest_pin
   puts [format "%s: %d sinks, earliest %.3f at %s, latest %.3f at %s" $clock \
     [llength [dict get $sinks $clock]] $earliest [get_full_name $earliest_pin] \
     $latest [get_full_name $latest_pin]]
   check skew $clock [expr {$latest - $earliest}] $limit(skew)
   if {$clock in $synchronous} {
     check insertion $clock $latest $limit(insertion,$clock)
+  } else {
+    check insertion $clock $latest -
+  }
+  check earliest $clock $earliest -
+}
+
+# PORT REGISTERS
+# The registers on the paths from and to each interface's ports, with the
+# clock that they take in this mode.
+set interfaces {
+  ingest {ing_sample* ing_group* ing_valid*} {}
+  axi {axis_tready} {axis_tdata* axis_tvalid axis_tlast}
+  ahb {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready} {ahb_hrdata* ahb_hreadyout ahb_hresp}
+}
+foreach {interface inputs outputs} $interfaces {
+  set registers [dict create]
+  set points [get_fanout -from [get_ports $inputs] -endpoints_only -flat]
+  if {$outputs ne ""} {
+    lappend points {*}[get_fanin -to [get_ports $outputs] -startpoints_only -flat]
+  }
+  foreach point $points {
+    set cell [get_full_name [get_cells -of_objects $point]]
+    if {![dict exists $clock_pin $cell]} {
+      continue
+    }
+    foreach pin [dict get $clock_pin $cell] {
+      foreach clock [get_property $pin clocks] {
+        dict set registers [get_name $clock] [get_full_name $pin] $pin
+      }
+    }
+  }
+  if {[dict size $registers] == 0} {
+    fail_read "ports" "no register on the $interface ports"
+  }
+  dict for {clock pins} $registers {
+    lassign [spread [dict values $pins]] earliest earliest_pin latest latest_pin mean
+    puts [format "%s ports on %s: %d registers, earliest %.3f at %s, latest %.3f at %s, mean %.3f" \
+      $interface $clock [dict size $pins] $earliest [get_full_name $earliest_pin] $latest \
+      [get_full_name $latest_pin] $mean]
+    check port-earliest $interface:$clock $earliest -
+    check port-mean $interface:$clock $mean -
+    check port-latest $interface:$clock $latest -
   }
 }
 
@@ -94,6 +184,7 @@ foreach clock [lsort [dict keys $sinks]] {
 # Each timed path from a register of one synchronous clock to a register of
 # another is taken, and the launch arrival is compared with the capture
 # arrival at the two clock pins.
+set crossed {}
 foreach launch $synchronous {
   foreach capture $synchronous {
     if {$launch eq $capture || ![dict exists $sinks $launch] || ![dict exists $sinks $capture]} {
@@ -152,11 +243,21 @@ foreach launch $synchronous {
       puts "$launch to $capture: no register to register path, $port_paths from ports, $bound_paths bounds"
       continue
     }
+    lappend crossed [lsort [list $launch $capture]]
     puts [format "%s to %s: %d paths (and %d from ports, %d bounds), worst %.3f from %s" $launch \
       $capture $paths $port_paths $bound_paths $worst $worst_path]
     check crossing "$launch>$capture" [expr {abs($worst)}] $limit(crossing)
   }
 }
 
+# clk_core exchanges data with both divided clocks, so a mode that has them
+# and finds no such path has lost its crossings.
+foreach divided {clk_fab clk_smp} {
+  if {[dict exists $sinks $divided] && [lsearch -exact $crossed [lsort [list clk_core $divided]]] < 0} {
+    fail_read "crossing" "no register path between clk_core and $divided"
+  }
+}
+
 close $results
+file rename -force $::env(CLOCK_RESULTS).part $::env(CLOCK_RESULTS)
 exit [expr {$failures > 0 ? 1 : 0}]
