@@ -58,6 +58,9 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_TREE_SLEW        = 0.38
 export CTS_LEAF_SLEW        = 0.30
 export CTS_WEAK_LEAF_SLEW   = 0.16
+# Bound of the leaf sizing in the post-route ECO, at the slow corner on the
+# extracted wires: 0.25 ns there came to 143 ps at the typical corner.
+export CTS_ROUTED_LEAF_SLEW = 0.25
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
 export SLEW_MARGIN          = 20

@@ -46,6 +46,45 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $swapped and2_0 swapped for and2_1"
   }
 
+  # Leaf drivers whose register clock pins are over CTS_ROUTED_LEAF_SLEW at
+  # the slow corner are sized up a step, which keeps the pins within 150 ps
+  # at the typical corner. The placement estimate misses the few leaves that
+  # routing lengthens.
+  set leaves 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $::env(CTS_ROUTED_LEAF_SLEW)} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set larger ""
+    foreach cell [get_lib_cells ${family}*] {
+      if {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> step] && $step > $size
+          && ($larger eq "" || $step < $larger)} {
+        set larger $step
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [$driver getName] $family$larger
+      incr leaves
+    }
+  }
+  puts "eco round $round: $leaves clock leaf drivers sized up"
+
   repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -hold -hold_margin 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
