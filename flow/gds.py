@@ -63,8 +63,12 @@ def main():
         drawing = layout.layer(layer_number, 20)
         top.shapes(drawing).insert(top.shapes(pin))
 
-    # Only the top and what it calls are written.
-    layout.write(args.out, db.SaveLayoutOptions())
+    # Only the top and what it calls are written. The cell GDS files bring
+    # every library cell, and the rest would stand as extra top cells.
+    save = db.SaveLayoutOptions()
+    save.clear_cells()
+    save.select_cell(top.cell_index())
+    layout.write(args.out, save)
     print("gds: wrote %s with %d cells" % (args.out, len(list(top.called_cells())) + 1))
 
 
