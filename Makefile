@@ -245,14 +245,17 @@ final-checks:
 
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails
-# if any of them did.
+# if any of them did. SIGNOFF_FLAGS passes --release or --record to the
+# sign-off run.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	@status=0; \
 	scripts/clock_report.sh $(BUILD) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

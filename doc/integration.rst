@@ -1,85 +1,162 @@
 Salida-AGG integration notes
 ============================
 
-Salida-AGG is one hard block, ``salida_agg``, of about 3,273 x 2,182 um in
-sky130hd, with eight SRAM macros inside. These notes give what the chip
-team needs to place it, clock it, reset it and power it. The ports and
-registers themselves are specified in the interface specification.
+Salida-AGG is one hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
+sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
+64 channels. These notes give what the chip team needs to place, clock,
+reset, power and time it. The ports and registers are specified in the
+interface specification. The figures come from the final layout of run
+013 and the sign-off runs named with them; ``make handoff`` writes the
+views they describe into ``build/handoff``.
 
-Clocks
-------
+Channels
+--------
 
-The chip supplies two clocks. ``clk_core`` comes from the chip PLL at
-75 MHz and ``clk_ts`` from the recorder time reference at 10 MHz, with no
-relation between them. Inside the block, clk_fab (37.5 MHz) and clk_smp
-(18.75 MHz) are made by clock gates on clk_core, so their rising edges fall
-on clk_core rising edges. The chip fabric and the decimators run on
-dividers of their own with the same ratios, and the block's dividers must
-keep the same phase as theirs.
-
-``div_sync`` sets that phase. It is a clk_core input and must be high for
-the clk_core cycle that ends at a rising edge where the chip's clk_fab and
-clk_smp rise together. The chip can drive it every fourth cycle, or only
-once before ``rst_n`` is released, because the divide counter has no
-reset and keeps its phase through ``rst_n``. The pin only loads two flops
-beside the south pins, and the chip may use half of the clk_core period
-for its own path to it.
-
-The clock tree is held to an insertion delay from the ``clk_core`` pin of
-at most 3.5 ns to clk_core sinks and 4.0 ns to clk_fab and clk_smp sinks. Port delays below
-count from the mean clock arrival at the port registers, so the chip side
-of each budget must allow for that insertion delay.
-
-Port budgets
-------------
-
-Each port is timed on its own clock. The share in the table is the part
-of the period that the chip may use outside the block, as input or output
-delay. Minimum external delay is 0 on every port, and the block meets hold
-with it. Every input is modelled as driven by ``sky130_fd_sc_hd__buf_4``
-and every output as loaded with 20 fF.
-
-=============================================  =====  ========  =====================  =================
-Ports                                          Side   Clock     Budget                 External delay
-=============================================  =====  ========  =====================  =================
-``ing_*``                                      west   clk_smp   45% of 53.333 ns       24.0 ns
-``axis_*``                                     east   clk_core  55% of 13.333 ns       7.33 ns
-``ahb_*``                                      north  clk_fab   40% of 26.667 ns       10.67 ns
-``div_sync``                                   south  clk_core  50% of 13.333 ns       6.67 ns
-``scan_in``, ``scan_out``                      south  clk_core  30% of 40 ns (shift)   12.0 ns
-``rst_n``, ``ts_rst_n``                        south  none      asynchronous
-=============================================  =====  ========  =====================  =================
-
-The ingest and AXI ports pass through a register next to the pin, except
-``axis_tready``, which feeds only the output FIFO's ready logic. On the AHB
-port, HREADYOUT and HRESP are registers loaded from the unregistered
-``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``. These three inputs
-therefore have the longest path inside the block of all AHB inputs.
+The decimators send one word of eight samples per clk_smp cycle with a
+3-bit group index. Sample ``i`` of a word of group ``g`` is channel
+``8g+i``. Groups 0 to 6 carry channels 0 to 55, which the block codes and
+sends. A word of group 7 (recorder channels 56 to 63) is dropped and
+counted in DROP_WORDS, so those eight channels need another path on the
+chip. Even channels are coded in one lane and odd channels in the other,
+and the drain alternates between the lanes whenever both have a block.
 
 Pins and floorplan
 ------------------
 
-The outline is a 3:2 rectangle. Signal pins are on met1 to met4.
+=======================================  ======  =====  ==========================================
+Ports                                    Edge    Layer  Place (um from the die's south-west corner)
+=======================================  ======  =====  ==========================================
+``ing_*``                                west    met3   y 790 to 1,391
+``axis_*``                               east    met3   y 71 to 571
+``ahb_*``                                north   met2   x 328 to 1,137
+``clk_core``                             south   met2   x 715.07
+``clk_ts``, ``rst_n``, ``ts_rst_n``,     south   met2   x 675 to 835
+``div_sync``, ``scan_*``
+``VDD``, ``VSS``                         top     met5   horizontal straps, 1.6 um wide, 40.8 um pitch
+=======================================  ======  =====  ==========================================
 
-* West: ingest, above the keep-out, near mid-height.
-* East: AXI4-Stream, at mid-height, toward the storage controller.
-* North: AHB-Lite, over the west half, where the register block sits.
-* South: ``clk_core``, ``clk_ts``, ``rst_n``, ``ts_rst_n``, ``div_sync``
-  and the scan ports, just east of the keep-out.
+The south-west corner, 655.04 x 546.72 um, is kept out for the chip PLL.
+The block puts no cells, routes, straps or pins there on any layer, and
+the abstract leaves it open, so the PLL may use every layer in it and
+route its clock straight to the ``clk_core`` pin 60 um east of its edge.
+The n-well of the standard cells at the row ends reaches 0.19 um past
+the keep-out edge, as it does past every cell outline, so the PLL's own
+spacing rules apply from there.
 
-The south-west corner is kept out for the chip PLL. It is a fifth of the
-width by a quarter of the height (about 634 x 529 um). The block puts no
-cells, routes, straps or pins there on any layer, so the chip can place
-the PLL in it and route its clock straight to the ``clk_core`` pin.
+The north-east corner of the block holds no standard cells: rows end
+3.1 mm from the ``clk_core`` pin to keep the clock tree short. The
+abstract still covers it on met1 to met4.
+
+Power
+-----
+
+The supply pins are the met5 straps, which run across the core but not
+over the keep-out. The chip grid joins them from above. Inside, met4
+straps every 56 um feed the met1 rails and join each macro's supply ring.
+
+The block's static IR drop is held to 3% per rail. The sign-off run
+computes it at the power of the bench's workload, with 6 mW for each SRAM
+macro. The chip's own drop adds to the block's, so the chip grid must
+stay within what is left of the total.
+
+Clocks
+------
+
+``clk_core`` comes from the chip PLL at 75 MHz and ``clk_ts`` from the
+recorder time reference at 10 MHz, with no relation between them. Inside
+the block, clk_fab (37.5 MHz) and clk_smp (18.75 MHz) are made by clock
+gates on clk_core, so their rising edges fall on clk_core rising edges.
+The chip fabric and the decimators run on dividers of their own with the
+same ratios, and the block's dividers must keep the same phase as theirs.
+
+``div_sync`` sets that phase. It is a clk_core input that must be high in
+the clk_core cycle that ends at a rising edge where the chip's clk_fab
+and clk_smp rise together. The chip may drive it every fourth cycle, or
+only once before ``rst_n`` is released, since the divide counter has no
+reset and keeps its phase through ``rst_n``. A pulse in another phase
+while the block runs moves clk_fab and clk_smp at once and can shorten
+one of their periods, for which the AHB and ingest paths are not timed.
+The phase should therefore be set before the block is enabled and then
+left alone, or pulsed only in its own phase.
+
+clk_core reaches its registers without a gate, and the two divider gates
+sit at the centre of the west region, fed by the clk_core tree. The
+clock report (``make clock-report``, run 013) gives these latencies from
+the ``clk_core`` pin, with extracted parasitics:
+
+==============================  ====================  ====================
+Figure                          Slow corner           Fast corner
+==============================  ====================  ====================
+clk_core registers              2.798 to 3.178 ns     1.020 to 1.160 ns
+clk_fab registers               2.963 to 3.094 ns     1.096 to 1.153 ns
+clk_smp registers               2.899 to 2.997 ns     1.056 to 1.111 ns
+clk_ts registers (from clk_ts)  1.323 to 1.484 ns     0.468 to 0.546 ns
+Worst crossing difference       0.177 ns              0.061 ns
+Skew in shift, every register   0.380 ns              0.140 ns
+==============================  ====================  ====================
+
+In shift the clk_ts registers are clocked from clk_core through the scan
+clock mux, and their tree is balanced to the clk_core registers, so the
+shift skew above covers all 13,470 register and macro clock pins.
+
+Port timing
+-----------
+
+Each port is timed on its own clock with a budget that is a share of the
+clock period, counted from the mean clock arrival at the port registers.
+Minimum external delay is 0. Every input is modelled as driven by
+``sky130_fd_sc_hd__buf_4`` and every output as loaded with 20 fF.
+
+==========================  =====  ========  =====================  ======================  ======================
+Ports                       Side   Clock     Budget                 Port registers, slow    Port registers, fast
+==========================  =====  ========  =====================  ======================  ======================
+``ing_*``                   west   clk_smp   45% of 53.333 ns       2.952 / 2.978 / 2.997   1.090 / 1.102 / 1.111
+``axis_*``                  east   clk_core  55% of 13.333 ns       2.929 / 2.957 / 3.000   1.075 / 1.090 / 1.100
+``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.963 / 3.075 / 3.094   1.096 / 1.144 / 1.153
+``div_sync``                south  clk_core  50% of 13.333 ns       as clk_core
+``scan_in``, ``scan_out``   south  clk_core  30% of 40 ns (shift)   as clk_core
+``rst_n``, ``ts_rst_n``     south  none      asynchronous
+==========================  =====  ========  =====================  ======================  ======================
+
+Port-register latencies are earliest, mean and latest, in ns from the
+``clk_core`` pin. The chip must deliver each interface's clock at the
+far end (the decimators, the fabric, the storage controller) with the
+same latency as the mean above, or shift its budget by the difference.
+The ingest and AXI ports pass through a register next to the pin, except
+``axis_tready``, which feeds only the output FIFO's ready logic. HREADYOUT
+and HRESP are registers loaded from the unregistered ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready``, so these three inputs have the
+longest path inside the block of all AHB inputs.
+
+The hand-off constraints give these delays as numbers, one file for each
+mode and corner, because the mean arrival that they count from differs
+by about 1.9 ns between the corners. They were derived in timer sessions
+on the final netlist and parasitics, one corner each: each port's budget
+was added to the late and early arrival of its reference register for
+-max and -min input delay, and subtracted for output delay. The timer
+adds the latency from the ``clk_core`` pin to the clk_fab and clk_smp
+gate outputs itself, since those clocks are generated there, so that
+latency is taken out of their delays. A last session with the written
+files matches the worst setup and hold slack of the original constraints
+at every port within 0.1 ps, in both modes at both corners, and
+``make handoff`` fails above 1 ps.
+
+The timing views were written with propagated clocks, one corner per
+session, from constraints without driving cells. They time ``ing_*`` and
+``ahb_*`` against clk_core only, and drop the two exceptions that use
+``-through`` or ``-to`` (the ``scan_in`` to clk_ts pair and the clk_ts to
+clk_core pair), so the chip must add those and the clock ratios of its
+own fabric and decimators.
 
 Resets
 ------
 
 ``rst_n`` resets the clk_core, clk_fab and clk_smp domains, and
-``ts_rst_n`` resets the clk_ts domain. Both are asynchronous at the pins.
-``rst_n`` is asserted and released through a two-stage synchronizer in
-each of its three domains, and ``ts_rst_n`` asserts the clk_ts domain at
-once and is released through a synchronizer on clk_ts.
+``ts_rst_n`` resets the clk_ts domain. Both are asynchronous at the pins
+and may be asserted and released in either order. ``rst_n`` is asserted
+and released through a two-stage synchronizer in each of its three
+domains, and ``ts_rst_n`` asserts the clk_ts domain at once and is
+released through a synchronizer on clk_ts.
 
 =============  ==============================  ===========================================
 Reset          Minimum low time                Reason
@@ -88,68 +165,52 @@ Reset          Minimum low time                Reason
 ``ts_rst_n``   2 clk_ts periods (200 ns)       the release synchronizer is cleared
 =============  ==============================  ===========================================
 
-A reset of ``rst_n`` alone:
-
-* empties the coder lanes, the queues and the drain, and returns every
-  block to the free lists,
-* clears the counters, the sequence numbers and the registers,
-* cuts off a block that is being sent, so ``axis_tvalid`` falls without
-  ``axis_tlast`` and the receiver must discard the partial block,
-* leaves the divided clocks running in phase and the timestamp counting.
+A reset of ``rst_n`` alone empties the coder lanes, the queues and the
+drain, returns every block to the free lists, and clears the counters,
+the sequence numbers and the registers. A block that is being sent is cut
+off: ``axis_tvalid`` falls without ``axis_tlast``, and the receiver must
+discard the partial block. The divided clocks keep running in phase and
+the timestamp keeps counting.
 
 A reset of ``ts_rst_n`` alone restarts the timestamp from 0. The core
 keeps its last timestamp until it has two agreeing samples of the new
 count, so block timestamps can step back across such a reset.
 
-While in reset, the AHB slave holds HREADYOUT high and answers every
-transfer with a two-cycle ERROR. A transfer whose address phase ends at
-the first or second clk_fab edge at which ``rst_n`` is seen high gets
-ERROR, and from the third edge on transfers are served.
-A fabric master should therefore wait three clk_fab cycles after
-``rst_n`` is released, or retry on ERROR.
+===========================  ==================================================================
+After the end of             First access
+===========================  ==================================================================
+``rst_n``, AHB               a transfer whose address phase ends at the third clk_fab edge at
+                             which ``rst_n`` is seen high; earlier ones get a two-cycle ERROR
+``rst_n``, ingest            words are used once software has set ENABLE and STATUS.RUNNING is 1
+``rst_n``, AXI               ``axis_tvalid`` stays 0 until a block has filled
+``ts_rst_n``                 none needed; the new count reaches block headers 3 to 5 clk_core
+                             cycles after it first changes
+===========================  ==================================================================
 
 Starting and stopping
 ---------------------
 
 Software starts the block by writing CTRL with ENABLE set, and stops it
 by clearing ENABLE. A flush (FLUSH written while ENABLE is 0) closes every
-open block, so that a stopped recording leaves nothing behind in the pool.
-Every block it closes is queued at once. Under full-scale traffic the pool
-is then nearly empty, and channels that reopen straight away find no free
-block, so their first samples are dropped, counted in DROP_SAMPLES and
-flagged in the next block's header. To avoid that, software should wait
-until FREE_BLOCKS shows at least 32 free blocks in each lane before it
-sets ENABLE again.
+open block, so that a stopped recording leaves nothing behind in the
+pool. ENABLE written as 1 takes effect only when the flush has ended and
+every queued block has been taken by the drain, and STATUS.ENABLE_PENDING
+shows the wait. Words that arrive meanwhile are ignored and not counted,
+so the decimators need not stop.
 
 Timestamp
 ---------
 
 The core timestamp follows the clk_ts count with a lag of 3 to 5 clk_core
-cycles (40 to 67 ns), which is less than one clk_ts period. Up to one
-cycle passes before the first synchronizer stage samples a new count.
-Three more go to the second stage, the second sample that the agreement
-check needs, and the Gray to binary conversion. A fifth is added when the
-first stage resolves to the old value.
-
-Power
------
-
-The supply pins of the block are its met5 horizontal straps, which run
-across the whole core but not over the keep-out. The chip grid connects to
-them from above. Inside, met4 vertical straps feed the standard cells and
-join each macro's supply ring.
-
-The static IR drop inside the block is held to 3% per rail at the
-workload's power. That figure takes 6 mW for each SRAM macro (48 mW for
-eight) and about 25 mW of logic. The chip's own drop adds to it, so the
-chip grid must stay within what remains of its total budget.
+cycles (40 to 67 ns), which is less than one clk_ts period.
 
 Scan
 ----
 
-The block has two modes. In ``func`` the scan ports are static at 0. In
-``shift`` both ``scan_mode`` and ``scan_en`` are 1 and ``clk_core`` runs
-at 25 MHz (40 ns).
+In mode ``shift`` both ``scan_mode`` and ``scan_en`` are 1 and
+``clk_core`` runs at 25 MHz (40 ns). The tester must hold ``rst_n`` high
+and ``div_sync`` low while shifting. ``clk_ts`` and ``ts_rst_n`` are not
+used in shift.
 
 ===========  ===  =====  =============================================
 Port         Dir  Width  Function
@@ -160,9 +221,12 @@ scan_in      in   8      chain inputs
 scan_out     out  8      chain outputs
 ===========  ===  =====  =============================================
 
-In shift the three clock gates are forced on, so every flop runs on
-clk_core. The clk_ts domain is also clocked from clk_core, through a clock
-mux, and the reset synchronizers are bypassed so that ``rst_n`` drives
-every reset directly. ``rst_n`` must therefore be high while shifting.
-There are eight chains, stitched by location after the first global
-placement, and no chain ends on the first stage of a synchronizer.
+In shift the clock gates are forced on, so every flop runs on clk_core.
+The clk_ts domain is clocked from clk_core through the clock mux, and the
+reset synchronizers are bypassed so that ``rst_n`` drives every reset.
+The eight chains are stitched by location after the first global
+placement. Chain 4 holds 1,795 flops, including the 130 of the clk_ts
+branch at its start, and the others 1,665 or 1,666, so a full load takes
+1,795 shift cycles. No chain ends on the first stage of a synchronizer.
+``make scan-shift`` passes a pattern through all eight chains of the
+final netlist.

@@ -22,6 +22,9 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 009-signoff-freeze     2026-12-25  sign-off      +0.712     0.000      0.068     n/a                 n/a    3.030 mm2, 43%
 010-drc-lvs            2026-12-25  DRC, LVS      n/a        n/a        n/a       n/a                 1      3.030 mm2, 43%
 011-npc-fix-trial      2026-12-25  GDS           +1.006     0.000      0.036     n/a                 n/a    n/a
+012-clock-reach        2026-12-25  GDS           +1.496     0.000      0.092     0 edges             n/a    n/a
+013-channels-56        2026-12-25  GDS           +0.731     0.000      0.083     0 edges             n/a    2.978 mm2, 42%
+014-signoff-layout-56  2026-12-25  sign-off      +0.814     0.000      0.068     n/a                 0      2.978 mm2, 42%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
