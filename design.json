@@ -28,21 +28,21 @@
     "top": "salida_agg_tb",
     "files": ["tb/salida_codec_pkg.sv", "tb/salida_agg_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/pool_worst.json"],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=stall",
       "+test=uneven",
-      "+test=resets",
-      "+test=axi_reset",
-      "+test=ahb",
+      "+test=weights",
+      "+test=worst",
+      "+test=enable_wait,enable_flush",
+      "+test=resets,axi_reset +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=ahb,kchange",
       "+test=flush",
-      "+test=enable_flush",
-      "+test=kchange",
       "+test=random",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=refill"
     ]
   },

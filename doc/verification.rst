@@ -20,10 +20,11 @@ or in a netlist. Scan inputs are held at 0.
 
 * **Decimators.** A new word is launched just after each edge at which
   clk_smp rises and held for four cycles. Words rotate over a set of
-  groups, follow per-channel scripts, or take random groups and valid
-  masks. Sample styles are full scale, full scale with every difference at
-  least 5 (every code an escape at k = 0), small noise, random walks,
-  ramps and mixtures.
+  groups, follow per-channel scripts, replay a list of groups and valid
+  masks, or take random groups and valid masks. Words of group 7 can be
+  put among the traffic, each with at least one valid bit. Sample styles
+  are full scale, full scale with every difference at least 5 (every code
+  an escape at k = 0), small noise, random walks, ramps and mixtures.
 * **AHB-Lite master.** Transfers are pipelined back to back. The bench also
   plays a second slave with wait states, so the block sees ``ahb_hready``
   low with its own select high. HREADY is the block's HREADYOUT while the
@@ -32,9 +33,27 @@ or in a netlist. Scan inputs are held at 0.
   high in fixed windows.
 
 Every sample sent is queued for its channel as certain (sent while the
-core runs) or optional (sent while ENABLE changes). Words sent during a
-flush with ENABLE set are sorted once STATUS shows the flush has ended.
-A reset of ``rst_n`` empties the queues, since it discards every block.
+core runs) or optional (sent while ENABLE changes). After a write of
+ENABLE = 1 the bench reads STATUS until RUNNING is 1 and holds the words
+sent meanwhile. Those launched more than 10 cycles before the last read
+without RUNNING ended are taken as ignored, those launched more than 4
+cycles after the first read with RUNNING ended as certain, and the few
+between as optional. A reset of ``rst_n`` empties the queues, since it discards every
+block.
+
+A run may chain several tests (``+test=resets,axi_reset``). Each test ends
+with the block stopped, flushed and drained, and the next starts from
+there with its registers as the last test wrote them.
+
+The RTL's assertions are turned off at time 0 and turned on at the
+clk_core edge after the bench has seen all four domains enter reset
+(clk_core and clk_smp at the second edge of their clock with ``rst_n``
+low, clk_fab at the third, clk_ts when ``ts_rst_n`` is low). Before that a
+domain's state is whatever the simulator started with, so an assertion
+could fire on it. Verilator applies ``$asserton`` and ``$assertoff`` to
+the whole design whatever scope they name, and the sign-off bench check
+forbids naming a scope inside the design, so the domain whose reset acts
+last turns on the assertions of all four.
 
 Checks
 ------
@@ -44,36 +63,48 @@ Checks
   bit for bit: all fifteen words for a full block, and up to the end of
   the padding for a flushed one. A full block must meet the close rule at
   its last code and a flushed block must not. The decoded samples must
-  follow the samples sent to that channel, in order. Skipped certain
-  samples are drops, and are allowed only in the ``uneven`` run, where
-  the gap flag must be set exactly on the block after them.
-* **Headers.** Marker, reserved zeros, per-channel sequence numbers from
-  0 after reset, the flush flag only after an accepted FLUSH and at most
-  one flushed block per channel and flush, and K_MODE and K_INIT as they
-  stood within 8 cycles before to 24 cycles after the opening sample was
-  launched.
+  follow the samples sent to that channel, in order, so a sample of a word
+  that should have been ignored fails the check as surely as a lost one.
+  Skipped certain samples are drops, and are allowed only in the
+  ``refill`` run, where the gap flag must be set exactly on the block after
+  them.
+* **Headers.** Marker, reserved zeros, a channel below 56, per-channel
+  sequence numbers from 0 after reset, the flush flag only after an
+  accepted FLUSH and at most one flushed block per channel and flush, and
+  K_MODE and K_INIT as they stood within 8 cycles before to 24 cycles after
+  the opening sample was launched.
 * **Timestamp.** Word 0 must lie between the bench's own clk_ts count 16
   cycles before the opening sample's launch, less 6, and its count 16
   cycles after. The window spans the synchronizer, the agreement check
   and a reset of ``ts_rst_n``.
 * **Stream.** TVALID, TDATA and TLAST hold until TREADY, change only at
   clk_core rising edges, and TVALID is 0 while the core is in reset. Each
-  block is 17 beats with TLAST on the last. In runs where k is fixed at 0
-  the bench predicts every close, and the drain must not idle while a
-  block closed more than 28 cycles ago has not started.
+  block is 17 beats with TLAST on the last.
+* **Drain.** In runs where k is fixed at 0 and every sample is certain,
+  the bench predicts every close. The drain must not idle while a block
+  whose closing sample was launched more than 28 cycles ago has not
+  started. Two blocks in a row from one lane are allowed only if no block
+  of the other lane whose closing sample was launched 28 cycles or more
+  before the first header is still unsent at the second header.
 * **AHB-Lite.** With no transfer of the block in its data phase, HREADYOUT
   is 1 and HRESP is 0. Writes take no wait state, reads exactly one, and
   an ERROR takes two cycles. HREADYOUT and HRESP change only at clk_fab
   edges. A transfer whose address phase ends at the first or second
   clk_fab edge after ``rst_n`` rises, or while the fab domain is in reset,
-  must get ERROR. Read data is compared with a register model.
+  must get ERROR. Read data is compared with a register model, in which
+  bits 31:16 of WEIGHT3 and ID (0x00380200) are read-only.
 * **Flush.** Every FLUSH write that the register model accepts is
   followed by a STATUS read whose address phase directly follows the
   write's, and that read must show FLUSH_BUSY.
-* **End of run.** Every run stops its traffic, clears ENABLE, flushes and
+* **Enable.** While the bench waits for RUNNING after a write of
+  ENABLE = 1, every STATUS read but the one right behind the write must
+  show ENABLE_PENDING, and a read with RUNNING must show neither
+  ENABLE_PENDING nor FLUSH_BUSY.
+* **End of run.** Every test stops its traffic, clears ENABLE, flushes and
   drains. No certain sample may be left, STATUS must be 0, FREE_BLOCKS
-  0x00400040, DROP_WORDS 0, and DROP_SAMPLES and BLOCKS_SENT must equal
-  what the bench counted.
+  0x00400040, DROP_SAMPLES and BLOCKS_SENT must equal what the bench
+  counted, and DROP_WORDS must lie between the group 7 words sent while
+  the core ran and those plus the ones sent while ENABLE changed.
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
 with ``BENCH FAIL`` after 60,000 cycles.
@@ -81,69 +112,107 @@ with ``BENCH FAIL`` after 60,000 cycles.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The ids in the last column are
-the findings of the design review table.
+Each run is selected by ``+test=NAME``, and the ids in the last column are
+the findings of the design review table. The runs are those of
+``design.json``, which holds at most twelve, so some chain two tests.
+Two runs start from random register and memory contents
+(``+verilator+rand+reset+2`` with ``+verilator+seed+2`` and ``+3``) with
+the assertions on.
 
-================  ======================================================================  ==========
-Run               What it does and checks                                                 Review
-================  ======================================================================  ==========
-``workload``      K_MODE 1, K_INIT 0, every group at full rate with full-scale samples.   R1
-                  Measures samples per cycle and output rate over three block periods
-                  of 1,216 cycles in steady state. No drop, no idle drain.
-``stall``         The workload with TREADY low for 150 cycles, starting 900 cycles        R1
-                  after a burst's first close, so it ends while that burst drains. No
-                  drop, no idle drain after TREADY returns. Then channel 37 alone at
-                  full rate with weight 0: three closes with TREADY low, which must
-                  leave back to back, and the take against close sweep below.
-``uneven``        TREADY low across a lockstep close, then group 0 alone. Drops must      S1
-                  equal DROP_SAMPLES, which is then cleared, and gap flags must be
-                  exact. Prints ``FIGURE dropped_samples``.
-``resets``        Starts out of reset with unknown state. ``rst_n`` alone at 8 cycles     R2, R4, S3
-                  and longer, released in each clk_smp phase, ``ts_rst_n`` alone at 2
-                  clk_ts periods, both together. ``div_sync`` moves to the next phase
-                  during reset, and stops after a single pulse in one round. A write
-                  in the first, second or third clk_fab cycle after release.
-``axi_reset``     ``rst_n`` falls at eight points of a clk_core cycle while a block is    S3
-                  on the stream, with random TREADY.
-``ahb``           Reset values, read-back of every writable register, reserved bits,      R4, R6, R11
-                  read-only registers, 8, 16 and 64-bit sizes, IDLE and BUSY with
-                  HSEL high, another slave's transfers with wait states, unmapped
-                  addresses, BLOCKS_SENT clear, TIME_LO and TIME_HI, and 30 pipelined
-                  transfers across ``rst_n``. DROP_WORDS stays 0 with all groups used.
-``flush``         Three flushes with k fixed at 0. Channel c is scripted to fill c of     R3
-                  the open word in words 2 to 4, then in word 14 (fills from 40 write
-                  word 15 as all ones), then c mod 40 in word 15. 192 flushed blocks.
-                  Then 24 flushes of one channel each, filled to 40 to 63 bits in
-                  words 1 to 14, and a second FLUSH write right behind the first.
-``enable_flush``  Full traffic with adaptive k. FLUSH with ENABLE set is ignored. Then    S2
-                  CTRL and FLUSH are written back to back, FLUSH_BUSY is read, ENABLE
-                  is set during the flush and must take effect only at its end.
-``kchange``       Adaptive k on small, mixed and full-scale signals, with K_MODE and      R5
-                  K_INIT written six times while running and once across a flush.
-``random``        Drain order first, in two rounds. With TREADY low, up to 24 channels    R1
-                  get 1 to 4 blocks each, and the order after TREADY rises must be the
-                  weighted round robin of the specification. Then random groups,
-                  valid masks, weights, K settings and TREADY.
-``refill``        The workload, flushed 300 cycles after a burst's close with ENABLE      S1, S2
-                  set again during the flush. Drops must equal DROP_SAMPLES and gap
-                  flags must be exact. A second round clears DROP_SAMPLES and
-                  BLOCKS_SENT 24 times while samples drop and blocks leave.
-================  ======================================================================  ==========
+================================  =================================================================  ============
+Run                               What it does and checks                                            Review
+================================  =================================================================  ============
+``workload``                      K_MODE 1, K_INIT 0, every group at full rate with full-scale       R1
+                                  samples. Measures samples per cycle and output rate over three
+                                  block periods of 1,064 cycles in steady state. No drop, no idle
+                                  drain.
+``stall``                         The workload with TREADY low for 150 cycles, starting 900 cycles   R1
+                                  after a burst's first close, so it ends while that burst drains.
+                                  No drop, no idle drain after TREADY returns. Then channel 37
+                                  alone at full rate with weight 0: three closes with TREADY low,
+                                  which must leave back to back, and the take against close sweep
+                                  below.
+``uneven``                        TREADY low across a lockstep close (318 cycles, from 124 cycles    S1
+                                  before it), then group 0 alone, then every group again. No drop.
+``weights``                       WEIGHT 1 on the odd channels and 0 on the even ones, the           V1
+                                  reverse, and 3 on the odd ones. For each, a lockstep close under
+                                  full traffic, then group 0 alone for 1,600 cycles, once with
+                                  TREADY always high and once low for 150 cycles from the close.
+                                  No drop, and the lanes alternate.
+``worst``                         Replays ``tests/cases/pool_worst.json``, the worst 56-channel      S1
+                                  pattern of the pool cycle model: its words, weights, k settings
+                                  and TREADY window. No drop. FREE_BLOCKS is read throughout, and
+                                  the blocks in use must not exceed the model's peak.
+``enable_wait``                   Under full traffic: a lockstep close, the reopen, ENABLE = 0,      V2, R11
+                                  FLUSH 60 cycles later and ENABLE = 1 12 cycles after that, once
+                                  with TREADY always high and once low for 150 cycles from the
+                                  close, with one word in ten of group 7 from ENABLE = 0 on.
+                                  ENABLE_PENDING must show until the drain has taken every block
+                                  queued before the write, at most one of those blocks may leave
+                                  after RUNNING is read as 1, and RUNNING must follow within 40
+                                  cycles of the last. Words sent while pending must be ignored and
+                                  not counted. Two bursts follow with no drop.
+``enable_flush``                  Full traffic with adaptive k. FLUSH with ENABLE set is ignored.    S2
+                                  Then CTRL and FLUSH are written back to back, FLUSH_BUSY is read,
+                                  and ENABLE is set during the flush and must take effect only once
+                                  the flush has ended and no block is queued.
+``resets``                        ``rst_n`` alone at 8 cycles and longer, released in each clk_smp   R2, R4, S3
+                                  phase, ``ts_rst_n`` alone at 2 clk_ts periods, both together.
+                                  ``div_sync`` moves to the next phase during reset, and stops
+                                  after a single pulse in one round. A write in the first, second
+                                  or third clk_fab cycle after release. Runs 24 cycles out of
+                                  reset from the start state before the first reset.
+``axi_reset``                     ``rst_n`` falls at eight points of a clk_core cycle while a block  S3
+                                  is on the stream, with random TREADY.
+``ahb``                           Reset values, read-back of every writable register, reserved       R4, R6
+                                  bits, read-only registers, 8, 16 and 64-bit sizes, IDLE and BUSY
+                                  with HSEL high, another slave's transfers with wait states,
+                                  unmapped addresses, BLOCKS_SENT clear, TIME_LO and TIME_HI, and
+                                  30 pipelined transfers across ``rst_n``.
+``kchange``                       Adaptive k on small, mixed and full-scale signals, with K_MODE     R5
+                                  and K_INIT written six times while running and once across a
+                                  flush, after which ENABLE waits for the queues to empty.
+``flush``                         Three flushes with k fixed at 0. Channel c is scripted to fill c   R3
+                                  of the open word in words 2 to 4, then c + 8 in word 14 (fills
+                                  from 40 write word 15 as all ones), then c mod 40 in word 15.
+                                  168 flushed blocks. Then 24 flushes of one channel each, filled
+                                  to 40 to 63 bits in words 1 to 14, and a second FLUSH write right
+                                  behind the first.
+``random``                        Drain order first, in two rounds. With TREADY low, up to 24        R1, R11
+                                  channels get 1 to 4 blocks each, and the order after TREADY rises
+                                  must follow the lane alternation and each lane's weighted round
+                                  robin. Then one word in five of group 7 among every other group
+                                  at full rate, with DROP_WORDS read exactly. Then random groups
+                                  (one word in twenty of group 7), valid masks, weights, K settings
+                                  and TREADY.
+``refill``                        The workload with TREADY low for 900 cycles from a lockstep        S1
+                                  close, so the next burst finds too few free blocks. Drops must
+                                  equal DROP_SAMPLES and gap flags must be exact. A second round
+                                  clears DROP_SAMPLES and BLOCKS_SENT 24 times while samples drop
+                                  and blocks leave.
+================================  =================================================================  ============
 
-The run list in ``design.json`` adds ``random`` with a second seed.
+The twelve runs of ``design.json`` are ``workload``, ``stall``,
+``uneven``, ``weights``, ``worst``, ``enable_wait,enable_flush``,
+``resets,axi_reset`` from random start seed 2, ``ahb,kchange``,
+``flush``, ``random``, ``random +seed=2`` from random start seed 3, and
+``refill``.
 
 Drain order
 ~~~~~~~~~~~
 
 The order is predictable only while every block is queued before TREADY
-rises. The first round starts from reset, so the drain's search starts at
-channel 0. The second round uses channels 24 to 47 and starts from the
-state in which the first round left the drain, which the model carries
-over. Its weights are written after every block has closed, while the
-eight channels of group 6 code zeros throughout, too few to close a block.
-The drain takes its first block or two while the others are still
-closing, so up to three early choices are taken as seen, under the weights
-in force at the time, and every later choice must match the model.
+rises. The first round starts from reset, so the drain starts with the
+even lane and both lanes' searches at lane channel 0. Channels 0 and 1
+close their first blocks in the same cycle, so the first block must be
+channel 0's. The second round uses channels 24 to 47 and starts from the
+state in which the first round left the drain (each lane's current channel
+and count, and the lane of the last block), which the model carries over.
+Its weights are written after every block has closed, while the eight
+channels of group 6 code zeros throughout, too few to close a block. The
+drain takes its first block or two while the others are still closing, so
+up to three early choices are taken as seen, under the weights in force
+at the time, and every later choice must match the model.
 
 Collision cases
 ~~~~~~~~~~~~~~~
@@ -151,18 +220,18 @@ Collision cases
 The protocol models found three cases, and each has its own check.
 
 * **Second all-ones word.** The three flush rounds of ``flush`` already
-  write the second all-ones word (fills 40 to 63 in words 2 to 4, and
-  word 15 after word 14), but with all 64 blocks closing together the
+  write the second all-ones word (fills 40 to 55 in words 2 to 4, and
+  word 15 after word 14), but with all 56 blocks closing together the
   drain takes those blocks long after the second flush round. The 24
   single-channel flushes leave nothing else queued, so the drain takes
   the block at once and reads the next word within about 17 cycles of the
-  close, before a second round 32 cycles later. A block closed in the
+  close, before a second round 28 cycles later. A block closed in the
   first round would show a stale word there, which the word-by-word
   comparison catches.
 * **Search wraps to the current channel.** Channel 37 alone, with weight
   0, closes three or more blocks while TREADY is low. Every block after
-  the first needs the search to come back to channel 37, and the drain
-  must not idle while one is queued.
+  the first needs the odd lane's search to come back to its lane channel
+  18, and the drain must not idle while one is queued.
 * **Take and close on a one-block queue.** TREADY is low while channel 37
   closes a block every 152 cycles, and high for 17 cycles in every 153,
   60 times. Each window must carry exactly one block, so the drain is
@@ -220,72 +289,143 @@ and the SRAM model. The SRAM model prints every access unless its
       tb/salida_codec_pkg.sv tb/salida_agg_tb.sv
     obj_dir/salida_agg_tb +test=workload +period_ns=13.333
 
-The same files also run in the four-state simulator (see ``tools/``).
+The run ``worst`` reads ``tests/cases/pool_worst.json`` and must start in
+the repository's root. The same files also run in the four-state simulator
+(see ``tools/``).
 
 Results
 -------
 
-All runs were measured in Verilator on the RTL of this commit, with the
-RTL's own assertions on.
+All runs were measured by the sign-off bench check in Verilator on the RTL
+of this commit, with the RTL's assertions on (``signoff run
+signoff/salida_agg.toml --only lock,design,bench,coverage``). Time is the
+simulator's processor time. Blocks are those the bench checked, flushed
+ones included.
 
-==================  =======  =========  ======  ================================
-Run                 Cycles   Blocks     Time    Result
-==================  =======  =========  ======  ================================
-workload            8,416    384        0.23 s  pass
-stall               17,685   388        0.42 s  pass
-uneven              5,682    232        0.14 s  pass, 57 samples dropped
-resets              4,444    73         0.11 s  pass
-axi_reset           3,744    32         0.10 s  pass
-ahb                 2,165    56         0.06 s  pass
-flush               13,394   216        0.33 s  pass, idle flush 72 cycles
-enable_flush        4,613    128        0.11 s  pass
-kchange             4,682    106        0.12 s  pass
-random              9,888    173        0.23 s  pass
-random, seed 2      11,226   204        0.28 s  pass
-refill              10,948   476        0.27 s  pass, 397 samples dropped twice
-==================  =======  =========  ======  ================================
+=====================================  =======  ======  ======  ==============================================
+Run                                    Cycles   Blocks  Time    Result
+=====================================  =======  ======  ======  ==============================================
+workload                               7,384    336     0.19 s  pass
+stall                                  16,869   348     0.29 s  pass
+uneven                                 4,936    208     0.11 s  pass, no drop
+weights                                27,184   1,152   0.54 s  pass, no drop in any of the six cases
+worst                                  5,177    224     0.18 s  pass, no drop, at most 58 and 59 blocks in use
+enable_wait, enable_flush              17,942   560     0.31 s  pass, ENABLE pending 1,764 and 1,900 cycles
+resets, axi_reset, random start 2      8,159    107     0.14 s  pass
+ahb, kchange                           7,019    157     0.12 s  pass
+flush                                  12,286   192     0.15 s  pass, idle flush 64 cycles
+random                                 11,810   189     0.17 s  pass, 104 words of group 7 counted
+random, seed 2, random start 3         13,182   204     0.22 s  pass, 99 words of group 7 counted
+refill                                 10,976   392     0.22 s  pass, 237 samples dropped in each round
+=====================================  =======  ======  ======  ==============================================
 
-The workload gives 2.0000 samples per cycle and 4.2948 Gb/s, against
-the expected 64 x 1,088 bits per 1,216 cycles (4.2947 Gb/s at 13.333 ns).
-The model's cross-check of the ``+dump`` logs of ``stall``, ``flush``,
-``random`` and ``refill`` agrees with the bench on every block and on the
-794 dropped samples. In the second round of ``refill``, 15 of the 24
-DROP_SAMPLES clears fell among drops. Every new check was seen to fail once
-with a deliberately wrong expectation.
+The workload gives 2.0000 samples per cycle and 4.2948 Gb/s. At 56
+channels each channel gets a sample every seven clk_smp cycles rather than
+every eight, but the ingest still carries 2 samples per clk_core cycle and
+every block still holds 38 escapes, so the expected figures are 2.0 and
+56 x 1,088 bits per 1,064 cycles, 4.2948 Gb/s at 13.333 ns (4.2947 Gb/s at
+exactly 150 Msample/s). Coverage over all runs is 99.35% of lines (613 of
+617) and 97.06% of branches (231 of 238). What is left is the saturation
+of DROP_SAMPLES and DROP_WORDS and the reset muxes of mode shift.
 
-From random start states (``+verilator+rand+reset+2``, seeds 2 and 3)
-every run passes only with ``+verilator+noassert``. With the RTL's
-assertions on, one of them fails at the first clk_core edge, before the
-reset synchronizers have asserted the reset (``u_drain.beats_apart``,
-``u_flush.stopped_during_flush`` or ``u_blocks`` free-list checks,
-depending on the seed). This was seen with the bench of the previous
-commit as well.
+In ``worst`` the fewest free blocks read were 6 in the even lane and 5 in
+the odd lane, 1,261 cycles after word 0, against the model's peak of 59
+in use in each lane at cycle 1,250. In ``enable_wait`` RUNNING was read 1
+and 3 cycles after the header of the last block queued before the write
+(TREADY always high, and low for 2 us), and no such block left after it. In ``refill`` 11 of the 24 DROP_SAMPLES clears
+fell among drops.
 
-The new phases of ``stall``, ``flush``, ``random`` and ``refill`` have not
-yet been run in the four-state simulator. The other runs passed there on
-the previous bench.
+Every run also passes from random start states with the assertions on
+(``+verilator+rand+reset+2`` with ``+verilator+seed+2`` and ``+3``). With
+the assertions left on from time 0, ``u_drain.beats_apart`` fires at the
+first clk_core edge from both seeds.
+
+All twelve runs pass in the four-state simulator from an unknown start,
+and the two random-start runs also pass there from random two-state
+starts of the design with seeds 2 and 3. Without the gating, the random
+start fails there too, on an immediate assertion of ``agg_lane``.
+
+The model's cross-check of the ``+dump`` logs (``make model-check``)
+agrees with the bench on every block of all twelve runs, 4,069 blocks in
+all, and on the 474 dropped samples of ``refill``. It first reported the
+group 7 words of ``random`` and ``enable_wait`` as samples never sent on
+channels 56 to 63, because the model still took group 7 as a group of
+channels; the model now drops such words as the block does.
+
+Each new check was seen to fail once with a deliberately wrong
+expectation in a copy of the bench:
+
+===============================================  ==================================================  ================
+Check                                            Wrong expectation                                   Run
+===============================================  ==================================================  ================
+ID                                               0x00400100                                          ``ahb``
+WEIGHT3 bits 31:16 read 0                        the written value                                   ``ahb``
+DROP_WORDS after group 7 among the traffic       one more word                                       ``random``
+DROP_WORDS at the end of a test                  one less room for optional words                    ``random``
+group 7 words carry no channel                   taken as group 0                                    ``random``
+no drop                                          one sample more sent on channel 3                   ``uneven``, ``weights``, ``worst``, ``enable_wait``
+even lane first after reset                      odd lane first                                      ``random``
+drain order with lane alternation                lane kept while both hold blocks                    ``random``
+two blocks in a row from one lane                other lane always counted as holding a block        ``stall``
+header channel below 56                          below 48                                            ``workload``
+ENABLE_PENDING while not running                 ENABLE_PENDING 0                                    ``enable_wait``
+RUNNING without ENABLE_PENDING or FLUSH_BUSY      ENABLE_PENDING 1                                    ``enable_wait``
+STATUS after ENABLE = 0 and FLUSH                ENABLE_PENDING 1                                    ``enable_flush``
+words ignored while pending                      taken as certain                                    ``enable_wait``
+words taken once running                         ignored for 40 cycles more                          ``enable_wait``
+queued blocks left after RUNNING                 RUNNING seen 300 cycles earlier                     ``enable_wait``
+RUNNING soon after the last queued block         40 cycles before it                                 ``enable_wait``
+ENABLE waits while blocks are queued             10,000 status reads                                 ``enable_wait``
+blocks in use within the model's peak            two less in the even lane                           ``worst``
+pattern file as written for 56 channels          64 channels                                         ``worst``
+DROP_SAMPLES after the overflow                  one more                                            ``refill``
+===============================================  ==================================================  ================
+
+The ``worst`` run started outside the repository's root fails, since it
+cannot read its pattern.
 
 Sign-off mutants
 ----------------
 
-With these runs the sign-off mutant check catches 49 of its drawn mutants,
-among them the flush start moved one clk_core cycle late, which fails the
-STATUS read right behind the FLUSH write. One survives: the even lane's
-pool write enable of pair 0 stuck at 1, which rewrites the row last
-written with the data last written while the lane is idle. That row
-holds the same data, and a block is read only after its owner has written
-every word that a decoder needs, so no port can show the difference.
+With these runs the sign-off mutant check (``signoff run
+signoff/salida_agg.toml --only design,bench,mutants``) catches all 30
+mutants of its general draw and 19 of the 20 in control logic. One more
+control mutant was proved equivalent, and one of each draw was set aside
+by rule (a reset mux of mode shift and an idle SRAM input). The
+numbering moved with the 56-channel RTL, and the survivor that was 107 is
+now 109: the even lane's pool write enable of bank pair 0 stuck at 1
+(``even_valid_q && (even_pair_q == pair[0])`` in ``agg_pool``).
+
+While the even lane is idle, that mutant rewrites the row it wrote last
+with the data it wrote last. The row already holds that data, and a block
+is read only after its owner has written every word that a decoder needs,
+so no port can show the difference. The runs do make the drain read such
+a row while the stuck enable writes it: with the mutant, the kit's SRAM
+model prints its warning of a write and a read on one address in 9 of the
+12 runs (28 times in ``flush``), and never without it. The model still
+returns the stored word, and neither the bench nor the sign-off check can
+see the warning, so the mutant survives. A macro model that returned
+unknown data for a read that meets a write on its row would show it.
 
 Not covered
 -----------
 
-* An out-of-range group. At 64 channels every 3-bit group is valid.
+* A word of group 7 with no valid bit. The specification does not say
+  whether it counts in DROP_WORDS, and the bench never sends one.
+* With the present RTL, two blocks in a row from one lane occur only while
+  channel 37 runs alone in ``stall``, where the even lane holds nothing.
+  The lane check was seen to fail on the 64-channel drain's single round
+  robin in ``weights``.
+* The assertions of a domain whose reset acts early wait for the domain
+  whose reset acts last, at most 9 cycles at the start of a run.
+* Pool use is read through FREE_BLOCKS every 5 to 6 cycles in ``worst``,
+  so a peak of one cycle can be missed.
 * A counter clear that keeps the count of its own cycle, which looks the
   same as one more cycle of counter latency.
 * The drain order while blocks close during the choices. It is checked
   only where every block is queued before TREADY rises.
 * The samples around the end of a flush in ``refill``. The decimators stop
-  before ENABLE is cleared and start again once STATUS shows the flush has
-  ended, so that every drop can be counted. The words sent while ENABLE
-  changes are covered by ``enable_flush``.
+  before ENABLE is cleared, so that every drop can be counted. The words
+  sent while ENABLE changes are covered by ``enable_wait`` and
+  ``enable_flush``.
 * Netlists, scan shift and the reset X-check, which have their own runs.
