@@ -5,7 +5,7 @@ import random
 import sys
 
 # FORMAT CONSTANTS
-CHANNELS = 64
+CHANNELS = 56
 WORD_BITS = 64
 CODE_WORDS = 15
 CODE_BITS = CODE_WORDS * WORD_BITS
@@ -399,6 +399,9 @@ def cross_check(path):
     def check(cycle, beats):
         nonlocal blocks, dropped
         header = unpack_header(beats[0])
+        if header["chan"] >= CHANNELS:
+            fail(cycle, "header names channel %d of %d" % (header["chan"], CHANNELS))
+            return
         record = channels[header["chan"]]
         if header["marker"] != MARKER or header["reserved"]:
             fail(cycle, "bad header %016x" % beats[0])
@@ -440,6 +443,9 @@ def cross_check(path):
             kind, cycle = fields[1], fields[2]
             if kind == "WORD":
                 group, valid, status = int(fields[3]), int(fields[4], 16), fields[5]
+                # A group beyond the last is dropped and counted, not coded.
+                if group >= CHANNELS // 8:
+                    continue
                 for lane_index in range(8):
                     if valid >> lane_index & 1 and status in "co":
                         sample = signed16(int(fields[6 + lane_index], 16))
