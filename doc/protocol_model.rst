@@ -29,9 +29,10 @@ a flush leave fewer than 25 bits in a word below the last one.
   leaves the choice free.
 * A flush may start in any state. Samples then stop, as they do while
   ENABLE is 0, and the drain goes on.
-* The drain uses the weighted round robin of the specification, section
-  Drain, with channel 0 at weight 1 and the others at 0. It may take the
-  next block before its return message has been delivered.
+* The drain alternates between the lanes when both have a block queued
+  and uses the weighted round robin of the specification, section Drain,
+  within each lane, with channel 0 at weight 1 and the others at 0. It may
+  take the next block before its return message has been delivered.
 
 It checks that every block is in exactly one place (free list, one open
 record, one queue or the drain), that only the channel holding a block
@@ -49,7 +50,8 @@ the slot counter of the ingest, the four-stage lane loop (record read in
 L0, free block taken in L2, pool write and record write-back in L3), the
 free lists, the pool write register one cycle ahead of the macro, the
 next-block, head, tail and empty tables, the drain with its take, read
-register and return register, and the weighted round robin state. Each
+register and return register, the lane of the last take and each lane's
+weighted round robin state. Each
 cycle chooses the slot's sample, whether a code fills its word, which
 free block is taken and whether the output FIFO has room, which is the
 only stall the specification states. The lane loop has no stall and no
@@ -108,8 +110,8 @@ that changes from run to run with two threads.
 =========================  =========  =====  ===============================================
 Run                        States     Time   Result
 =========================  =========  =====  ===============================================
-message model              867,750    40 s   no error
-cycle model                281,846    33 s   no error
+message model              2,493,042  139 s  no error
+cycle model                944,826    120 s  no error
 flush closes in round one             < 1 s  read of a word that this fill never wrote, 8 steps
 search skips current                  < 1 s  drain waits while a block is queued, 11 steps
 plain queue update                    4 s    a block in no place, 17 cycles

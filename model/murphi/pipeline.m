@@ -72,8 +72,9 @@ var
   age: array[block_t] of age_t;          -- blocks of the same channel closed after this one
 
   -- DRAIN
-  visit_chan: chan_t;
-  visit_count: 0..WEIGHT_MAX+1;
+  last_lane: lane_t;                     -- lane of the last block taken
+  visit_chan: array[lane_t] of chan_t;   -- each lane's current channel
+  visit_count: array[lane_t] of 0..WEIGHT_MAX+1;
   sending: boolean;
   send_block: block_t;
   send_word: word_t;
@@ -230,8 +231,11 @@ begin
     queue_empty[c] := true;
   end;
 
-  visit_chan := 0;
-  visit_count := 0;
+  last_lane := LANES - 1;
+  for l: lane_t do
+    visit_chan[l] := global_chan(l, 0);
+    visit_count[l] := 0;
+  endfor;
   sending := false;
   undefine send_block;
   undefine send_word;
@@ -267,6 +271,7 @@ var
   close_chan: array[lane_t] of chan_t;
   close_block: array[lane_t] of block_t;
   take_valid: boolean;
+  take_lane: lane_t;
   take_chan: chan_t;
   take_block: block_t;
   found: boolean;
@@ -318,15 +323,21 @@ begin
   -- DRAIN
   take_valid := false;
   if !sending & exists d: chan_t do !queue_empty[d] endexists then
+    -- The lane other than the last one's goes first when both have a block,
+    -- then the weighted round robin over that lane's channels.
+    take_lane := (last_lane + 1) % LANES;
+    if !(exists d: chan_t do !queue_empty[d] & d % LANES = take_lane endexists) then
+      take_lane := last_lane;
+    end;
     found := false;
-    if !queue_empty[visit_chan] & visit_count < weight(visit_chan) + 1 then
+    if !queue_empty[visit_chan[take_lane]] & visit_count[take_lane] < weight(visit_chan[take_lane]) + 1 then
       found := true;
-      take_chan := visit_chan;
+      take_chan := visit_chan[take_lane];
     else
       for offset: 1..CHANNELS do
-        if !found & !queue_empty[(visit_chan + offset) % CHANNELS] then
+        if !found & offset % LANES = 0 & !queue_empty[(visit_chan[take_lane] + offset) % CHANNELS] then
           found := true;
-          take_chan := (visit_chan + offset) % CHANNELS;
+          take_chan := (visit_chan[take_lane] + offset) % CHANNELS;
         end;
       end;
     end;
@@ -505,12 +516,13 @@ begin
   end;
 
   if take_valid then
-    if take_chan = visit_chan & visit_count < weight(visit_chan) + 1 then
-      visit_count := visit_count + 1;
+    if take_chan = visit_chan[take_lane] & visit_count[take_lane] < weight(visit_chan[take_lane]) + 1 then
+      visit_count[take_lane] := visit_count[take_lane] + 1;
     else
-      visit_chan := take_chan;
-      visit_count := 1;
+      visit_chan[take_lane] := take_chan;
+      visit_count[take_lane] := 1;
     end;
+    last_lane := take_lane;
     sending := true;
     send_block := take_block;
     send_word := 0;

@@ -49,8 +49,9 @@ var
 
   -- DRAIN
   weight: array[chan_t] of weight_t;
-  visit_chan: chan_t;
-  visit_count: 0..WEIGHT_MAX+1;
+  last_lane: lane_t;                     -- lane of the last block taken
+  visit_chan: array[lane_t] of chan_t;   -- each lane's current channel
+  visit_count: array[lane_t] of 0..WEIGHT_MAX+1;
   sending: boolean;
   send_block: block_t;
   send_word: word_t;
@@ -265,8 +266,11 @@ begin
   for c: chan_t do
     weight[c] := (c = 0 ? WEIGHT_MAX : 0);
   end;
-  visit_chan := 0;
-  visit_count := 0;
+  last_lane := LANES - 1;
+  for l: lane_t do
+    visit_chan[l] := l;
+    visit_count[l] := 0;
+  endfor;
   sending := false;
   undefine send_block;
   undefine send_word;
@@ -376,30 +380,43 @@ rule "drain takes a block"
 var
   found: boolean;
   pick: chan_t;
+  lane: lane_t;
+  candidate: chan_t;
   span: 0..CHANNELS;
 begin
+  -- The lane other than the last one's goes first when both have a block.
+  lane := (last_lane + 1) % LANES;
+  if !(exists c: chan_t do !queue_empty[c] & chan_lane(c) = lane endexists) then
+    lane := last_lane;
+  end;
+
+  -- Weighted round robin over the lane's channels, in lane channel order.
   found := false;
-  if !queue_empty[visit_chan] & visit_count < weight[visit_chan] + 1 then
+  if !queue_empty[visit_chan[lane]] & visit_count[lane] < weight[visit_chan[lane]] + 1 then
     found := true;
-    pick := visit_chan;
-    visit_count := visit_count + 1;
+    pick := visit_chan[lane];
+    visit_count[lane] := visit_count[lane] + 1;
   else
-    span := SEARCH_SKIPS_CURRENT ? CHANNELS - 1 : CHANNELS;
+    span := SEARCH_SKIPS_CURRENT ? CHANNELS - LANES : CHANNELS;
     for offset: 1..CHANNELS do
-      if !found & offset <= span & !queue_empty[(visit_chan + offset) % CHANNELS] then
-        found := true;
-        pick := (visit_chan + offset) % CHANNELS;
+      if offset % LANES = 0 then
+        candidate := (visit_chan[lane] + offset) % CHANNELS;
+        if !found & offset <= span & !queue_empty[candidate] then
+          found := true;
+          pick := candidate;
+        end;
       end;
     end;
     if found then
-      visit_chan := pick;
-      visit_count := 1;
+      visit_chan[lane] := pick;
+      visit_count[lane] := 1;
     end;
   end;
   if !found then
     error "drain waits while a block is queued";
   end;
 
+  last_lane := lane;
   take_queued(pick);
 end;
 
