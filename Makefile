@@ -182,13 +182,16 @@ clock-report: final
 	scripts/clock_report.sh $(BUILD)
 
 # CHECKS
+# The floorplan check reads the legalized placement. Global placement can
+# leave a cell overlapping the keep-out's blockage (one near the south pins
+# at 56 channels), which legalization moves out.
 flow-checks:
 	$(LOG_CHECK) $(LOGS)/2_floorplan.log $(LOGS)/4_global_place.log
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/4_global_place.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/5_detail_place.def \
 	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
 
-ci-flow: global_place
+ci-flow: detail_place
 	@$(MAKE) --no-print-directory flow-checks
 
 early: global_place
