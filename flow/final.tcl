@@ -6,6 +6,39 @@ set reports $::env(FLOW_REPORTS)
 set final $::env(FLOW_OUT)/final
 set name $::env(DESIGN_NAME)
 
+# PIN SHAPES
+# place_pin centres a pin on its location, so clk_core, placed on the south
+# die edge, reaches 0.14 um outside the die. Each pin box is moved inside the
+# die and lengthened inward to its layer's least area; the route still meets
+# the half of the pin that was inside.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$x0 >= [$die xMin] && $y0 >= [$die yMin] && $x1 <= [$die xMax] && $y1 <= [$die yMax]} {
+        continue
+      }
+      set width [expr {min($x1 - $x0, $y1 - $y0)}]
+      set length [expr {max(max($x1 - $x0, $y1 - $y0), int(ceil([$layer getArea] / double($width) / 5.0)) * 5)}]
+      if {$y0 < [$die yMin]} {
+        set box_new [list $x0 [$die yMin] $x1 [expr {[$die yMin] + $length}]]
+      } elseif {$y1 > [$die yMax]} {
+        set box_new [list $x0 [expr {[$die yMax] - $length}] $x1 [$die yMax]]
+      } elseif {$x0 < [$die xMin]} {
+        set box_new [list [$die xMin] $y0 [expr {[$die xMin] + $length}] $y1]
+      } else {
+        set box_new [list [expr {[$die xMax] - $length}] $y0 [$die xMax] $y1]
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer {*}$box_new
+      puts "pin [$bterm getName] moved inside the die: $box_new"
+    }
+  }
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
