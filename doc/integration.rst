@@ -6,8 +6,9 @@ sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
 64 channels. These notes give what the chip team needs to place, clock,
 reset, power and time it. The ports and registers are specified in the
 interface specification. The figures come from the final layout of run
-013 and the sign-off runs named with them; ``make handoff`` writes the
-views they describe into ``build/handoff``.
+013, which the release run 017 rebuilds, and from the sign-off runs named
+with them. ``make handoff`` writes the views they describe into
+``build/handoff``.
 
 Channels
 --------
@@ -56,8 +57,12 @@ straps every 56 um feed the met1 rails and join each macro's supply ring.
 
 The block's static IR drop is held to 3% per rail. The sign-off run
 computes it at the power of the bench's workload, with 6 mW for each SRAM
-macro. The chip's own drop adds to the block's, so the chip grid must
-stay within what is left of the total.
+macro: 116.8 mW in all (81.3 mW of it in the macros) and a drop of 0.084%
+(1.35 mV) in run 015, with the supply fed over all met5 straps. Both are
+estimates, since the SRAM has a typical view only. The chip's own drop
+adds to the block's, so the chip grid must stay within what is left of
+the 3%, and a chip grid that feeds the straps at fewer points sees a
+larger drop inside the block.
 
 Clocks
 ------

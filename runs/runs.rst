@@ -26,6 +26,8 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 013-channels-56        2026-12-25  GDS           +0.731     0.000      0.083     0 edges             n/a    2.978 mm2, 42%
 014-signoff-layout-56  2026-12-25  sign-off      +0.814     0.000      0.068     n/a                 0      2.978 mm2, 42%
 015-whole-signoff      2026-12-26  sign-off      +0.810     0.000      0.068     n/a                 0      2.978 mm2, 42%
+016-release-attempt    2026-12-26  release       +0.810     0.000      0.068     n/a                 0      2.978 mm2, 42%
+017-release            2026-12-26  release       +0.810     0.000      0.068     n/a                 0      2.978 mm2, 42%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
