@@ -6,8 +6,8 @@ signoff/salida_agg.toml --record``, at commit 0db991a, whose flow is that
 of commit 0192731 (the layout of run 013 with the leaf sizing of the ECO
 stage and the single-cell GDS). It took 24 minutes at 8 threads, set
 by the DRC deck, which ran beside the other checks. The run was made from a worktree beside the main
-checkout, so the lock check had no ``../shared/lock`` to compare and
-reported N/A. Its bench was the bench of commit c3e41da before a last
+checkout, where the locked limits were not beside it, so the lock check
+had nothing to compare and reported N/A. Its bench was the bench of commit c3e41da before a last
 edit that changed comments, line breaks and one named constant; the
 clean-checkout run 016 repeats every check on the final bench.
 
