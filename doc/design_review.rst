@@ -57,17 +57,17 @@ from a bench run, and V1 to V5 from the review of the revision.
      - serious
      - The divider-matching delay on the longest clock path gave 3.1 to 3.9 ns of insertion against 3.5 ns.
      - The east trunk leaves the pin through the always-enabled gate only, and every sink is balanced to the east arrival.
-     - clock report on the routed design at both corners; clk_core insertion is still over 3.5 ns (runs 003 to 006), listed as open
+     - clock report on the routed design at both corners; clk_core insertion 3.178 ns and skew 0.380 ns at the slow corner on the routed 56-channel layout (run 013), after the changes of V3 and V4, closed at release 1.0
    * - R9
      - serious
      - In shift the bypass mux skipped the divider flop, so clk_fab and clk_smp sinks arrived 0.63 ns early.
      - The divided clocks are clock gates on clk_core with the same gate cell on clk_core, all forced on in shift.
-     - clock report in shift, and hold in shift at the fast corner (runs 003 and 006)
+     - clock report in shift (skew 0.380 ns over every register at the slow corner, run 013), and hold in shift at the fast corner (+0.068 ns, sign-off run 015); V3 later took the gate off clk_core
    * - R10
      - minor
      - addr1[8:7] and addr1[1:0] sit among the write pins, so the write channels also carry read address.
      - Pin sides are taken from the LEF and counted in the channel sizes.
-     - global-route overflow (runs 002, 003, 006)
+     - global-route overflow (runs 002, 003, 006); no edge over capacity on the final layout (run 013)
    * - R11
      - minor
      - ``$clog2(CHANNELS/8)`` is not whole at 48, 72 or 80, and a group beyond the last selected another channel.

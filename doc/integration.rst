@@ -78,11 +78,33 @@ same ratios, and the block's dividers must keep the same phase as theirs.
 the clk_core cycle that ends at a rising edge where the chip's clk_fab
 and clk_smp rise together. The chip may drive it every fourth cycle, or
 only once before ``rst_n`` is released, since the divide counter has no
-reset and keeps its phase through ``rst_n``. A pulse in another phase
-while the block runs moves clk_fab and clk_smp at once and can shorten
-one of their periods, for which the AHB and ingest paths are not timed.
-The phase should therefore be set before the block is enabled and then
-left alone, or pulsed only in its own phase.
+reset and keeps its phase through ``rst_n``.
+
+The divide counter counts 0, 1, 2, 3 and wraps on clk_core. The block's clk_fab
+rises at the clk_core edge that ends a cycle in phase 1 or 3, and its
+clk_smp at the edge that ends phase 3. A ``div_sync`` pulse loads the
+counter with 0 at the edge that ends the pulse's cycle. In phase 3 that
+is the value the counter would reach anyway, so nothing changes. In any
+other phase the count starts again from 0, which delays the next rising
+edges of the block's clk_fab and clk_smp and never brings them forward.
+One clk_fab period then lasts three clk_core cycles (pulse in phase 0 or
+2), and one clk_smp period five, six or seven (phase 0, 1 or 2).
+
+The paths that lose time are those at the interfaces, because the fabric
+and the decimators keep the phase of their own dividers. After such a
+pulse the block's clk_smp rises 1, 2 or 3 clk_core cycles after the
+decimators' clock (phase 0, 1 or 2), and its clk_fab one cycle after the
+fabric's (phase 0 or 2). An ingest word then has 13.3, 26.7 or 40 ns from
+its launch to the port registers instead of 53.3 ns, and the AHB inputs
+and outputs have 13.3 ns instead of 26.7 ns. The constraints time these
+paths over a full period, so they do not cover this case. While the
+block runs, the ingest copy, which follows the same counter, also takes
+the word in the port registers a second time, and the decimator word of
+the stretched clk_smp period is lost. The offset
+stays until a pulse in the right phase moves the counter back. The chip
+should therefore set the phase before the block is enabled and then
+leave it, or drive ``div_sync`` only in the cycle before its own clk_fab
+and clk_smp rise together.
 
 clk_core reaches its registers without a gate, and the two divider gates
 sit at the centre of the west region, fed by the clk_core tree. The
@@ -235,3 +257,29 @@ branch at its start, and the others 1,665 or 1,666, so a full load takes
 1,795 shift cycles. No chain ends on the first stage of a synchronizer.
 ``make scan-shift`` passes a pattern through all eight chains of the
 final netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register and a new ID value. It is made by an ECO
+on the routed database of release 1.0, so the outline, pins and power
+grid described above stay as they are, and no port changes.
+
+* MIN_FREE at offset 0x01C (RC, reset 0x00400040) holds, for each lane,
+  the lowest number of free blocks since reset or the last write to it.
+  A write of any value loads both fields with the lanes' present counts.
+  In release 1.0 the offset is unmapped and reads 0.
+* ID reads 0x00380201. Its version field is 0x0201 (0x0200 in release
+  1.0), and its CHANNELS field is unchanged at 56.
+
+The register is specified in the interface specification, section
+Registers. Firmware can write MIN_FREE when a recording starts and read
+it when the recording ends. The cycle model's worst case at 56 channels
+leaves 5 of each lane's 64 blocks free (specification, section Rate and
+pool budget), so a lower reading shows traffic beyond that case.
+Firmware that must also run on release 1.0 can read the ID version
+before it relies on MIN_FREE.
+
+The SRAM wrapper also gains an assertion (``same_row``) that a lane
+write and a drain read on one macro never address the same row. It is
+checked in simulation only.

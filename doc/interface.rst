@@ -112,17 +112,42 @@ Offset   Name          Type  Reset       Fields
 0x010    DROP_WORDS    RC    0x00000000  words dropped for an out-of-range group, saturating
 0x014    BLOCKS_SENT   RC    0x00000000  blocks whose last beat was accepted, wrapping
 0x018    FREE_BLOCKS   RO    0x00400040  [6:0] free blocks of the even lane, [22:16] of the odd lane
+0x01C    MIN_FREE      RC    0x00400040  [6:0] lowest free blocks of the even lane, [22:16] of the odd lane (1.1)
 0x020    WEIGHT0       RW    0x00000000  channel 16n+i of WEIGHTn has bits 2i+1:2i
 0x024    WEIGHT1       RW    0x00000000
 0x028    WEIGHT2       RW    0x00000000
 0x02C    WEIGHT3       RW    0x00000000  channels 48 to 55 in bits 15:0, bits 31:16 reserved
 0x030    TIME_LO       RO    0x00000000  timestamp bits 31:0; a read also captures bits 63:32
 0x034    TIME_HI       RO    0x00000000  timestamp bits 63:32 as captured by the last TIME_LO read
-0x0FC    ID            RO    0x00380200  [23:16] CHANNELS, [15:0] version 0x0200
+0x0FC    ID            RO    0x00380201  [23:16] CHANNELS, [15:0] version 0x0201 (0x0200 in 1.0)
 =======  ============  ====  ==========  ===========================================================
 
 RC registers are cleared by any 32-bit write, and the clear wins over a
 count in the same cycle.
+
+MIN_FREE (added in release 1.1; offset 0x01C is unmapped in release 1.0,
+reads 0 and ignores writes) is the low-water mark of the pool:
+
+* Each field holds the lowest value that the lane's FREE_BLOCKS field has
+  had at a clk_core rising edge since the field was last loaded. At each
+  clk_core rising edge a field takes the lane's count if the count is
+  lower.
+* Any 32-bit write to MIN_FREE loads both fields with the lanes' present
+  counts; the write data are ignored. Like the clear of an RC counter, the
+  load acts at the two clk_core edges of the clk_fab cycle that follows
+  the write's data phase, and there it wins over a lower count. A read
+  whose address phase directly follows the write's returns the counts
+  after the load.
+* A read returns the fields as they are one clk_fab cycle after its
+  address phase, like every other register: a count reached in the last
+  clk_core cycle before the read data are captured shows in the next read.
+* ``rst_n`` sets both fields to 64, the count of a lane after reset, so
+  MIN_FREE reads 0x00400040 after reset. ``ts_rst_n`` does not act on it.
+* ENABLE and FLUSH do not act on it: a field keeps its low across both.
+  A flush returns blocks, so it only raises FREE_BLOCKS, and a field falls
+  again only when a lane takes a block.
+* A refused transfer (a size other than 32 bits, or during reset) loads
+  nothing.
 
 A write of ENABLE = 1 takes effect only when no flush runs and no block
 is queued in either lane. Until then STATUS.ENABLE_PENDING is 1 and
@@ -144,6 +169,7 @@ two closes and a take in one cycle          all three performed; closes are for 
 close into an empty queue and a take        the block can be taken from the next cycle on
 block returned and taken in one cycle       both performed; the returned block can be taken from the next cycle
 counter increment and clearing write        the clear wins; the increment is lost
+MIN_FREE write and a lower count (1.1)      the load wins; the field takes the present count
 ENABLE set while a flush runs               takes effect when the flush has ended and every queue is empty
 ENABLE set while a block is queued          takes effect when every queue is empty
 FLUSH while ENABLE is 1 or a flush runs     ignored

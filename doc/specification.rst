@@ -26,6 +26,7 @@ Module                 Clock                           Job
 ``agg_chan_state``     clk_core                        28 channel records per lane, one clock gate per record
 ``agg_flush``          clk_core                        flush sequencer and effective enable
 ``agg_blocks``         clk_core                        free lists, descriptors, per-channel queues
+``agg_min_free``       clk_core                        lowest free-block count per lane (release 1.1)
 ``agg_pool``           clk_core                        eight ``agg_sram`` as four bank pairs, read registers
 ``agg_drain``          clk_core                        weighted round robin, header, reads, output FIFO, AXI
 ``agg_timestamp``      clk_ts into clk_core            64-bit counter, Gray crossing
@@ -247,6 +248,24 @@ queued    the channel's queue        take (drain)
 sending   the drain                  read of word 15 issued
 ========  =========================  ==========================
 
+Low-water mark (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the MIN_FREE register, which gives firmware the lowest
+number of free blocks that each lane has had since reset or the last
+write to the register. ``agg_min_free`` keeps both fields on clk_core and is reset with
+the clk_core domain. A write reaches it as a one-cycle clk_fab pulse from
+``agg_regs``, in the same way as the clears of the RC counters, and loads
+each field with its lane's present count. The fields and the outcome of a
+write against a lower count in the same cycle are given in the interface
+specification, section Registers.
+
+The cycle model's worst case at 56 channels leaves 5 of a lane's 64
+blocks free (`Rate and pool budget`_). A lower reading shows traffic
+beyond the cases that the model covers. A reading of 0 means that the
+lane ran out of blocks, and DROP_SAMPLES then tells whether a sample was
+lost.
+
 Pool
 ----
 
@@ -255,7 +274,8 @@ Bank pair ``p`` is macros ``2p`` (bits 31:0) and ``2p+1`` (bits 63:32) of
 sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 is used only for writes, from
 the lane that owns the pair. Port 1 is used only for reads, by the drain.
 Since a block is written only while open and read only while sending, a
-read and a write never meet on one row.
+read and a write never meet on one row. From release 1.1 an assertion in
+``agg_sram`` (``same_row``) checks this in simulation.
 
 A read address is sampled at a rising edge. The macro gives the data
 after the falling edge, a register beside the macro takes it at the next
