@@ -1,10 +1,10 @@
 #!/bin/bash
 set -euo pipefail
 
-build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS] [REPORT_DIR]}
+build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS] [REPORT_DIR] [FINAL_DIR]}
 limits=${2:-scripts/clock_limits.tcl}
 top=${DESIGN_NAME:-salida_agg}
-final=$build/flow/final
+final=${4:-$build/flow/final}
 reports=${3:-$build/flow/reports/clock}
 mkdir -p "$reports"
 rm -f "$reports"/*
