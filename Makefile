@@ -300,9 +300,9 @@ export ECO_CELLS = $(ECO_LOGIC)/eco1_logic.tcl
 ECO_FINAL        = $(ECO_OUT)/final/$(DESIGN_NAME)
 ECO_SOURCES      = design.json $(sort $(RTL_FILES) $(wildcard tb/* tests/cases/*))
 ECO_ENV          = $(ROUTE_ENV) FILL_CELLS TAP_CELL RCX_RULES_SLOW RCX_RULES_FAST DESIGN_NAME \
-                   ECO_DIR ECO_OUT ECO_START ECO_CELLS
+                   ECO_DIR ECO_OUT ECO_START ECO_CELLS CTS_ROUTED_LEAF_SLEW
 ECO_TCL          = $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) eco/eco1_repair.tcl
-.PHONY: eco-src eco-synth eco-logic eco eco-changes eco-bench eco-checks eco-clock-report \
+.PHONY: eco-src eco-synth eco-logic eco eco-changes eco-bench eco-checks eco-clock-report eco-picture \
         handoff-1.0
 
 eco-src:
@@ -400,3 +400,9 @@ eco-clock-report: eco
 eco-bench: eco-src
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-bench \
 	  -j $(NUM_CORES)
+
+# Picture of the cells that the ECO added (green) or resized and moved
+# (yellow), over li1.
+eco-picture: eco
+	$(PYTHON) eco/picture.py --gds $(ECO_FINAL).gds --layers $(KLAYOUT_LAYERS) --def $(ECO_FINAL).def \
+	  --changes $(ECO_OUT)/reports/eco1_changes.txt --lef $(SC_LEF) --out doc/eco1_placement.png

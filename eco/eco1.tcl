@@ -309,7 +309,7 @@ foreach inst $new_flops {
 
 # CLOCKS
 # Each new flip-flop hangs on the nearest leaf of its clock that serves
-# registers already, with at most four new sinks on a leaf. Leaf nets are
+# registers already, with at most two new sinks on a leaf. Leaf nets are
 # named after the root of their tree, which the reference registers give.
 set leaf_suffix(clk_core) [regsub {^clknet_leaf_[0-9]+_} [[pin_net $reference_core CLK] getName] {}]
 set leaf_suffix(clk_fab) [regsub {^clknet_leaf_[0-9]+_} [[pin_net $reference_fab CLK] getName] {}]
@@ -349,7 +349,7 @@ foreach inst $new_flops {
   foreach leaf $leaves($domain) {
     lassign $leaf net xy sinks
     set added [expr {[info exists leaf_added($net)] ? $leaf_added($net) : 0}]
-    if {$added >= 4 || $sinks + $added >= 24} {
+    if {$added >= 2 || $sinks + $added >= 24} {
       continue
     }
     set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]

@@ -79,7 +79,7 @@ def main():
         masters[end_cells[name][0]] = masters.get(end_cells[name][0], 0) + 1
     lines.append("added by cell: " + ", ".join("%s %d" % (m.replace("sky130_fd_sc_hd__", ""), n)
                                                for m, n in sorted(masters.items())))
-    for title, names in (("removed", removed), ("resized", resized), ("moved", moved)):
+    for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         for name in names:
             lines.append("%s %s" % (title, name))
     for name in rerouted:
