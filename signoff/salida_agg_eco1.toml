@@ -21,9 +21,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The layout reads a copy of the SRAM LEF with antenna gate areas on its inputs.
+# Simulation takes the release 1.1 model of the macro, which stops with an
+# error where the kit's model only warns: a write and a read of one row.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/eco1/src/tb/sram_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
