@@ -262,7 +262,8 @@ signoff: final eco eco-synth
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS) \
+	  $(filter-out $(ECO_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)) \
 	  || status=1; \
 	exit $$status
 

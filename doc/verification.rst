@@ -3,7 +3,14 @@ Verification
 
 The top-level testbench (``tb/salida_agg_tb.sv`` with the block format
 in ``tb/salida_codec_pkg.sv``) was written from the specification and the
-interface specification alone. It drives the ports as the chip does and
+interface specification alone.
+
+This note describes the bench of release 1.1: ``tb/`` of release 1.0 with
+the patch ``eco/eco1.patch`` applied, which ``make eco-src`` builds under
+``build/eco1/src`` and ``make eco-bench`` runs. The bench of release 1.0
+in ``tb/`` is frozen with its RTL. It is the same without the MIN_FREE
+and pool model checks, with ID 0x00380200 and with offset 0x01C read as
+unmapped, and its results are those of run 017. It drives the ports as the chip does and
 checks every block that leaves the stream. The Python reference model
 (``model/salida_model.py``) codes, decodes and orders blocks by the same
 rules and checks the bench's blocks a second time from a log.
@@ -92,7 +99,11 @@ Checks
   edges. A transfer whose address phase ends at the first or second
   clk_fab edge after ``rst_n`` rises, or while the fab domain is in reset,
   must get ERROR. Read data is compared with a register model, in which
-  bits 31:16 of WEIGHT3 and ID (0x00380200) are read-only.
+  bits 31:16 of WEIGHT3 and ID (0x00380201) are read-only.
+* **Pool.** The bench counts each lane's free blocks itself, from the
+  words it launches and the beats it takes (`Pool model`_). Every
+  FREE_BLOCKS read must equal that count, and every MIN_FREE read the
+  lowest count since its last load or ``rst_n``, with reserved bits 0.
 * **Flush.** Every FLUSH write that the register model accepts is
   followed by a STATUS read whose address phase directly follows the
   write's, and that read must show FLUSH_BUSY.
@@ -105,6 +116,9 @@ Checks
   0x00400040, DROP_SAMPLES and BLOCKS_SENT must equal what the bench
   counted, and DROP_WORDS must lie between the group 7 words sent while
   the core ran and those plus the ones sent while ENABLE changed.
+  MIN_FREE must hold the test's low. It is then loaded, and the read right
+  behind the write must give 0x00400040, so the next test starts from a
+  known low.
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
 with ``BENCH FAIL`` after 60,000 cycles.
@@ -125,13 +139,17 @@ Run                               What it does and checks                       
 ``workload``                      K_MODE 1, K_INIT 0, every group at full rate with full-scale       R1
                                   samples. Measures samples per cycle and output rate over three
                                   block periods of 1,064 cycles in steady state. No drop, no idle
-                                  drain.
+                                  drain. Then three more bursts load MIN_FREE against takes and
+                                  returns (see Pool model).
 ``stall``                         The workload with TREADY low for 150 cycles, starting 900 cycles   R1
                                   after a burst's first close, so it ends while that burst drains.
-                                  No drop, no idle drain after TREADY returns. Then channel 37
-                                  alone at full rate with weight 0: three closes with TREADY low,
-                                  which must leave back to back, and the take against close sweep
-                                  below.
+                                  No drop, no idle drain after TREADY returns. MIN_FREE read
+                                  halfway through the stall must equal the model's low. Then
+                                  channel 37 alone at full rate with weight 0: three closes with
+                                  TREADY low, which must leave back to back, with MIN_FREE loaded
+                                  when TREADY falls and read every 76 cycles, so that the odd
+                                  lane's low falls by one at each reopen. Then the take against
+                                  close sweep below.
 ``uneven``                        TREADY low across a lockstep close (318 cycles, from 124 cycles    S1
                                   before it), then group 0 alone, then every group again. No drop.
 ``weights``                       WEIGHT 1 on the odd channels and 0 on the even ones, the           V1
@@ -141,8 +159,11 @@ Run                               What it does and checks                       
                                   No drop, and the lanes alternate.
 ``worst``                         Replays ``tests/cases/pool_worst.json``, the worst 56-channel      S1
                                   pattern of the pool cycle model: its words, weights, k settings
-                                  and TREADY window. No drop. FREE_BLOCKS is read throughout, and
-                                  the blocks in use must not exceed the model's peak.
+                                  and TREADY window. No drop. FREE_BLOCKS is read throughout, every
+                                  read must equal the pool model, and the blocks in use must not
+                                  exceed the model's peak. At the end MIN_FREE must equal the
+                                  model's lowest count exactly and show at most the model's peak in
+                                  use (at least 5 free) in each lane.
 ``enable_wait``                   Under full traffic: a lockstep close, the reopen, ENABLE = 0,      V2, R11
                                   FLUSH 60 cycles later and ENABLE = 1 12 cycles after that, once
                                   with TREADY always high and once low for 150 cycles from the
@@ -160,15 +181,26 @@ Run                               What it does and checks                       
                                   phase, ``ts_rst_n`` alone at 2 clk_ts periods, both together.
                                   ``div_sync`` moves to the next phase during reset, and stops
                                   after a single pulse in one round. A write in the first, second
-                                  or third clk_fab cycle after release. Runs 24 cycles out of
-                                  reset from the start state before the first reset.
+                                  or third clk_fab cycle after release, with a MIN_FREE read right
+                                  behind it. MIN_FREE is read before every reset and must be below
+                                  64, and after ``rst_n`` it must read 0x00400040. After
+                                  ``ts_rst_n`` alone, a MIN_FREE read in the first clk_fab cycle
+                                  must keep the model's low. Runs 24 cycles out of reset from the
+                                  start state before the first reset.
 ``axi_reset``                     ``rst_n`` falls at eight points of a clk_core cycle while a block  S3
-                                  is on the stream, with random TREADY.
+                                  is on the stream, with random TREADY. MIN_FREE must be below 64
+                                  before each reset. Four MIN_FREE reads follow the release from
+                                  the first clk_fab cycle on: those in the first two cycles get
+                                  ERROR, and the others must read 0x00400040.
 ``ahb``                           Reset values, read-back of every writable register, reserved       R4, R6
                                   bits, read-only registers, 8, 16 and 64-bit sizes, IDLE and BUSY
                                   with HSEL high, another slave's transfers with wait states,
                                   unmapped addresses, BLOCKS_SENT clear, TIME_LO and TIME_HI, and
-                                  30 pipelined transfers across ``rst_n``.
+                                  30 pipelined transfers across ``rst_n``. MIN_FREE reads
+                                  0x00400040 after reset and after a write, whose data it ignores.
+                                  After traffic on group 0, with the queued blocks back, MIN_FREE
+                                  is below the present counts: writes of every other size must
+                                  leave it, and a 32-bit write must load them.
 ``kchange``                       Adaptive k on small, mixed and full-scale signals, with K_MODE     R5
                                   and K_INIT written six times while running and once across a
                                   flush, after which ENABLE waits for the queues to empty.
@@ -261,6 +293,67 @@ the drops or blocks since the previous clear, 40 to 60 cycles earlier.
 A clear that kept the count of its own cycle cannot be told from one more
 cycle of latency and is not detected.
 
+Pool model
+~~~~~~~~~~
+
+The bench keeps each lane's count of free blocks itself. It does not
+read FREE_BLOCKS for it, so a count that is wrong in the design shows as
+a mismatch instead of being copied. Counts are numbered by bench cycle:
+count t is the lane's count after the clk_core edge that starts cycle t.
+
+* A block is taken at the edge that ends stage L2 of its opening sample.
+  From the cycle in which the bench launches the word, that is 4 cycles to
+  the clk_smp edge, 1 to the copy into clk_core, the sample's slot (0 to
+  3) and 3 for L0 to L2, so 8 cycles plus the slot. The bench runs its own
+  coder on every sample that the core takes, so it knows which samples
+  open a block. A flush closes every open block.
+* A block comes back at the edge that starts the cycle before the one in
+  which the bench sees its last beat accepted. This follows from the read
+  latency of the specification (address at an edge, data after the
+  falling edge, the register beside the macro, the output FIFO and its
+  output register) and from the return in the cycle after the read of
+  word 15. We take the output FIFO to hold only the beats in flight, so
+  that latency is back a few cycles after TREADY returns. When TREADY was
+  low with TVALID high within 8 cycles of the last beat, the read may
+  have gone out at any time after the header was accepted, and the return
+  is known only within that window.
+* ``rst_n`` returns every block at the edge at which the core enters
+  reset, the second edge with ``rst_n`` seen low. A block cut off on the
+  stream may have come back before.
+
+A read whose address phase ends at edge A shows count A + 1 in
+FREE_BLOCKS, and in MIN_FREE the lowest count from L to A. A MIN_FREE
+write whose data phase ends at edge W loads count W at edge W + 1 and
+count W + 1 at edge W + 2, so L is W + 1, or W for the read right behind
+the write. After ``rst_n``, L is the edge at which the core entered
+reset. Reads are compared at the end of each test and at each reset,
+once every return before them is known. Where a return is known only
+within a window, a read must lie between the lowest and the highest count
+that the window allows. The reads made for the MIN_FREE checks of the
+runs table must find a single count.
+
+The model is in doubt from the launch of a word that may or may not be
+taken (words sent while ENABLE changes), from an opening sample whose K
+settings were written within 12 cycles of its launch, and from a sample
+that may find its lane without a free block. It stays in doubt until the
+next reset, or until the end of the test, when every block is back.
+Reads in doubt are counted but not compared. This leaves
+``enable_wait``, ``enable_flush``, ``kchange`` and ``refill`` with no
+MIN_FREE check but the one at the end of the test. In ``resets`` the rounds of
+``rst_n`` before a ``ts_rst_n`` round start the words only once RUNNING
+is read, and in ``ahb`` ENABLE is set before the group 0 words start, for
+the same reason.
+
+In ``workload`` three bursts after the measurement load MIN_FREE against
+the reopen after a lockstep close, in which each lane takes a block in
+every cycle for 28 cycles. Each burst has five loads, each with a read
+right behind it, back to back and from a later offset in each burst, and
+four reads after them. While the burst drains, at one block every 17
+cycles, 17 more loads follow, each with a read right behind it and one
+more read. The run fails unless 10 loads meet a count that falls at one
+of their two edges and 2 meet a return at their second edge, where the
+field must take the higher count.
+
 Reference model
 ---------------
 
@@ -296,27 +389,27 @@ the repository's root. The same files also run in the four-state simulator
 Results
 -------
 
-All runs were measured by the sign-off bench check in Verilator on the RTL
-of this commit, with the RTL's assertions on (``signoff run
-signoff/salida_agg.toml --only lock,design,bench,coverage``). Time is the
-simulator's processor time. Blocks are those the bench checked, flushed
-ones included.
+All runs were measured by the sign-off bench check in Verilator on the
+release 1.1 RTL, with the RTL's assertions on (``signoff run
+signoff/salida_agg_eco1.toml --only design,bench``). Time is the simulator's
+processor time, 4.8 s for the twelve runs. Blocks are those the bench
+checked, flushed ones included.
 
 =====================================  =======  ======  ======  ==============================================
 Run                                    Cycles   Blocks  Time    Result
 =====================================  =======  ======  ======  ==============================================
-workload                               7,384    336     0.19 s  pass
-stall                                  16,869   348     0.29 s  pass
-uneven                                 4,936    208     0.11 s  pass, no drop
-weights                                27,184   1,152   0.54 s  pass, no drop in any of the six cases
-worst                                  5,177    224     0.18 s  pass, no drop, at most 58 and 59 blocks in use
-enable_wait, enable_flush              17,942   560     0.31 s  pass, ENABLE pending 1,764 and 1,900 cycles
-resets, axi_reset, random start 2      8,159    107     0.14 s  pass
-ahb, kchange                           7,019    157     0.12 s  pass
-flush                                  12,286   192     0.15 s  pass, idle flush 64 cycles
-random                                 11,810   189     0.17 s  pass, 104 words of group 7 counted
-random, seed 2, random start 3         13,182   204     0.22 s  pass, 99 words of group 7 counted
-refill                                 10,976   392     0.22 s  pass, 237 samples dropped in each round
+workload                               10,590   504     0.51 s  pass, 14 loads met falling counts, 3 returns
+stall                                  16,883   348     0.46 s  pass
+uneven                                 4,950    208     0.20 s  pass, no drop
+weights                                27,266   1,152   1.10 s  pass, no drop in any of the six cases
+worst                                  5,191    224     0.22 s  pass, no drop, at most 58 and 59 blocks in use
+enable_wait, enable_flush              17,982   560     0.62 s  pass, ENABLE pending 1,764 and 1,900 cycles
+resets, axi_reset, random start 2      8,085    99      0.23 s  pass
+ahb, kchange                           6,837    156     0.25 s  pass
+flush                                  12,300   192     0.33 s  pass, idle flush 64 cycles
+random                                 11,824   189     0.31 s  pass, 104 words of group 7 counted
+random, seed 2, random start 3         13,196   204     0.27 s  pass, 99 words of group 7 counted
+refill                                 10,990   392     0.32 s  pass, 237 samples dropped in each round
 =====================================  =======  ======  ======  ==============================================
 
 The workload gives 2.0000 samples per cycle and 4.2948 Gb/s. At 56
@@ -324,16 +417,26 @@ channels each channel gets a sample every seven clk_smp cycles rather than
 every eight, but the ingest still carries 2 samples per clk_core cycle and
 every block still holds 38 escapes, so the expected figures are 2.0 and
 56 x 1,088 bits per 1,064 cycles, 4.2948 Gb/s at 13.333 ns (4.2947 Gb/s at
-exactly 150 Msample/s). Coverage over all runs is 99.35% of lines (613 of
-617) and 97.06% of branches (231 of 238). What is left is the saturation
-of DROP_SAMPLES and DROP_WORDS and the reset muxes of mode shift.
+exactly 150 Msample/s). Coverage over all runs is 99.36% of lines (625 of
+629) and 97.14% of branches (238 of 245), from ``signoff run
+signoff/salida_agg_eco1.toml --only coverage,mutants``. What is left is the
+saturation of DROP_SAMPLES and DROP_WORDS and the reset muxes of mode
+shift. Every line of ``agg_min_free`` is covered.
 
 In ``worst`` the fewest free blocks read were 6 in the even lane and 5 in
 the odd lane, 1,261 cycles after word 0, against the model's peak of 59
-in use in each lane at cycle 1,250. In ``enable_wait`` RUNNING was read 1
+in use in each lane at cycle 1,250. MIN_FREE read 6 and 5 at the end, the
+lowest counts of the bench's pool model. In ``enable_wait`` RUNNING was read 1
 and 3 cycles after the header of the last block queued before the write
 (TREADY always high, and low for 2 us), and no such block left after it. In ``refill`` 11 of the 24 DROP_SAMPLES clears
 fell among drops.
+
+Over the twelve runs 647 FREE_BLOCKS and MIN_FREE reads equal the pool
+model's single count, none needed its bounds, and 35 fell while it was
+in doubt (20 in ``resets`` and ``axi_reset``, 9 in ``enable_wait`` and
+``enable_flush``, 3 each in ``kchange`` and ``refill``). In ``resets``
+MIN_FREE kept its low across ``ts_rst_n`` alone, 56 and 56 in the first
+such round and 48 and 48 in the second, as the model gave.
 
 Every run also passes from random start states with the assertions on
 (``+verilator+rand+reset+2`` with ``+verilator+seed+2`` and ``+3``). With
@@ -384,28 +487,58 @@ DROP_SAMPLES after the overflow                  one more                       
 The ``worst`` run started outside the repository's root fails, since it
 cannot read its pattern.
 
+The MIN_FREE checks were seen to fail on faults put one at a time into a
+copy of the release 1.1 RTL, both in the sign-off bench check and in the
+four-state simulator, with the same runs failing in each. The one
+difference is the last fault, for which the RTL's own assertion
+``odd_rises_by_load`` also fails ``ahb, kchange`` in Verilator.
+
+=============================================  ===============================================================
+Fault in the RTL                               Runs that failed
+=============================================  ===============================================================
+a load writes 0 into both fields               all twelve
+reset value 63 in the even field               ``resets, axi_reset``, ``ahb, kchange``
+a load takes the counts of the cycle before    ``workload``
+a load acts at its first edge alone            ``workload``
+``ts_rst_n`` also resets MIN_FREE              ``resets, axi_reset``
+a refused write of another size loads          ``ahb, kchange``
+a read of MIN_FREE returns the present counts  all but ``enable_wait, enable_flush`` and ``refill``
+the odd field follows the even lane's count    ``workload``, ``stall``, ``uneven``, ``worst``, both ``random``
+=============================================  ===============================================================
+
 Sign-off mutants
 ----------------
 
-With these runs the sign-off mutant check (``signoff run
-signoff/salida_agg.toml --only design,bench,mutants``) catches all 30
-mutants of its general draw and 19 of the 20 in control logic. One more
-control mutant was proved equivalent, and one of each draw was set aside
-by rule (a reset mux of mode shift and an idle SRAM input). The
-numbering moved with the 56-channel RTL, and the survivor that was 107 is
-now 109: the even lane's pool write enable of bank pair 0 stuck at 1
-(``even_valid_q && (even_pair_q == pair[0])`` in ``agg_pool``).
+With these runs the sign-off mutant check on the release 1.1 RTL
+(``signoff run signoff/salida_agg_eco1.toml --only function``, run 019)
+catches all 30 mutants of its general draw and all 20 in control logic.
+One more control mutant was proved equivalent, and one of each draw was
+set aside by rule (a reset mux of mode shift and an idle SRAM input). The
+draw holds two mutants of ``agg_min_free``, each lane's comparison stuck
+at 0 (13 and 95), and ``uneven`` catches both. It holds none of the
+MIN_FREE logic of ``agg_regs``. The numbering moved with the new module:
+the mutant that was 109 in release 1.0 is 110, the even lane's pool write
+enable of bank pair 0 stuck at 1 (``even_valid_q && (even_pair_q ==
+pair[0])`` in ``agg_pool``).
 
 While the even lane is idle, that mutant rewrites the row it wrote last
-with the data it wrote last. The row already holds that data, and a block
-is read only after its owner has written every word that a decoder needs,
-so no port can show the difference. The runs do make the drain read such
-a row while the stuck enable writes it: with the mutant, the kit's SRAM
-model prints its warning of a write and a read on one address in 9 of the
-12 runs (28 times in ``flush``), and never without it. The model still
-returns the stored word, and neither the bench nor the sign-off check can
-see the warning, so the mutant survives. A macro model that returned
-unknown data for a read that meets a write on its row would show it.
+with the data it wrote last. The row already holds that data, so no port
+shows a difference, and in release 1.0 it survives: the kit's SRAM model
+only prints a warning when a write and a read meet on one row.
+
+Release 1.1 checks that rule twice. The assertion ``same_row`` in
+``agg_sram`` fails on a write and a read of one row at one edge, in every
+bench run on the RTL. The mutant check reads the RTL with its assertions
+removed, so that assertion cannot catch a mutant. The release 1.1
+configuration therefore simulates the macro with a model of its own
+(``tb/sram_model.sv`` in the patch), which follows the kit's model's
+timing and stops with an error on the same condition. It arms the check
+at the first edge at which neither port is selected, since gate
+simulation starts from all ones, where every enable is on before reset
+has acted. With it, mutant 110 fails ten of the twelve runs when put into
+the RTL by hand, and the mutant check counts it caught by ``uneven``. The
+configuration of release 1.0 keeps the kit's model, and mutant 109 stays
+a survivor there.
 
 Not covered
 -----------
@@ -428,4 +561,17 @@ Not covered
   before ENABLE is cleared, so that every drop can be counted. The words
   sent while ENABLE changes are covered by ``enable_wait`` and
   ``enable_flush``.
+* MIN_FREE against the pool model where the model is in doubt: in
+  ``enable_wait``, ``enable_flush``, ``kchange`` and ``refill``, and in
+  most rounds of ``resets`` and ``axi_reset``. There MIN_FREE is checked
+  only after ``rst_n`` (0x00400040), before each reset (below 64) and at
+  the end of the test.
+* The return of a block after TREADY was low rests on the output FIFO
+  holding only the beats in flight, a depth that the interface does not
+  give. In the twelve runs no compared read needed the wider window.
+* A load that acts at its first edge alone shows only where a block comes
+  back at the second edge, three times in ``workload``.
+* ``ts_rst_n`` rises at any point of a clk_core cycle, and the MIN_FREE
+  read behind it starts at the next clk_fab edge that the bench reaches,
+  so the first clk_fab cycle is taken as the bench sees it.
 * Netlists, scan shift and the reset X-check, which have their own runs.

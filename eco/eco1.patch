@@ -1,6 +1,6 @@
 diff -ruN a/design.json b2/design.json
 --- a/design.json	2026-12-26 03:15:13.740788931 +0000
-+++ b2/design.json	2026-12-26 04:13:41.710829647 +0000
++++ b2/design.json	2026-12-26 04:49:07.470235082 +0000
 @@ -14,6 +14,7 @@
      "rtl/agg_chan_state.sv",
      "rtl/agg_lane.sv",
@@ -11,7 +11,7 @@ diff -ruN a/design.json b2/design.json
      "rtl/salida_agg.sv"
 diff -ruN a/rtl/agg_min_free.sv b2/rtl/agg_min_free.sv
 --- a/rtl/agg_min_free.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b2/rtl/agg_min_free.sv	2026-12-26 04:13:41.708519696 +0000
++++ b2/rtl/agg_min_free.sv	2026-12-26 04:49:07.468616908 +0000
 @@ -0,0 +1,38 @@
 +// Lowest free-block count of each lane since the last load (release 1.1).
 +// Each field takes the lane's count at a clk_core edge where the count is
@@ -53,7 +53,7 @@ diff -ruN a/rtl/agg_min_free.sv b2/rtl/agg_min_free.sv
 +endmodule
 diff -ruN a/rtl/agg_regs.sv b2/rtl/agg_regs.sv
 --- a/rtl/agg_regs.sv	2026-12-26 03:15:13.739760172 +0000
-+++ b2/rtl/agg_regs.sv	2026-12-26 04:13:41.709471951 +0000
++++ b2/rtl/agg_regs.sv	2026-12-26 04:49:07.469455801 +0000
 @@ -23,6 +23,7 @@
    output logic                  clear_drop_samples,
    output logic                  clear_drop_words,
@@ -111,7 +111,7 @@ diff -ruN a/rtl/agg_regs.sv b2/rtl/agg_regs.sv
        ID:           read_value = ID_VALUE;
 diff -ruN a/rtl/agg_sram.sv b2/rtl/agg_sram.sv
 --- a/rtl/agg_sram.sv	2026-12-26 03:15:13.739812750 +0000
-+++ b2/rtl/agg_sram.sv	2026-12-26 04:13:41.709214158 +0000
++++ b2/rtl/agg_sram.sv	2026-12-26 04:49:07.469217414 +0000
 @@ -23,4 +23,10 @@
      .dout1  (rd_data)
    );
@@ -125,7 +125,7 @@ diff -ruN a/rtl/agg_sram.sv b2/rtl/agg_sram.sv
  endmodule
 diff -ruN a/rtl/salida_agg.sv b2/rtl/salida_agg.sv
 --- a/rtl/salida_agg.sv	2026-12-26 03:15:13.740043954 +0000
-+++ b2/rtl/salida_agg.sv	2026-12-26 04:13:41.709266727 +0000
++++ b2/rtl/salida_agg.sv	2026-12-26 04:49:07.469263430 +0000
 @@ -94,6 +94,9 @@
    logic [31:0]           blocks_sent;
    logic [6:0]            even_free_count;
@@ -173,7 +173,7 @@ diff -ruN a/rtl/salida_agg.sv b2/rtl/salida_agg.sv
    logic [6:0]  rd_block;
 diff -ruN a/tb/salida_agg_tb.sv b2/tb/salida_agg_tb.sv
 --- a/tb/salida_agg_tb.sv	2026-12-26 03:15:13.740329810 +0000
-+++ b2/tb/salida_agg_tb.sv	2026-12-26 04:13:41.709928998 +0000
++++ b2/tb/salida_agg_tb.sv	2026-12-26 04:49:07.469882812 +0000
 @@ -14,7 +14,7 @@
    localparam int BURST_CYCLES = 38 * ROTATION_CYCLES;       // one block of 38 escapes per channel at full rate
    localparam int STALL_CYCLES = 150;                        // 2 us of clk_core
@@ -972,8 +972,8 @@ diff -ruN a/tb/salida_agg_tb.sv b2/tb/salida_agg_tb.sv
      $display("FIGURE cycles %0d", cycle);
 diff -ruN a/tb/sram_model.sv b2/tb/sram_model.sv
 --- a/tb/sram_model.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b2/tb/sram_model.sv	2026-12-26 04:13:41.709882611 +0000
-@@ -0,0 +1,63 @@
++++ b2/tb/sram_model.sv	2026-12-26 04:49:07.469837146 +0000
+@@ -0,0 +1,70 @@
 +// Simulation model of the pool SRAM that stops on a write and a read of one row.
 +module sky130_sram_2kbyte_1rw1r_32x512_8 (
 +  input  logic        clk0,
@@ -992,7 +992,10 @@ diff -ruN a/tb/sram_model.sv b2/tb/sram_model.sv
 +  // The kit's model samples every input at the rising edge, writes at the
 +  // falling edge and gives read data 3 ns after the falling edge. It only
 +  // prints a warning when both ports address one row at one edge; the
-+  // interface specification rules that out, so here it is an error.
++  // interface specification rules that out, so here it is an error. The
++  // check is armed at the first edge at which neither port is selected,
++  // which the design reaches once reset has acted, so that the state before
++  // reset (all ones in gate simulation) is not judged.
 +  logic [31:0] memory [512];
 +  logic        write_q;
 +  logic [3:0]  mask_q;
@@ -1000,6 +1003,7 @@ diff -ruN a/tb/sram_model.sv b2/tb/sram_model.sv
 +  logic [31:0] data_q;
 +  logic        read_q;
 +  logic [8:0]  read_row_q;
++  logic        armed = 1'b0;
 +
 +  // PORT 0
 +  always @(posedge clk0) begin
@@ -1024,8 +1028,11 @@ diff -ruN a/tb/sram_model.sv b2/tb/sram_model.sv
 +  always @(posedge clk1) begin
 +    read_q = !csb1;
 +    read_row_q = addr1;
-+    if (!csb0 && !web0 && !csb1 && addr0 == addr1) begin
++    if (armed && !csb0 && !web0 && !csb1 && addr0 == addr1) begin
 +      $error("%m: a write and a read of row %0d at one edge", addr1);
++    end
++    if (csb0 === 1'b1 && csb1 === 1'b1) begin
++      armed = 1'b1;
 +    end
 +    #1 dout1 = 'x;
 +  end
