@@ -30,6 +30,7 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 017-release            2026-12-26  release       +0.810     0.000      0.068     n/a                 0      2.978 mm2, 42%
 018-eco1-trial         2026-12-26  ECO           +0.810     0.000      0.066     n/a                 n/a    2.979 mm2, 42%
 019-eco1-signoff       2026-12-26  ECO sign-off  +0.810     0.000      0.066     n/a                 0      2.979 mm2, 42%
+020-release-1.1        2026-12-26  release       +0.810     0.000      0.066     n/a                 0      2.979 mm2, 42%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
