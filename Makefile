@@ -246,164 +246,52 @@ final-checks:
 	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
 
+# RELEASE 1.0 START
+# The sign-off's frozen check compares the outline and pins of this layout
+# with the final DEF of release 1.0, which is rebuilt from its commit in a
+# copy under build/. Its stages are content-stamped like these, so a second
+# call only checks them.
+RELEASE_10_COMMIT = 261b8de65a7822e791fc00060c49ffa1aac851b3
+RELEASE_10        = $(BUILD)/release-1.0
+RELEASE_10_DEF    = $(RELEASE_10)/src/build/flow/final/$(DESIGN_NAME).def
+.PHONY: release-1.0
+
+release-1.0:
+	@mkdir -p $(RELEASE_10)
+	@if [ ! -f $(RELEASE_10)/src/.commit ] || [ "$$(cat $(RELEASE_10)/src/.commit)" != $(RELEASE_10_COMMIT) ]; then \
+	  rm -rf $(RELEASE_10)/src && mkdir -p $(RELEASE_10)/src && \
+	  git archive $(RELEASE_10_COMMIT) | tar -x -C $(RELEASE_10)/src && \
+	  echo $(RELEASE_10_COMMIT) > $(RELEASE_10)/src/.commit; \
+	fi
+	@$(MAKE) --no-print-directory -C $(RELEASE_10)/src final NUM_CORES=8 > $(RELEASE_10)/build.log 2>&1 || \
+	  { tail -n 30 $(RELEASE_10)/build.log; exit 1; }
+	@sha256sum $(RELEASE_10_DEF)
+
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails
-# if any of them did. SIGNOFF_FLAGS passes --release or --record to both
-# sign-off runs. Release 1.0 is signed off first, then the ECO of release
-# 1.1, which is held to the release bars.
-SIGNOFF_FLAGS     ?=
-ECO_SIGNOFF_FLAGS ?= --release
+# if any of them did. SIGNOFF_FLAGS passes --release or --record to the
+# sign-off run.
+SIGNOFF_FLAGS ?=
 
-signoff: final eco eco-synth
+signoff: final release-1.0
 	@status=0; \
 	scripts/clock_report.sh $(BUILD) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS) \
-	  $(filter-out $(ECO_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)) \
-	  || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # handoff-views reads only the final files, so that it can run on a layout
-# copied from elsewhere without the stages being redone. make handoff writes
-# the views of release 1.1 from the ECO's database into build/handoff, and
-# make handoff-1.0 those of release 1.0 into build/release-1.0/handoff.
+# copied from elsewhere without the stages being redone.
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_INPUTS = $(FINAL).odb $(FINAL).v $(FINAL).pg.v $(FINAL).gds $(FINAL).slow.spef \
                  $(FINAL).fast.spef $(FLOW_OUT)/floorplan.json
 .PHONY: handoff handoff-views
 
-handoff: eco
-	@cp $(FLOW_OUT)/floorplan.json $(ECO_OUT)/floorplan.json
-	@$(MAKE) --no-print-directory handoff-views FLOW_OUT=$(ECO_OUT) HANDOFF=$(HANDOFF)
-
-handoff-1.0: final
-	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/release-1.0/handoff
+handoff: final
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF)
 
 handoff-views: $(HANDOFF_INPUTS)
 	PNR_RUN="$(PNR_RUN)" HANDOFF=$(HANDOFF) PYTHON=$(PYTHON) scripts/handoff_views.sh
-
-# ECO 1 (RELEASE 1.1)
-# Release 1.0 stays as it is: its RTL, bench and scripts are not edited, so
-# that the stages above rebuild its database. The patch applies to a copy of
-# the sources under build/, and the ECO scripts edit the routed release 1.0
-# database into the release 1.1 one.
-export ECO_DIR   = eco
-export ECO_OUT   = $(BUILD)/eco1
-export ECO_START = $(FINAL).odb
-ECO_SRC          = $(ECO_OUT)/src
-ECO_LOGIC        = $(ECO_OUT)/logic
-export ECO_CELLS = $(ECO_LOGIC)/eco1_logic.tcl
-ECO_FINAL        = $(ECO_OUT)/final/$(DESIGN_NAME)
-ECO_SOURCES      = design.json $(sort $(RTL_FILES) $(wildcard tb/* tests/cases/*))
-ECO_ENV          = $(ROUTE_ENV) FILL_CELLS TAP_CELL RCX_RULES_SLOW RCX_RULES_FAST DESIGN_NAME \
-                   ECO_DIR ECO_OUT ECO_START ECO_CELLS CTS_ROUTED_LEAF_SLEW
-ECO_TCL          = $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) eco/eco1_repair.tcl
-.PHONY: eco-src eco-synth eco-logic eco eco-changes eco-bench eco-checks eco-clock-report eco-picture \
-        handoff-1.0
-
-eco-src:
-	@mkdir -p $(ECO_OUT) $(LOGS)
-	@$(STAGE) --name eco_src --stamp $(ECO_OUT)/src.sha256 --log $(LOGS)/eco1_src.log \
-	  --inputs eco/eco1.patch eco/apply_patch.sh $(ECO_SOURCES) \
-	  --outputs $(ECO_SRC)/design.json -- \
-	  eco/apply_patch.sh eco/eco1.patch $(ECO_SRC)
-
-# The release 1.1 netlist from synthesis, which equivalence compares with
-# the ECO's netlist.
-eco-synth: eco-src views
-	@mkdir -p $(ECO_OUT)/synth
-	@env THREADS=$(NUM_CORES) DESIGN_JSON=$(ECO_SRC)/design.json DESIGN_ROOT=. \
-	  SDC_FILE=$(SDC_FUNC) SDC_DIR=$(SYNTH_SDC_DIR) OUT_DIR=$(ECO_OUT)/synth \
-	  $(STAGE) --name eco_synth --stamp $(ECO_OUT)/synth/synth.sha256 --log $(LOGS)/eco1_synth.log \
-	  --inputs $(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) $(SYNTH_SCRIPT) tools/tools.mk \
-	    $(SDC_FUNC) $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) \
-	  --env NUM_CORES SDC_FUNC DONT_USE_CELLS \
-	  --outputs $(ECO_OUT)/synth/$(DESIGN_NAME).v -- \
-	  $(SYNTH_RUN)
-	@grep -E '^(cells|registers|area|worst slack) ' $(LOGS)/eco1_synth.log || true
-
-# The new logic alone, as cells for the ECO script.
-eco-logic: eco-src views
-	@mkdir -p $(ECO_LOGIC)
-	@printf '{"top": "eco1_logic", "files": ["eco/eco1_logic.sv", "%s"]}\n' \
-	  $(ECO_SRC)/rtl/agg_min_free.sv > $(ECO_LOGIC)/design.json.new
-	@cmp -s $(ECO_LOGIC)/design.json.new $(ECO_LOGIC)/design.json || \
-	  mv $(ECO_LOGIC)/design.json.new $(ECO_LOGIC)/design.json
-	@rm -f $(ECO_LOGIC)/design.json.new
-	@env THREADS=$(NUM_CORES) DESIGN_JSON=$(ECO_LOGIC)/design.json DESIGN_ROOT=. \
-	  SDC_FILE=eco/eco1_logic.sdc SDC_DIR=$(SYNTH_SDC_DIR) OUT_DIR=$(ECO_LOGIC) \
-	  $(STAGE) --name eco_logic --stamp $(ECO_LOGIC)/synth.sha256 --log $(LOGS)/eco1_logic.log \
-	  --inputs $(ECO_LOGIC)/design.json eco/eco1_logic.sv eco/eco1_logic.sdc \
-	    $(ECO_SRC)/rtl/agg_min_free.sv $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW) \
-	  --env DONT_USE_CELLS \
-	  --outputs $(ECO_LOGIC)/eco1_logic.v -- \
-	  $(SYNTH_RUN)
-	@$(PYTHON) eco/netlist_tcl.py --netlist $(ECO_LOGIC)/eco1_logic.v --top eco1_logic \
-	  --prefix eco1_ --out $(ECO_CELLS)
-
-eco: final eco-logic
-	@mkdir -p $(ECO_OUT)/reports
-	@$(STAGE) --name eco_edit --stamp $(ECO_OUT)/edit.sha256 --log $(LOGS)/eco1_edit.log \
-	  --inputs eco/eco1.tcl $(ECO_START) $(ECO_CELLS) $(FLOW_OUT)/scan_chains.txt $(ECO_TCL) \
-	  --env $(ECO_ENV) ECO_CHAINS_IN \
-	  --outputs $(ECO_OUT)/eco1_func.odb $(ECO_OUT)/scan_chains.txt -- \
-	  env ECO_CHAINS_IN=$(FLOW_OUT)/scan_chains.txt $(PNR_RUN) eco/eco1.tcl
-	@grep -E '^eco' $(LOGS)/eco1_edit.log
-	@$(STAGE) --name eco_shift --stamp $(ECO_OUT)/shift.sha256 --log $(LOGS)/eco1_shift.log \
-	  --inputs eco/eco1_shift.tcl $(ECO_OUT)/eco1_func.odb $(ECO_TCL) \
-	  --env $(ECO_ENV) \
-	  --outputs $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).pg.v \
-	    $(ECO_FINAL).slow.spef $(ECO_FINAL).fast.spef -- \
-	  $(PNR_RUN) eco/eco1_shift.tcl
-	@$(STAGE) --name eco_gds --stamp $(ECO_OUT)/gds.sha256 --log $(LOGS)/eco1_gds.log \
-	  --inputs flow/gds.py $(ECO_FINAL).def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
-	    $(SC_GDS) $(SRAM_GDS) \
-	  --outputs $(ECO_FINAL).gds -- \
-	  $(PYTHON) flow/gds.py --def $(ECO_FINAL).def --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) \
-	    --lef $(SC_LEF) --lef $(SRAM_LEF) --gds $(SC_GDS) --gds $(SRAM_GDS) \
-	    --top $(DESIGN_NAME) --out $(ECO_FINAL).gds
-	@$(STAGE) --name eco_report --stamp $(ECO_OUT)/report.sha256 --log $(LOGS)/eco1_report.log \
-	  --inputs eco/eco1_report.tcl $(ECO_FINAL).odb $(ECO_FINAL).slow.spef $(ECO_FINAL).fast.spef \
-	    $(ECO_TCL) \
-	  --env $(ECO_ENV) \
-	  --outputs $(ECO_OUT)/reports/eco1_final_slack.rpt -- \
-	  $(PNR_RUN) eco/eco1_report.tcl
-	@grep -E '^(eco round|shift:|func:|worst)' $(LOGS)/eco1_shift.log $(LOGS)/eco1_report.log || true
-	@$(MAKE) --no-print-directory eco-changes
-
-eco-changes:
-	$(PYTHON) eco/eco_changes.py --start $(FINAL).def --end $(ECO_FINAL).def \
-	  --fill $(FILL_CELLS) --out $(ECO_OUT)/reports/eco1_changes.txt
-
-# OWN CHECKS OF THE ECO
-# The clock report, floorplan check, reset check and scan shift of release
-# 1.0, on the ECO's final files and chains.
-eco-checks:
-	@status=0; \
-	scripts/clock_report.sh $(BUILD) scripts/clock_limits.tcl $(ECO_OUT)/reports/clock $(ECO_OUT)/final \
-	  || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL).def --plan $(FLOW_OUT)/floorplan.json \
-	  --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) || status=1; \
-	XCHECK_DIR=$(ECO_OUT)/xcheck/final scripts/reset_xcheck.sh $(ECO_FINAL).v || status=1; \
-	SCAN_DIR=$(ECO_OUT)/scan_shift scripts/scan_shift.sh $(ECO_FINAL).v $(ECO_OUT)/scan_chains.txt \
-	  || status=1; \
-	exit $$status
-
-eco-clock-report: eco
-	scripts/clock_report.sh $(BUILD) scripts/clock_limits.tcl $(ECO_OUT)/reports/clock $(ECO_OUT)/final
-
-# The patched bench and design checks, as CI runs them.
-eco-bench: eco-src
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-bench \
-	  -j $(NUM_CORES)
-
-# Picture of the cells that the ECO added (green) or resized and moved
-# (yellow), over li1.
-eco-picture: eco
-	$(PYTHON) eco/picture.py --gds $(ECO_FINAL).gds --layers $(KLAYOUT_LAYERS) --def $(ECO_FINAL).def \
-	  --changes $(ECO_OUT)/reports/eco1_changes.txt --lef $(SC_LEF) --out doc/eco1_placement.png

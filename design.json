@@ -14,6 +14,7 @@
     "rtl/agg_chan_state.sv",
     "rtl/agg_lane.sv",
     "rtl/agg_blocks.sv",
+    "rtl/agg_min_free.sv",
     "rtl/agg_pool.sv",
     "rtl/agg_drain.sv",
     "rtl/salida_agg.sv"

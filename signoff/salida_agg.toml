@@ -6,6 +6,14 @@ synth = "build/synth/salida_agg.v"
 def = "build/flow/final/salida_agg.def"
 gds = "build/flow/final/salida_agg.gds"
 
+# Release 1.2 takes the place of release 1.1 in the chip, so it keeps the
+# outline, ports and pins that release 1.0 drew and ECO 1 kept. make builds
+# release 1.0 from its commit under build/release-1.0.
+[frozen]
+start = "build/release-1.0/src/build/flow/final/salida_agg.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in replacement of release 1.1"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -18,6 +26,9 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# Simulation takes an own model of the macro, which stops with an error where
+# the kit's model only warns: a write and a read of one row.
+model = ["tb/sram_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,118 +1,0 @@
-include = "signoff/salida_agg.limits.toml"
-design = "build/eco1/src/design.json"
-
-# ECO 1, release 1.1: the routed release 1.0 database edited by the scripts
-# in eco/, checked against the release 1.1 RTL in the patched copy.
-[files]
-synth = "build/eco1/synth/salida_agg.v"
-def = "build/eco1/final/salida_agg.def"
-gds = "build/eco1/final/salida_agg.gds"
-
-[frozen]
-start = "build/flow/final/salida_agg.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The layout reads a copy of the SRAM LEF with antenna gate areas on its inputs.
-# Simulation takes the release 1.1 model of the macro, which stops with an
-# error where the kit's model only warns: a write and a read of one row.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["build/eco1/src/tb/sram_model.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops and chains are added in the layout. The RTL only ties the scan outputs low."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_timestamp.gray"]
-reason = "The timestamp Gray count on clk_ts enters a two-stage synchronizer on clk_core. One bit changes at each clk_ts edge."
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ts_rst_n"]
-modes = ["func"]
-reason = "Both resets come from the chip reset controller and pass a two-stage synchronizer in each domain."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ts_rst_n"]
-modes = ["shift"]
-reason = "In shift the synchronizers are bypassed, so rst_n reaches every clear directly. The tester drives both resets on clk_core, and the shift SDC times them as inputs."
-
-[[timing.macro_pin]]
-name = ["u_pool.*.u_macro/addr0*", "u_pool.*.u_macro/addr1*", "u_pool.*.u_macro/wmask0*"]
-reason = "The SRAM view limits these pins to 0.04 ns, which no cell of the kit can drive. They are held to the 0.5 ns of the SDC, which is the SRAM limit on its other inputs."
-
-[[timing.port]]
-name = "div_sync"
-modes = ["func"]
-input_pct = [0, 50]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0, 30]
-output_pct = [0, 30]
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
-reason = "The slave serves 32-bit transfers only, so the byte lane bits of the address are not read, and it treats NONSEQ and SEQ alike, so HTRANS[0] is not read. The ports stay for AHB-Lite."
-
-# OUTLINE AT RTL FREEZE
-# The outline is fixed from here on: a 3:2 die sized for 45% utilization of
-# the core less the PLL keep-out, as derived in the floorplan notes.
-[[goal]]
-figure = "die_width_um"
-min = 3272.99
-max = 3273.01
-
-[[goal]]
-figure = "die_height_um"
-min = 2181.99
-max = 2182.01
-
-[[goal]]
-figure = "core_width_um"
-min = 3252.65
-max = 3252.67
-
-[[goal]]
-figure = "core_height_um"
-min = 2159.67
-max = 2159.69
-
-# ECO BOUNDS
-# Derived from the new logic before the ECO's sign-off (see the run record of
-# ECO 1): 94 cells of logic, at most one repair buffer on each of its 108
-# nets and one hold buffer for each of its 15 flip-flops. Existing cells
-# move only when the repair resizes a driver of the 51 nets that gain
-# loads. Nets routed again are those whose pins change, the nets of
-# repaired cells, and as many again for the router's neighbours.
-[[goal]]
-figure = "cells_added"
-max = 217
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 51
-
-[[goal]]
-figure = "nets_rerouted"
-max = 600
