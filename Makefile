@@ -60,7 +60,7 @@ floorplan: synth
 	    --json $(FLOW_OUT)/floorplan.json --tcl $(FLOORPLAN_DATA)
 	@cat $(LOGS)/2_outline.log
 	@$(STAGE) --name floorplan --stamp $(FLOW_OUT)/2_floorplan.sha256 --log $(LOGS)/2_floorplan.log \
-	  --inputs flow/floorplan.tcl flow/scan_swap.tcl $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
+	  --inputs flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
 	    $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER \
 	  --outputs $(FLOW_OUT)/2_floorplan.odb -- \
@@ -254,7 +254,7 @@ final-checks:
 RELEASE_10_COMMIT = 261b8de65a7822e791fc00060c49ffa1aac851b3
 RELEASE_10        = $(BUILD)/release-1.0
 RELEASE_10_DEF    = $(RELEASE_10)/src/build/flow/final/$(DESIGN_NAME).def
-.PHONY: release-1.0
+.PHONY: release-1.0 pin-table
 
 release-1.0:
 	@mkdir -p $(RELEASE_10)
@@ -266,6 +266,14 @@ release-1.0:
 	@$(MAKE) --no-print-directory -C $(RELEASE_10)/src final NUM_CORES=8 > $(RELEASE_10)/build.log 2>&1 || \
 	  { tail -n 30 $(RELEASE_10)/build.log; exit 1; }
 	@sha256sum $(RELEASE_10_DEF)
+
+# PIN TABLE
+# flow/pins.tcl holds the pin boxes of release 1.0's floorplan, which the
+# floorplan stage draws again. This target writes it from the rebuilt
+# release; it is committed with its generator.
+pin-table: release-1.0
+	$(PYTHON) flow/pin_table.py --def $(RELEASE_10)/src/build/flow/2_floorplan.def --skip clk_core \
+	  --out flow/pins.tcl
 
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails

@@ -18,8 +18,10 @@ export SRAM_LEF       = $(BUILD)/views/$(MACRO_NAME).lef
 export RC_FILE        = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE    = $(PLATFORM_DIR)/make_tracks.tcl
 
+# and2_0 beside o21ai_0 leaves an npc.2 notch, so it is kept out of
+# synthesis and repair.
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-                        sky130_fd_sc_hd__lpflow_*
+                        sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 # CONSTRAINTS
 export SDC_FUNC      ?= constraints/func.sdc

@@ -124,20 +124,28 @@ set pin_layer [$tech findLayer $::env(PIN_LAYER_VER)]
 set pin_width [expr {[$pin_layer getWidth] / double([$block getDbUnitsPerMicron])}]
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VER) -location [list $clock_x $clock_y] \
   -pin_size [list $pin_width [expr {2 * $pin_width}]]
-foreach region $fp_pins {
-  lassign $region group edge from to patterns
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      if {[get_full_name $port] ne "clk_core"} {
-        lappend names [get_full_name $port]
-      }
-    }
+
+# The other pins keep the boxes of release 1.0 from flow/pins.tcl, so that
+# the block stays a drop-in replacement. Every port must have its box there.
+source $::env(FLOW_DIR)/pins.tcl
+set boxed {}
+foreach entry $fp_pin_boxes {
+  lassign $entry name layer_name left bottom right top
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin table names $name, which is no port"
   }
-  set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] $left $bottom $right $top
+  $bpin setPlacementStatus PLACED
+  lappend boxed $name
 }
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) \
-  -exclude left:0-$fp_keepout_height -exclude bottom:0-$fp_keepout_width
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name ne "clk_core" && [$bterm getSigType] ni {POWER GROUND} && $name ni $boxed} {
+    error "port $name has no box in the pin table"
+  }
+}
 
 # SCAN FLIP-FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
