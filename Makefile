@@ -98,14 +98,15 @@ place: detail_place
 	@cat $(FLOW_REPORTS)/5_detail_place_slack.rpt
 
 # CLOCK TREE AND REPAIR
-CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA CTS_MAX_SKEW CTS_MAX_SLEW CTS_NDR CTS_CLUSTER_SIZE \
-            CTS_CLUSTER_DIAMETER
+CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
+            CTS_WEAK_LEAF_SLEW
 ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
 
 cts: detail_place
 	@$(STAGE) --name cts --stamp $(FLOW_OUT)/6_cts.sha256 --log $(LOGS)/6_cts.log \
-	  --inputs flow/cts.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) $(COMMON_TCL) \
+	  --inputs flow/cts.tcl flow/clock_tree.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) \
+	    $(COMMON_TCL) $(SDC_SHIFT) \
 	  --env $(CTS_ENV) \
 	  --outputs $(FLOW_OUT)/6_cts.odb -- \
 	  $(PNR_RUN) flow/cts.tcl

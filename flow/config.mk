@@ -48,13 +48,6 @@ export SCAN_CHAINS        = 8
 export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
 
 # CLOCK TREE
-export CTS_MAX_SKEW         = 0.3
-# The tree aims at 0.22 ns at the slow corner, so that register clock pins
-# stay under 150 ps at the typical corner after routing.
-export CTS_MAX_SLEW         = 0.22
-export CTS_NDR              = half
-export CTS_CLUSTER_SIZE     = 32
-export CTS_CLUSTER_DIAMETER = 100
 # Bounds of the clock cell sizing after the tree, at the slow corner on the
 # placement estimate.
 export CTS_TREE_SLEW        = 0.38
@@ -63,6 +56,11 @@ export CTS_WEAK_LEAF_SLEW   = 0.16
 # Bound of the leaf sizing in the post-route ECO, at the slow corner on the
 # extracted wires: 0.25 ns there came to 143 ps at the typical corner.
 export CTS_ROUTED_LEAF_SLEW = 0.25
+# Leaf arrival that the scripted tree balances to, on the placement
+# estimate at the slow corner, and the slew bound of the leaves in that
+# balance.
+export CTS_LEAF_TARGET       = 2.9
+export CTS_BALANCE_LEAF_SLEW = 0.25
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
 export SLEW_MARGIN          = 20

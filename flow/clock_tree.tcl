@@ -1,0 +1,531 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc clock_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock tree: no master $name"
+  }
+  return $master
+}
+
+proc clock_load {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  return [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc centroid {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set count [llength $loads]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Loads are cut in two along the longer side of their box, in proportion to
+# the group counts on either side, until each part is one group. The counts
+# come from the sink counts, so a small move of the placement changes which
+# sink joins which group, never the number of groups.
+proc split_groups {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc place_clock_cell {inst x y} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set left [expr {round($x * $dbu - [$master getWidth] / 2)}]
+  set bottom [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+proc move_loads {loads net} {
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A buffer at (x, y) that drives the loads, with a net of its own name. Its
+# input is returned as a load of the level above.
+proc add_clock_buffer {name master_name x y loads} {
+  set inst [odb::dbInst_create $::block [clock_master $master_name] $name]
+  place_clock_cell $inst $x $y
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  move_loads $loads $net
+  lappend ::clock_cells $name
+  return [list [$inst findITerm A] $x $y]
+}
+
+proc sinks_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+      lappend loads [clock_load $iterm]
+    }
+  }
+  return $loads
+}
+
+# Groups are cut in two until each holds at most count loads within a box of
+# at most span um (half perimeter), so that a leaf or tap drives a short net.
+proc split_loads {loads count span} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= 1 || ([llength $loads] <= $count && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $count $span] \
+    [split_loads [lrange $sorted $cut end] $count $span]]
+}
+
+# Leaves and taps are sized by the capacitance that they will drive, taken
+# from the pins and a Steiner estimate of the wire, so that a small group is
+# not much earlier than a full one.
+proc clock_master_for {loads} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set count [llength $loads]
+  set wire [expr {max($width + $height, 0.75 * sqrt($count * max($width * $height, 1.0)))}]
+  set load [expr {$wire * 2.15e-4 + $count * 0.003}]
+  foreach {limit size} {0.025 2 0.05 4 0.10 8} {
+    if {$load <= $limit} {
+      return sky130_fd_sc_hd__clkbuf_$size
+    }
+  }
+  return sky130_fd_sc_hd__clkbuf_16
+}
+
+proc leaf_master {group} {
+  return [clock_master_for $group]
+}
+
+proc tap_master {group} {
+  return [clock_master_for $group]
+}
+
+proc group_count {sinks size} {
+  return [expr {max(1, int(ceil([llength $sinks] / double($size))))}]
+}
+
+# Leaf buffers over groups of sinks.
+proc add_leaves {prefix sinks} {
+  set inputs {}
+  set index 0
+  foreach group [split_loads $sinks $::leaf_sinks $::leaf_span] {
+    lassign [centroid $group] x y
+    lappend inputs [add_clock_buffer ${prefix}_$index [leaf_master $group] $x $y $group]
+    incr index
+  }
+  return $inputs
+}
+
+# Taps over groups of leaf-level loads.
+proc add_taps {prefix loads} {
+  set inputs {}
+  set index 0
+  foreach group [split_loads $loads $::leaves_per_tap $::tap_span] {
+    lassign [centroid $group] x y
+    lappend inputs [add_clock_buffer ${prefix}_$index [tap_master $group] $x $y $group]
+    incr index
+  }
+  return $inputs
+}
+
+proc channel_centre {name} {
+  foreach channel $::fp_channels {
+    lassign $channel channel_name bottom height
+    if {$channel_name eq $name} {
+      return [expr {$bottom + $height / 2}]
+    }
+  }
+  error "clock tree: no channel $name"
+}
+
+# FLOORPLAN POINTS
+lassign $fp_macro_field field_west field_east
+lassign [lindex $fp_macros 0] - - low_x - -
+set gap_x [expr {$low_x + [[clock_master $fp_macro_master] getWidth] / double([$block getDbUnitsPerMicron]) \
+  + 40.0}]
+set corridor_x [expr {($fp_keepout_x + $fp_keepout_width + $field_west) / 2}]
+set read_south_y [channel_centre "read 0-1"]
+set write_y [channel_centre "write 1-2"]
+set read_north_y [channel_centre "read 2-3"]
+set core_top [expr {$fp_core_y + $fp_core_height}]
+lassign $fp_clock_pin pin_x pin_y
+foreach region $fp_pins {
+  lassign $region group - from to
+  if {$group eq "ingest"} {
+    set ingest_from $from
+    set ingest_to $to
+  }
+}
+set west_left [expr {$fp_core_x + ($field_west - $fp_core_x) / 4}]
+set west_right [expr {$fp_core_x + 3 * ($field_west - $fp_core_x) / 4}]
+set west_low [expr {$ingest_from + 150.0}]
+set west_high [expr {$ingest_to + 150.0}]
+set west_middle_x [expr {($west_left + $west_right) / 2}]
+set west_middle_y [expr {($west_low + $west_high) / 2}]
+
+# The junction stands on the south read channel, where the branches to the
+# drain, the macro field and the west region part. Each hop is at most about
+# 0.9 mm of wire.
+array set point [list \
+  root         [list $pin_x [expr {$fp_core_y + 10.0}]] \
+  junction     [list [expr {$pin_x + 185.0}] $read_south_y] \
+  east         [list [expr {$pin_x + 1085.0}] $read_south_y] \
+  drain        [list [expr {$field_east + 150.0}] [expr {$write_y - 186.0}]] \
+  field_hop    [list $gap_x [expr {($read_south_y + $write_y) / 2 + 10.0}]] \
+  field_south  [list $gap_x $read_south_y] \
+  field_middle [list $gap_x $write_y] \
+  field_north  [list $gap_x $read_north_y] \
+  west_hop     [list $corridor_x $west_middle_y] \
+  west_0       [list $west_left $west_low] \
+  west_1       [list $west_right $west_low] \
+  west_2       [list $west_left $west_high] \
+  west_3       [list $west_right $west_high] \
+]
+foreach name [lsort [array names point]] {
+  puts [format "clock tree point %-12s %8.1f %8.1f" $name {*}$point($name)]
+}
+
+# SIZES
+set leaf_sinks 16
+set leaf_span 200.0
+set gate_sinks 10
+set divided_leaf_sinks 12
+set leaves_per_tap 8
+set drain_drivers 4
+set record_drivers 12
+set tap_span 600.0
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set tap_master sky130_fd_sc_hd__clkbuf_16
+set hop_master sky130_fd_sc_hd__clkbuf_16
+set ::clock_cells {}
+
+# SINKS
+set clock_net [$block findNet clk_core]
+set sinks {}
+set record_gates {}
+set fab_gate [$block findInst u_clocks.u_gate_fab.u_cell]
+set smp_gate [$block findInst u_clocks.u_gate_smp.u_cell]
+set scan_mux [$block findInst u_clocks.u_mux_ts.u_cell]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$inst eq $fab_gate || $inst eq $smp_gate || $inst eq $scan_mux} {
+    continue
+  } elseif {[string match *sdlclkp* $master]} {
+    lappend record_gates $inst
+  } elseif {$pin in {CLK clk0 clk1}} {
+    lappend sinks [clock_load $iterm]
+  } else {
+    error "clock tree: unexpected load [$inst getName]/$pin on clk_core"
+  }
+}
+puts "clock tree: [llength $sinks] sinks and [llength $record_gates] record gates on clk_core"
+
+proc quadrant {x y} {
+  global west_middle_x west_middle_y
+  return [expr {($x >= $west_middle_x) + 2 * ($y >= $west_middle_y)}]
+}
+
+proc region_of {x y} {
+  global field_west field_east read_south_y write_y read_north_y
+  if {$x < $field_west} {
+    return west_[quadrant $x $y]
+  }
+  if {$x > $field_east} {
+    return drain
+  }
+  if {$y < ($read_south_y + $write_y) / 2} {
+    return field_south
+  }
+  if {$y < ($write_y + $read_north_y) / 2} {
+    return field_middle
+  }
+  return field_north
+}
+
+# A clock cell that stands at the centre of the leaf buffers of its own
+# registers: a divider gate, the scan clock mux, a record gate or a copy.
+proc gate_leaves {cell output prefix sinks {per_leaf 0}} {
+  if {$per_leaf > 0} {
+    set inputs {}
+    set index 0
+    foreach group [split_groups $sinks [group_count $sinks $per_leaf]] {
+      lassign [centroid $group] x y
+      lappend inputs [add_clock_buffer ${prefix}_$index [leaf_master $group] $x $y $group]
+      incr index
+    }
+  } else {
+    set inputs [add_leaves $prefix $sinks]
+  }
+  move_loads $inputs [[$cell findITerm $output] getNet]
+  lassign [centroid $inputs] x y
+  place_clock_cell $cell $x $y
+  return [list $x $y]
+}
+
+# PLAIN SINKS
+array set tap_loads {}
+array set leaf_loads {}
+foreach sink $sinks {
+  lappend region_sinks([region_of {*}[lrange $sink 1 2]]) $sink
+}
+foreach region [lsort [array names region_sinks]] {
+  set leaf_loads($region) [add_leaves clock_leaf_$region $region_sinks($region)]
+}
+
+# RECORD GATES
+# Each record gate is copied so that every copy drives the leaf buffers of at
+# most gate_sinks registers, from their centre. The copies take the place of
+# taps under the record drivers.
+set copies 0
+foreach gate $record_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_sinks_list [sinks_of $gate_net]
+  set groups [split_groups $gate_sinks_list [group_count $gate_sinks_list $gate_sinks]]
+  set index 0
+  foreach group $groups {
+    set cell $gate
+    if {$index > 0} {
+      set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$index]
+      foreach pin {GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$cell getName]_net]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      move_loads $group $net
+      lappend ::clock_cells [$cell getName]
+      incr copies
+    }
+    set leaf_prefix clock_leaf_record_[string map {. _ \\ "" [ "" ] ""} [$gate getName]]_$index
+    lassign [gate_leaves $cell GCLK $leaf_prefix $group $gate_sinks] x y
+    lappend leaf_loads(records_[quadrant $x $y]) [list [$cell findITerm CLK] $x $y]
+    incr index
+  }
+}
+puts "clock tree: $copies record gate copies"
+
+# DIVIDED AND SCAN CLOCKS
+# The divider gates and the scan clock mux stand at the centre of the leaves
+# of their own registers, with a bank of taps beside them, so that each of
+# them drives only the short net to its taps.
+foreach {cell output input name} [list $fab_gate GCLK CLK fab $smp_gate GCLK CLK smp $scan_mux X A1 ts] {
+  set cell_net [[$cell findITerm $output] getNet]
+  set leaves [add_leaves clock_leaf_$name [sinks_of $cell_net]]
+  lassign [centroid $leaves] x y
+  set taps {}
+  set index 0
+  foreach group [split_groups $leaves [group_count $leaves $leaves_per_tap]] {
+    lappend taps [add_clock_buffer clock_tap_${name}_$index $tap_master $x $y $group]
+    incr index
+  }
+  move_loads $taps $cell_net
+  place_clock_cell $cell $x $y
+  set divider_load($name) [list [$cell findITerm $input] $x $y]
+}
+
+# TAPS
+foreach region [lsort [array names leaf_loads]] {
+  lappend tap_loads($region) {*}[add_taps clock_tap_$region $leaf_loads($region)]
+}
+foreach region [lsort [array names tap_loads]] {
+  puts "clock tree: region $region, [llength $tap_loads($region)] taps"
+}
+
+# REGION DRIVERS
+# Each driver stands at its point and drives the taps of its region. The
+# drain has drain_drivers side by side, each with its share of the taps, and
+# the record drivers stand together at the west hop.
+array set driver_loads {}
+foreach region {west_0 west_1 west_2 west_3} {
+  set driver_loads($region) [list [add_clock_buffer clock_region_$region $hop_master {*}$point($region) \
+    $tap_loads($region)]]
+}
+foreach region {field_south field_middle field_north} {
+  set halves [list {} {}]
+  foreach load $tap_loads($region) {
+    set half [expr {[lindex $load 1] >= $gap_x}]
+    lset halves $half [concat [lindex $halves $half] [list $load]]
+  }
+  foreach half {0 1} {
+    if {[llength [lindex $halves $half]] > 0} {
+      lappend driver_loads($region) [add_clock_buffer clock_region_${region}_$half $hop_master \
+        {*}$point($region) [lindex $halves $half]]
+    }
+  }
+}
+set record_groups [split_groups [concat $tap_loads(records_0) $tap_loads(records_1) $tap_loads(records_2) \
+  $tap_loads(records_3)] $record_drivers]
+set index 0
+foreach group $record_groups {
+  lappend driver_loads(records) [add_clock_buffer clock_region_records_$index $hop_master \
+    {*}$point(west_hop) $group]
+  incr index
+}
+set index 0
+foreach group [split_groups $tap_loads(drain) $drain_drivers] {
+  lappend driver_loads(drain) [add_clock_buffer clock_region_drain_$index $hop_master {*}$point(drain) \
+    $group]
+  incr index
+}
+set driver_loads(registers) [list [add_clock_buffer clock_region_registers $hop_master \
+  {*}$point(west_hop) [list $divider_load(fab)]]]
+set driver_loads(ingest) [list [add_clock_buffer clock_region_ingest $hop_master \
+  {*}$point(west_hop) [list $divider_load(smp)]]]
+set driver_loads(ts) [list [add_clock_buffer clock_region_ts $hop_master \
+  {*}$point(west_hop) [list $divider_load(ts)]]]
+
+# TRUNK
+# Every hop drives one segment to the point where the next hops or the
+# region drivers of its branch stand.
+proc add_hop {name from loads} {
+  return [add_clock_buffer $name $::hop_master {*}$::point($from) $loads]
+}
+set field_loads {}
+foreach region {field_south field_middle field_north} {
+  lappend field_loads [add_hop clock_hop_$region field_hop $driver_loads($region)]
+}
+set west_loads [concat $driver_loads(records) $driver_loads(registers) $driver_loads(ingest) \
+  $driver_loads(ts)]
+foreach region {west_0 west_1 west_2 west_3} {
+  lappend west_loads [add_hop clock_hop_$region west_hop $driver_loads($region)]
+}
+set junction_loads [list \
+  [add_hop clock_hop_east junction [list [add_hop clock_hop_drain east $driver_loads(drain)]]] \
+  [add_hop clock_hop_field junction $field_loads] \
+  [add_hop clock_hop_west junction $west_loads]]
+set root_load [add_hop clock_root root $junction_loads]
+[lindex $root_load 0] connect $clock_net
+
+# CLK_TS FEED
+# The scan clock mux now stands among the clk_ts registers, so the clk_ts
+# pin reaches it through two repeaters.
+set ts_net [[$scan_mux findITerm A0] getNet]
+set ts_pin [$ts_net getBTerms]
+set dbu [$block getDbUnitsPerMicron]
+set ts_x [expr {[[$ts_pin getBBox] xMin] / double($dbu)}]
+lassign [lrange [clock_load [$scan_mux findITerm A0]] 1 2] mux_x mux_y
+set ts_load [clock_load [$scan_mux findITerm A0]]
+set ts_load [add_clock_buffer clock_ts_hop_1 $leaf_master $ts_x [expr {2 * $mux_y / 3}] [list $ts_load]]
+set ts_load [add_clock_buffer clock_ts_hop_0 $leaf_master $ts_x [expr {$mux_y / 3}] [list $ts_load]]
+[lindex $ts_load 0] connect $ts_net
+
+puts "clock tree: [llength $::clock_cells] cells added"
+
+
+# BALANCE
+# Once the cells are legal and the wires estimated, the cells of one level
+# take, one after the other, the slowest step of the ladder at which no
+# leaf below them passes the target arrival and their own output slew stays
+# within slew_bound. A cell whose leaves pass the target at its fastest step
+# keeps that step. The slowest steps are clock delay buffers. Region drivers
+# go first, then taps, then leaves.
+set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+proc leaf_pins_below {inst} {
+  set pins {}
+  set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set child [$iterm getInst]
+    set name [$child getName]
+    if {[string match clock_leaf_* $name]} {
+      lappend pins [get_pins $name/X]
+    } elseif {[$child findITerm GCLK] ne "NULL" || [string match clock_* $name]} {
+      lappend pins {*}[leaf_pins_below $child]
+    }
+  }
+  return $pins
+}
+
+proc latest_of {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc balance_level {pattern target slew_bound} {
+  estimate_parasitics -placement
+  set changed 0
+  # In func the scan clock mux passes clk_ts, so its branch is left as built.
+  set names [lsearch -all -inline -glob -not [lsearch -all -inline -glob $::clock_cells $pattern] *_ts*]
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set start [[$inst getMaster] getName]
+    if {[lsearch -exact $::balance_ladder $start] < 0} {
+      continue
+    }
+    if {[string match clock_leaf_* $name]} {
+      set leaves [list [get_pins $name/X]]
+    } else {
+      set leaves [leaf_pins_below $inst]
+    }
+    set best [lindex $::balance_ladder 0]
+    foreach master $::balance_ladder {
+      if {[[$inst getMaster] getName] ne $master} {
+        replace_cell $name $master
+      }
+      # A leaf of size 2 is held to the tighter bound of the later clock cell
+      # sizing, which would size it up again otherwise.
+      set bound $slew_bound
+      if {[string match clock_leaf_* $name] && $master eq "sky130_fd_sc_hd__clkbuf_2"} {
+        set bound $::env(CTS_WEAK_LEAF_SLEW)
+      }
+      if {[latest_of $leaves] > $target || [get_property [get_pins $name/X] slew_max] > $bound} {
+        break
+      }
+      set best $master
+    }
+    if {[[$inst getMaster] getName] ne $best} {
+      replace_cell $name $best
+    }
+    if {$best ne $start} {
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  puts "balance $pattern: $changed of [llength $names] cells resized"
+}
+
+proc balance_tree {target tree_slew leaf_slew} {
+  balance_level clock_region_* $target $tree_slew
+  balance_level clock_tap_* $target $tree_slew
+  balance_level clock_leaf_* $target $leaf_slew
+}
