@@ -3,6 +3,7 @@ set -euo pipefail
 
 build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS] [REPORT_DIR] [FINAL_DIR]}
 limits=${2:-scripts/clock_limits.tcl}
+levels=${CLOCK_LEVELS:-scripts/clock_levels.tcl}
 top=${DESIGN_NAME:-salida_agg}
 final=${4:-$build/flow/final}
 reports=${3:-$build/flow/reports/clock}
@@ -10,21 +11,27 @@ mkdir -p "$reports"
 rm -f "$reports"/*
 
 for input in "$final/$top.v" "$final/$top.slow.spef" "$final/$top.fast.spef" \
-             "$LIB_SLOW" "$LIB_FAST" "$SRAM_LIB" "$SDC_FUNC" "$SDC_SHIFT" "$limits"; do
+             "$LIB_SLOW" "$LIB_FAST" "$SRAM_LIB" "$SDC_FUNC" "$SDC_SHIFT" "$limits" "$levels"; do
   if [ ! -f "$input" ]; then
     echo "clock_report: missing $input" >&2
     exit 2
   fi
 done
 
-# One timer session for each mode and corner, four at a time.
+# One timer session for each mode and corner, four at a time. The func slow
+# session also lists the clock tree cells.
 declare -A liberty=([slow]=$LIB_SLOW [fast]=$LIB_FAST)
 declare -A sdc=([func]=$SDC_FUNC [shift]=$SDC_SHIFT)
 runs=()
 for corner in slow fast; do
   for mode in func shift; do
     run=$mode.$corner
+    cell_list=
+    if [ "$run" = func.slow ]; then
+      cell_list=$reports/clock_cells.txt
+    fi
     CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_LIMITS=$limits CLOCK_TOP=$top \
+    CLOCK_LEVELS=$levels CLOCK_CELL_LIST=$cell_list \
     CLOCK_RESULTS=$reports/$run.txt CLOCK_LIBERTY=${liberty[$corner]} \
     CLOCK_MACRO_LIBERTY=$SRAM_LIB CLOCK_NETLIST=$final/$top.v \
     CLOCK_SDC=${sdc[$mode]} CLOCK_SPEF=$final/$top.$corner.spef \
@@ -53,18 +60,23 @@ for entry in "${runs[@]}"; do
     status=2
   fi
 done
+if [ ! -s "$reports/clock_cells.txt" ]; then
+  echo "clock_report: no clock cell list, see $reports/func.slow.log" >&2
+  status=2
+fi
 
 # TABLE
 # The table refuses a line that it can't read, and that fails the report.
+# Results files are named MODE.CORNER.txt, which leaves out the cell list.
 table=$reports/clock_report.rst
-if ! cat "$reports"/*.txt 2>/dev/null | python3 scripts/clock_table.py > "$table"; then
+if ! cat "$reports"/*.*.txt 2>/dev/null | python3 scripts/clock_table.py > "$table"; then
   echo "clock_report: the results could not be read into a table" >&2
   status=2
 fi
 cat "$table"
 if [ "$status" -ne 0 ]; then
   echo "clock_report: FAIL" >&2
-  grep -h " FAIL$" "$reports"/*.txt >&2 || true
+  grep -h " FAIL$" "$reports"/*.*.txt >&2 || true
 else
   echo "clock_report: every figure within its limit"
 fi

@@ -29,14 +29,257 @@ foreach key {skew insertion,clk_core insertion,clk_fab insertion,clk_smp crossin
   }
 }
 
+# The region names become fields of the results, so they take no blanks or
+# colons.
+if {[catch {source $::env(CLOCK_LEVELS)} message]} {
+  fail_read "levels" $message
+}
+if {![array exists levels] || [array size levels] == 0} {
+  fail_read "levels" "no region in $::env(CLOCK_LEVELS)"
+}
+foreach region [array names levels] {
+  if {![regexp {^[A-Za-z0-9_]+$} $region]} {
+    fail_read "levels" "region name '$region' in $::env(CLOCK_LEVELS)"
+  }
+  if {![string is integer -strict $levels($region)] || $levels($region) < 1} {
+    fail_read "levels" "no level count for $region in $::env(CLOCK_LEVELS)"
+  }
+}
+
 # DESIGN
-# The parasitics are read ahead of the constraints, as sign-off does, so that
-# the port budgets of the constraints are set against the routed tree.
 if {[catch {
   read_liberty $::env(CLOCK_LIBERTY)
   read_liberty $::env(CLOCK_MACRO_LIBERTY)
   read_verilog $::env(CLOCK_NETLIST)
   link_design $::env(CLOCK_TOP)
+} message]} {
+  fail_read "design" $message
+}
+
+proc finish {} {
+  global results failures
+  close $results
+  file rename -force $::env(CLOCK_RESULTS).part $::env(CLOCK_RESULTS)
+  exit [expr {$failures > 0 ? 1 : 0}]
+}
+set failures 0
+
+proc tally {figure clock value limit_value} {
+  global results mode corner failures
+  if {$limit_value eq "-"} {
+    set status info
+  } elseif {$value ne "-" && $value == $limit_value} {
+    set status pass
+  } else {
+    set status FAIL
+    incr failures
+  }
+  puts $results "$mode $corner $figure $clock $value $limit_value $status"
+  puts [format "%-6s %-5s %-16s %-30s %10s  limit %5s  %s" $mode $corner $figure $clock $value \
+    $limit_value $status]
+}
+
+# LEVELS AND CLOCK CELLS
+# The walk follows clk_core through buffers, inverters, clock gates (entered
+# at CLK) and the scan clock mux (entered at A1) to every register and macro
+# clock pin. This is the path of every sink in shift, where the gates are open
+# and the mux selects clk_core. The walk depends on the netlist alone, so it
+# runs once a corner, in func. A run with CLOCK_LEVELS_ONLY=1 reads neither
+# parasitics nor constraints and stops after the walk.
+set levels_only [expr {[info exists ::env(CLOCK_LEVELS_ONLY)] && $::env(CLOCK_LEVELS_ONLY) eq "1"}]
+if {$mode eq "func" || $levels_only} {
+  set scan_mux u_clocks.u_mux_ts.u_cell
+  set root_port [get_ports -quiet clk_core]
+  set root_net [get_nets -quiet clk_core]
+  if {$root_port eq "" || $root_net eq ""} {
+    fail_read "levels" "no clk_core port and net"
+  }
+  set tree_cells [dict create]
+  set master_count [dict create]
+  set master_kind [dict create]
+  set master_area [dict create]
+  set walked [dict create]
+  set driver_depths [dict create]
+  set pending [list [list $root_net 0 ""]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net depth driver
+    set pending [lrange $pending 0 end-1]
+    if {$net ne $root_net && [get_ports -quiet -of_objects $net] ne ""} {
+      fail_read "levels" "the clock tree net [get_full_name $net] reaches a port"
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set input [get_property $pin lib_pin_name]
+      set liberty [get_property $cell liberty_cell]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if {[string match "*dlclkp*" $master]} {
+        set kind gate
+        set entry CLK
+      } elseif {[get_property $pin is_register_clock]} {
+        dict set walked [get_full_name $pin] 1
+        dict incr driver_depths [list $driver $depth]
+        if {$driver eq "" && ![info exists first_without_driver]} {
+          set first_without_driver [get_full_name $pin]
+        }
+        continue
+      } elseif {$name eq $scan_mux} {
+        set kind mux
+        set entry A1
+      } elseif {$liberty ne "" && [get_property $liberty is_buffer]} {
+        set kind buffer
+        set entry $input
+      } elseif {$liberty ne "" && [get_property $liberty is_inverter]} {
+        set kind inverter
+        set entry $input
+      } elseif {$liberty ne "" && $outputs eq ""} {
+        # Antenna diodes on clock nets drive nothing.
+        continue
+      } else {
+        fail_read "levels" "the clock tree reaches $name ($master) at $input"
+      }
+      if {$input ne $entry} {
+        fail_read "levels" "the clock tree reaches $name ($master) at $input, not $entry"
+      }
+      if {[dict exists $tree_cells $name]} {
+        fail_read "levels" "the clock tree comes back to $name, a loop"
+      }
+      dict set tree_cells $name $kind
+      dict incr master_count $master
+      dict set master_kind $master $kind
+      dict set master_area $master [get_property $liberty area]
+      set below $driver
+      if {[string match "clock_region_*" $name]} {
+        set below $name
+      }
+      foreach output $outputs {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend pending [list $next [expr {$depth + 1}] $below]
+        }
+      }
+    }
+  }
+
+  set missed {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]] &&
+        ![dict exists $walked [get_full_name $pin]]} {
+      lappend missed [get_full_name $pin]
+    }
+  }
+  if {[llength $missed] > 0} {
+    fail_read "levels" "the walk from clk_core misses [llength $missed] register clock pins, first [lindex $missed 0]"
+  }
+  puts "$mode $corner: clk_core reaches [dict size $walked] clock pins through [dict size $tree_cells] tree cells"
+
+  # A driver named clock_region_REGION or clock_region_REGION_<digits> starts
+  # REGION. The nearest driver above a sink gives its region.
+  set region_depths [dict create]
+  set no_driver 0
+  set no_driver_depths {}
+  set no_region [dict create]
+  dict for {key sinks} $driver_depths {
+    lassign $key driver depth
+    if {$driver eq ""} {
+      incr no_driver $sinks
+      lappend no_driver_depths "$depth ($sinks sinks)"
+      continue
+    }
+    set suffix [string range $driver [string length clock_region_] end]
+    set region ""
+    foreach name [array names levels] {
+      if {$suffix eq $name} {
+        set region $name
+        break
+      }
+      if {[regexp "^[set name]_\\d+\$" $suffix]} {
+        set region $name
+      }
+    }
+    if {$region eq ""} {
+      dict incr no_region $driver $sinks
+      continue
+    }
+    dict set region_depths $region $depth \
+      [expr {$sinks + ([dict exists $region_depths $region $depth] ? [dict get $region_depths $region $depth] : 0)}]
+  }
+
+  # A region shows its count only where every sink has the same one. The
+  # sinks at each count are listed below it.
+  foreach region [lsort [array names levels]] {
+    if {![dict exists $region_depths $region]} {
+      puts "levels: region $region has no sinks, table $levels($region)"
+      tally levels $region - $levels($region)
+      continue
+    }
+    set depths [lsort -integer [dict keys [dict get $region_depths $region]]]
+    set seen {}
+    set total 0
+    foreach depth $depths {
+      set sinks [dict get $region_depths $region $depth]
+      lappend seen "$depth ($sinks sinks)"
+      incr total $sinks
+    }
+    puts "levels: region $region, $total sinks at [join $seen {, }], table $levels($region)"
+    tally levels $region [expr {[llength $depths] == 1 ? $depths : "-"}] $levels($region)
+    foreach depth $depths {
+      tally level-sinks $region:$depth [dict get $region_depths $region $depth] -
+    }
+  }
+  if {$no_driver > 0} {
+    puts "levels: $no_driver sinks have no region driver on their path, at\
+      [join [lsort -dictionary $no_driver_depths] {, }], first $first_without_driver"
+  }
+  tally no-region-driver clk_core $no_driver 0
+  dict for {driver sinks} $no_region {
+    puts "levels: $driver drives $sinks sinks and matches no region of the table"
+    tally unknown-region $driver $sinks 0
+  }
+
+  set area_total 0.0
+  set kind_cells [dict create]
+  set kind_area [dict create]
+  puts "clock tree cells by master:"
+  foreach master [lsort [dict keys $master_count]] {
+    set count [dict get $master_count $master]
+    set kind [dict get $master_kind $master]
+    set area [expr {$count * [dict get $master_area $master]}]
+    set area_total [expr {$area_total + $area}]
+    dict incr kind_cells $kind $count
+    dict set kind_area $kind [expr {$area + ([dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0)}]
+    puts [format "  %-36s %-8s %6d %10.3f um2" $master $kind $count $area]
+  }
+  tally clock-cells clk_core [dict size $tree_cells] -
+  tally clock-area clk_core [format %.3f $area_total] -
+  foreach kind {buffer inverter gate mux} {
+    if {[dict exists $kind_cells $kind]} {
+      tally clock-cells clk_core:$kind [dict get $kind_cells $kind] -
+      tally clock-area clk_core:$kind [format %.3f [dict get $kind_area $kind]] -
+    }
+  }
+
+  if {[info exists ::env(CLOCK_CELL_LIST)] && $::env(CLOCK_CELL_LIST) ne ""} {
+    set list_file [open $::env(CLOCK_CELL_LIST).part w]
+    foreach name [lsort [dict keys $tree_cells]] {
+      puts $list_file $name
+    }
+    close $list_file
+    file rename -force $::env(CLOCK_CELL_LIST).part $::env(CLOCK_CELL_LIST)
+  }
+}
+if {$levels_only} {
+  finish
+}
+
+# PARASITICS AND CONSTRAINTS
+# The parasitics are read ahead of the constraints, as sign-off does, so that
+# the port budgets of the constraints are set against the routed tree.
+if {[catch {
   read_spef $::env(CLOCK_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(CLOCK_SDC)
@@ -104,7 +347,6 @@ proc check {figure clock value limit_value} {
   puts [format "%-6s %-5s %-10s %-24s %7.3f ns  limit %5s  %s" $mode $corner $figure $clock $value \
     $shown_limit $status]
 }
-set failures 0
 
 proc spread {pins} {
   set earliest ""
@@ -258,6 +500,4 @@ foreach divided {clk_fab clk_smp} {
   }
 }
 
-close $results
-file rename -force $::env(CLOCK_RESULTS).part $::env(CLOCK_RESULTS)
-exit [expr {$failures > 0 ? 1 : 0}]
+finish

@@ -6,12 +6,50 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 STATUSES = ("pass", "FAIL", "info")
 
+# Unit of each figure. Figures in whole numbers have their limits in whole
+# numbers too.
+UNITS = {
+    "skew": "ns",
+    "insertion": "ns",
+    "earliest": "ns",
+    "port-earliest": "ns",
+    "port-mean": "ns",
+    "port-latest": "ns",
+    "crossing": "ns",
+    "levels": "levels",
+    "level-sinks": "sinks",
+    "no-region-driver": "sinks",
+    "unknown-region": "sinks",
+    "clock-cells": "cells",
+    "clock-area": "um2",
+}
+WHOLE = ("levels", "sinks", "cells")
 
-def number(text):
+
+def number(text, whole):
+    if whole:
+        if not text.isdigit():
+            raise ValueError("not a whole number: %s" % text)
+        return int(text)
     value = float(text)
     if not math.isfinite(value):
         raise ValueError("not a finite number: %s" % text)
     return value
+
+
+def clock_name(figure, clock):
+    if figure.startswith("port-"):
+        interface, name = clock.split(":", 1)
+        return "%s ports, %s" % (interface, name)
+    if figure == "levels":
+        return "%s region" % clock
+    if figure == "level-sinks":
+        region, levels = clock.split(":", 1)
+        return "%s region, %s level%s" % (region, levels, "" if levels == "1" else "s")
+    if figure.startswith("clock-") and ":" in clock:
+        tree, kind = clock.split(":", 1)
+        return "%s, %s cells" % (tree, kind)
+    return clock.replace(">", " to ")
 
 
 rows = []
@@ -25,24 +63,28 @@ for index, line in enumerate(sys.stdin, 1):
         mode, corner, figure, clock, value, limit, status = fields
         if mode not in MODES or corner not in CORNERS or status not in STATUSES:
             raise ValueError("unknown mode, corner or result")
-        number(value)
+        if figure not in UNITS:
+            raise ValueError("unknown figure")
+        whole = UNITS[figure] in WHOLE
+        # A region of the level table without sinks has no count to show.
+        if value != "-" or figure != "levels" or status != "FAIL":
+            number(value, whole)
         if (limit == "-") != (status == "info"):
             raise ValueError("a limit goes with pass or FAIL, and none with info")
         if limit != "-":
-            number(limit)
+            number(limit, whole)
+        if (figure.startswith("port-") or figure == "level-sinks") and ":" not in clock:
+            raise ValueError("no colon in %s" % clock)
     except ValueError as error:
         sys.exit("clock_table: line %d: %s: %s" % (index, error, line.rstrip()))
     rows.append(fields)
 if not rows:
     sys.exit("clock_table: no results")
 
-header = ("Mode", "Corner", "Figure", "Clock", "Value (ns)", "Limit (ns)", "Result")
+header = ("Mode", "Corner", "Figure", "Clock", "Value", "Limit", "Unit", "Result")
 cells = [header]
 for mode, corner, figure, clock, value, limit, status in rows:
-    if ":" in clock:
-        interface, name = clock.split(":", 1)
-        clock = "%s ports, %s" % (interface, name)
-    cells.append((mode, corner, figure, clock.replace(">", " to "), value, limit, status))
+    cells.append((mode, corner, figure, clock_name(figure, clock), value, limit, UNITS[figure], status))
 widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 print(rule)
