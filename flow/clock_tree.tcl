@@ -416,15 +416,18 @@ set field_loads {}
 foreach region {field_south field_middle field_north} {
   lappend field_loads [add_hop clock_hop_$region field_hop $driver_loads($region)]
 }
-set west_loads [concat $driver_loads(records) $driver_loads(registers) $driver_loads(ingest) \
-  $driver_loads(ts)]
+# Two hops run side by side from the junction to the west hop, one for the
+# record drivers and one for the rest, since all 19 inputs on one segment
+# came to 0.505 ns of slew on the routed layout.
+set west_loads [concat $driver_loads(registers) $driver_loads(ingest) $driver_loads(ts)]
 foreach region {west_0 west_1 west_2 west_3} {
   lappend west_loads [add_hop clock_hop_$region west_hop $driver_loads($region)]
 }
 set junction_loads [list \
   [add_hop clock_hop_east junction [list [add_hop clock_hop_drain east $driver_loads(drain)]]] \
   [add_hop clock_hop_field junction $field_loads] \
-  [add_hop clock_hop_west junction $west_loads]]
+  [add_hop clock_hop_west junction $west_loads] \
+  [add_hop clock_hop_records junction $driver_loads(records)]]
 set root_load [add_hop clock_root root $junction_loads]
 [lindex $root_load 0] connect $clock_net
 
@@ -449,8 +452,9 @@ puts "clock tree: [llength $::clock_cells] cells added"
 # take, one after the other, the slowest step of the ladder at which no
 # leaf below them passes the target arrival and their own output slew stays
 # within slew_bound. A cell whose leaves pass the target at its fastest step
-# keeps that step. The slowest steps are clock delay buffers. Region drivers
-# go first, then taps, then leaves.
+# keeps that step. The slowest steps are clock delay buffers. Taps go first,
+# then leaves. The region drivers keep their size: a driver slowed against
+# the first sizes of the cells below it came out late once they were sized.
 set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
@@ -473,19 +477,26 @@ proc leaf_pins_below {inst} {
   return $pins
 }
 
-proc latest_of {pins} {
+# In func the scan clock mux passes clk_ts, and the timer passes no clock
+# through it in shift. The leaves below it are therefore timed from A0 in
+# func and moved by the difference of the arrivals at A1 and A0, which is
+# where clk_core comes in shift.
+proc latest_of {pins {through_mux 0}} {
   set latest 0.0
   foreach pin $pins {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
+  if {$through_mux} {
+    set mux u_clocks.u_mux_ts.u_cell
+    set latest [expr {$latest + [get_property [get_pins $mux/A1] arrival_max_rise] \
+      - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+  }
   return $latest
 }
 
-proc balance_level {pattern target slew_bound} {
+proc balance_level {names target slew_bound} {
   estimate_parasitics -placement
   set changed 0
-  # In func the scan clock mux passes clk_ts, so its branch is left as built.
-  set names [lsearch -all -inline -glob -not [lsearch -all -inline -glob $::clock_cells $pattern] *_ts*]
   foreach name $names {
     set inst [$::block findInst $name]
     set start [[$inst getMaster] getName]
@@ -508,7 +519,8 @@ proc balance_level {pattern target slew_bound} {
       if {[string match clock_leaf_* $name] && $master eq "sky130_fd_sc_hd__clkbuf_2"} {
         set bound $::env(CTS_WEAK_LEAF_SLEW)
       }
-      if {[latest_of $leaves] > $target || [get_property [get_pins $name/X] slew_max] > $bound} {
+      if {[latest_of $leaves [string match *_ts* $name]] > $target
+          || [get_property [get_pins $name/X] slew_max] > $bound} {
         break
       }
       set best $master
@@ -521,11 +533,11 @@ proc balance_level {pattern target slew_bound} {
     }
   }
   estimate_parasitics -placement
-  puts "balance $pattern: $changed of [llength $names] cells resized"
+  puts "balance: $changed of [llength $names] cells resized"
 }
 
 proc balance_tree {target tree_slew leaf_slew} {
-  balance_level clock_region_* $target $tree_slew
-  balance_level clock_tap_* $target $tree_slew
-  balance_level clock_leaf_* $target $leaf_slew
+  foreach pattern {clock_tap_* clock_leaf_*} bound [list $tree_slew $leaf_slew] {
+    balance_level [lsearch -all -inline -glob $::clock_cells $pattern] $target $bound
+  }
 }
