@@ -54,15 +54,20 @@ export CTS_TREE_SLEW        = 0.38
 export CTS_LEAF_SLEW        = 0.30
 export CTS_WEAK_LEAF_SLEW   = 0.16
 # Bound of the leaf sizing in the post-route ECO, at the slow corner on the
-# extracted wires: 0.25 ns there came to 143 ps at the typical corner.
-export CTS_ROUTED_LEAF_SLEW = 0.25
+# extracted wires: 0.25 ns there came to 143 ps at the typical corner, and
+# the tree keeps 10 ps of the 150 ps limit for later ECOs.
+export CTS_ROUTED_LEAF_SLEW = 0.22
 # Leaf arrival that the scripted tree balances to, on the placement
 # estimate at the slow corner, and the slew bound of the leaves in that
 # balance.
 export CTS_LEAF_TARGET       = 2.9
-export CTS_BALANCE_LEAF_SLEW = 0.25
+export CTS_BALANCE_LEAF_SLEW = 0.20
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
+# Hold margin of the repair after the post-route leaf sizing, which moves
+# clock arrivals: with none, shift hold came to 16 ps on the flow's
+# extraction.
+export ECO_HOLD_MARGIN      = 0.05
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 export SDC_SHIFT           ?= constraints/shift.sdc

@@ -46,10 +46,13 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $swapped and2_0 swapped for and2_1"
   }
 
-  # Leaf drivers whose register clock pins are over CTS_ROUTED_LEAF_SLEW at
-  # the slow corner are sized up a step, which keeps the pins within 150 ps
-  # at the typical corner. The placement estimate misses the few leaves that
-  # routing lengthens.
+  # Leaf drivers whose register or macro clock pins are over
+  # CTS_ROUTED_LEAF_SLEW at the slow corner are sized up a step of the clock
+  # tree's ladder, which keeps the pins within 140 ps at the typical corner.
+  # The placement estimate misses the leaves that routing lengthens.
+  set ladder {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   set leaves 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -60,33 +63,23 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
         set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
       }
     }
     if {$driver eq "" || $worst <= $::env(CTS_ROUTED_LEAF_SLEW)} {
       continue
     }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} $master -> family size]} {
-      continue
-    }
-    set larger ""
-    foreach cell [get_lib_cells ${family}*] {
-      if {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> step] && $step > $size
-          && ($larger eq "" || $step < $larger)} {
-        set larger $step
-      }
-    }
-    if {$larger ne ""} {
-      replace_cell [$driver getName] $family$larger
+    set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      replace_cell [$driver getName] [lindex $ladder [expr {$step + 1}]]
       incr leaves
     }
   }
   puts "eco round $round: $leaves clock leaf drivers sized up"
 
   repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   check_placement -verbose
