@@ -7,7 +7,8 @@ the clock reach) was reviewed again with the first layout's figures. Every
 finding came with a failing case. The table keeps each finding, what was
 changed, and the bench run (``+test=`` name) or flow run that covers it.
 Rows R1 to R11 come from the first review, S1 to S3 from the second, B1
-from a bench run, and V1 to V5 from the review of the revision.
+from a bench run, and V1 to V5 from the review of the revision. The third
+revision (release 1.2) has its own table below.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,44 @@ from a bench run, and V1 to V5 from the review of the revision.
      - The 38,600 cells at 56 channels are counted before the tree, while routed counts include the tree, hold repair and diodes, so the claim that 56 comes nearest to 38,000 depends on the stage.
      - The choice of 56 rests on the pool bound. Sizes are stated at a named stage.
      - specification, section Size: synthesis, placement before the tree and routed, at 64 and 56 channels
+
+Revision 3: release 1.2
+-----------------------
+
+The third revision folds ECO 1 into the RTL and builds the clk_core tree
+by script. One reviewer checked it against the requirements, the rest of
+the plan and the run records of releases 1.0 and 1.1. The ECO 1 patch,
+applied to copies of the RTL, the bench and the design description, gave
+exactly the files of the main line. The fast corner was found sound,
+since a west branch balanced at the slow corner is about 0.1 ns early at
+the fast corner, which hold repair covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - serious
+     - The plan gave 2.0 ns to a region driver 3.2 mm from the pin. The budget script gives 2.27 to 2.40 ns for that trunk, the driver and two levels add 1.06 ns and each further level about 0.33 ns, so three or four levels give 3.65 to 4.1 ns on the estimate against a 3.3 ns routed target.
+     - Each driver is budgeted in whole hops with the budget script, driver delay counted. The farthest drivers (the drain's) have 2,556 um of trunk and are reached with the root and two hops at 1.86 ns, with only a tap and a leaf below them. Routing starts only when the estimate is at most 3.0 ns.
+     - budget table in the specification, section Clock tree; placement-estimate latency of each structure version in run 021 (2.963 ns for version 12, the one routed there), and of the release structure in run 023
+   * - W2
+     - serious
+     - A pin move or a netlist change re-places the whole block and redraws every region tree. If the latest region gains one builder level, insertion rises by 0.32 to 0.40 ns, from 3.3 ns to about 3.64 ns against 3.5 ns, and shift skew from 0.38 to about 0.72 ns. A balance at the top cannot take the level out again.
+     - The script builds every level down to the leaves and no tree builder runs after it, so every sink sits six cells below the pin. The specification tables the levels of each region, and the clock report fails where a region's count differs from the table.
+     - clock report level count on the release build (run 023) and on every robustness copy (run 022)
+   * - W3
+     - serious
+     - Only clk_core insertion had a tolerance. In the tree builder's pin trial (run 016) insertion stayed at 3.173 ns while skew rose from 0.380 to 0.464 ns, and crossing differences and fast hold were not compared. Three draws, two of them known in advance, pass a tree that fails one change in three with probability 0.30. The later-ECO copy, rebuilt from RTL, tested neither the ECO reserve nor clock-pin slew.
+     - Every clock figure (each insertion, each skew and the shift skew, each crossing difference) stays within 0.15 ns of the release build and within its limit, and fast hold stays met, in eight copies chosen before their outcome. They move the clk_core pin 5, 20 and 50 nm in x and in y, allow and2_0, and keep another cell out of synthesis. The ECO reserve is 0.2 ns of insertion and 10 ps of clock-pin slew at the typical corner on the release build.
+     - robustness record with the eight copies against the release build (run 022)
+   * - W4
+     - minor
+     - Only the ECO 1 configuration held ports, pins, pin order and outline, and it leaves the main line. Release 1.2 places its pins again on a new netlist, and run 016 showed that a changed pin shape passes DRC and LVS.
+     - The release configuration has a [frozen] table (ports, pins, pin order, outline) that starts from release 1.0's final DEF, which make builds from its commit. The floorplan draws every pin but clk_core from release 1.0's boxes. ECO 1 kept those pins.
+     - sign-off frozen check in the release run (run 023)

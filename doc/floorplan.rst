@@ -6,9 +6,9 @@ south-west corner. The eight SRAMs stand in two columns and four rows just
 east of the keep-out, the lanes and the ingest fill the region west of
 them, and the drain sits east of them by the AXI pins. Standard cells are
 kept within 3.1 mm of the clk_core pin, which leaves the north-east corner
-empty. ``flow/floorplan.py`` derives every number below from the frozen
-outline, the synthesized netlist, the Liberty areas and the SRAM LEF, and
-the layout scripts read its output.
+empty. ``flow/floorplan.py`` derives the outline, macro and channel
+figures below from the frozen outline, the synthesized netlist, the
+Liberty areas and the SRAM LEF, and the layout scripts read its output.
 
 Outline
 -------
@@ -96,6 +96,17 @@ the top margin falls under 60 um.
 Pins
 ----
 
+Release 1.2 keeps every pin of release 1.0 exactly, so that it drops into
+the place of release 1.1, which ECO 1 left on the same pins. The
+floorplan places ``clk_core`` first, at the point from which the clock
+reach is counted, and draws every other pin from ``flow/pins.tcl``, which
+gives each port's layer and box in database units. ``flow/pin_table.py``
+writes that table from release 1.0's floorplan DEF, and ``make
+pin-table`` rebuilds release 1.0 from commit 261b8de under
+``build/release-1.0`` to read it. The floorplan fails on a port without a
+box in the table and on a box without its port. The ranges below are
+those in which release 1.0 placed the pins.
+
 =======================================  ======  ==========================================
 Ports                                    Edge    Range
 =======================================  ======  ==========================================
@@ -111,6 +122,46 @@ Ports                                    Edge    Range
 Pins are on met2 (north and south) and met3 (east and west). Signals are
 routed on met1 to met4 only. The floorplan check holds every port to its
 edge and the AXI pins to the southern half of the east edge.
+
+The sign-off configuration holds the pins to release 1.0 with its
+[frozen] table, which compares ports, pins, pin order and outline with
+release 1.0's final DEF. The release run (run 023) carries that check.
+
+Clock points
+------------
+
+``flow/clock_tree.tcl`` places the clk_core root, hops and region drivers
+at points that it derives from the floorplan alone (the outline, the
+keep-out, the macro field and its channels, the ``clk_core`` pin and the
+ingest pin range), and the tree stage prints them. The tree that they
+carry is described in the specification, section Clock tree.
+
+==============  ==================  ===========================================================
+Point           x, y (um)           Place
+==============  ==================  ===========================================================
+root            715.1, 20.9         at the ``clk_core`` pin, 10 um above the core's south edge
+junction        900.1, 541.2        south read channel centre, 185 um east of the pin
+east            1800.1, 541.2       south read channel centre, 1,085 um east of the pin
+drain           2391.6, 900.3       150 um east of the macro field, 186 um below the write
+                                    channel centre
+field_hop       1518.4, 823.7       column gap, 10 um above the middle between the south
+                                    read channel and the write channel
+field_south     1518.4, 541.2       column gap, south read channel centre
+field_middle    1518.4, 1086.3      column gap, write channel centre
+field_north     1518.4, 1631.4      column gap, north read channel centre
+west_hop        725.2, 1240.7       midway between the keep-out's east edge and the field,
+                                    at the mid-height of the west drivers
+west_0          206.4, 940.7        a quarter of the way from the core's west edge to the
+                                    field, 150 um above the south end of the ingest pin range
+west_1          599.0, 940.7        three quarters of that way, as high as west_0
+west_2          206.4, 1540.7       as far east as west_0, 150 um above the north end of the
+                                    ingest pin range
+west_3          599.0, 1540.7       as far east as west_1, as high as west_2
+==============  ==================  ===========================================================
+
+A small move of the placement changes none of these points. A move of
+the ``clk_core`` pin moves the root, the junction and the east point with
+it.
 
 Power grid
 ----------

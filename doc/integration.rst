@@ -5,10 +5,13 @@ Salida-AGG is one hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
 sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
 64 channels. These notes give what the chip team needs to place, clock,
 reset, power and time it. The ports and registers are specified in the
-interface specification. The figures come from the final layout of run
-013, which the release run 017 rebuilds, and from the sign-off runs named
-with them. ``make handoff`` writes the views they describe into
-``build/handoff``.
+interface specification. Release 1.2 keeps the outline, keep-out, ports,
+pins and power grid of release 1.0 (`Releases`_). The latencies in
+`Clocks`_ come from run 021, which routed an earlier version of the
+release 1.2 tree, and those of the release will come from run 023. The
+other figures come from the final layout of run 013, which the release
+run 017 rebuilds, and from the sign-off runs named with them. ``make
+handoff`` writes the views they describe into ``build/handoff``.
 
 Channels
 --------
@@ -106,25 +109,41 @@ should therefore set the phase before the block is enabled and then
 leave it, or drive ``div_sync`` only in the cycle before its own clk_fab
 and clk_smp rise together.
 
-clk_core reaches its registers without a gate, and the two divider gates
-sit at the centre of the west region, fed by the clk_core tree. The
-clock report (``make clock-report``, run 013) gives these latencies from
-the ``clk_core`` pin, with extracted parasitics:
+clk_core reaches its registers without a gate. From release 1.2 its tree
+is built by script, six cells from the pin to every sink, and the two
+divider gates stand at the centre of their own registers, fed by the
+clk_core tree. The clock report (``make clock-report``) gives these
+latencies from the ``clk_core`` pin on the extracted layout of run 021:
 
 ==============================  ====================  ====================
-Figure                          Slow corner           Fast corner
+Figure (run 021)                Slow corner           Fast corner
 ==============================  ====================  ====================
-clk_core registers              2.798 to 3.178 ns     1.020 to 1.160 ns
-clk_fab registers               2.963 to 3.094 ns     1.096 to 1.153 ns
-clk_smp registers               2.899 to 2.997 ns     1.056 to 1.111 ns
-clk_ts registers (from clk_ts)  1.323 to 1.484 ns     0.468 to 0.546 ns
-Worst crossing difference       0.177 ns              0.061 ns
-Skew in shift, every register   0.380 ns              0.140 ns
+clk_core registers              2.638 to 3.077 ns     0.972 to 1.141 ns
+clk_fab registers               2.829 to 2.948 ns     1.018 to 1.069 ns
+clk_smp registers               2.790 to 2.919 ns     1.012 to 1.063 ns
+clk_ts registers (from clk_ts)  2.403 to 2.648 ns     0.846 to 0.942 ns
+Worst crossing difference       0.275 ns              0.124 ns
+Skew in shift, every register   0.439 ns              0.169 ns
 ==============================  ====================  ====================
+
+The tree of run 021 drove the record drivers and the rest of the west
+region from one hop. On the routed layout of that structure the
+sign-off's electrical check found 0.505 ns of slew at the inputs of that
+hop at the slow corner, over the 0.5 ns limit. Release 1.2 gives the record drivers a hop of their own and also
+balances the branch below the scan clock mux for shift (specification,
+section Clock tree), so the figures of the release will differ from
+these. They will come from run 023.
+
+Release 1.1 reached its latest clk_core register at 3.178 ns at the slow
+corner, with 0.380 ns of skew (run 020). In func the clk_ts registers now
+take clk_ts through two repeaters to the scan clock mux, which stands
+among them. Their latency in run 021 was about 1.1 ns longer than in
+release 1.0 (run 013). clk_ts is asynchronous to the other clocks and
+has no data port, so this moves no interface budget.
 
 In shift the clk_ts registers are clocked from clk_core through the scan
 clock mux, and their tree is balanced to the clk_core registers, so the
-shift skew above covers all 13,470 register and macro clock pins.
+shift skew above covers all 13,485 register and macro clock pins.
 
 Port timing
 -----------
@@ -258,12 +277,38 @@ branch at its start, and the others 1,665 or 1,666, so a full load takes
 ``make scan-shift`` passes a pattern through all eight chains of the
 final netlist.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds one register and a new ID value. It is made by an ECO
-on the routed database of release 1.0, so the outline, pins and power
-grid described above stay as they are, and no port changes.
+=======  ==========  ===================================================  ==========
+Release  ID          Made by                                              Commit
+=======  ==========  ===================================================  ==========
+1.0      0x00380200  implementation from RTL, signed off in run 017       261b8de
+1.1      0x00380201  ECO 1 on the routed database of 1.0, run 020         8d7ae9b
+1.2      0x00380201  implementation from the RTL of 1.1, run 023          main
+=======  ==========  ===================================================  ==========
+
+Release 1.2 replaces release 1.1 where it sits. It changes only the
+layout and the clock tree:
+
+* The function and the ID register are those of release 1.1. ECO 1 is
+  part of the RTL, and the block is implemented again from it rather than
+  patched.
+* The outline, the keep-out, the ports, the pins and their order are
+  those of release 1.0, which release 1.1 kept. The sign-off
+  configuration checks them against release 1.0's final DEF, and the
+  abstract has the same shape and pins.
+* The clk_core tree is built by script (specification, section Clock
+  tree), so the clock latencies in `Clocks`_ change.
+* and2_0 is kept out of synthesis and repair, because beside o21ai_0 it
+  leaves an npc.2 notch. Releases 1.0 and 1.1 swapped it for and2_1 after
+  routing.
+
+Firmware cannot tell release 1.2 from release 1.1 by the ID, since
+nothing changes at the ports or registers.
+
+Release 1.1 added one register and a new ID value to release 1.0, by an
+ECO on its routed database, with no change of port:
 
 * MIN_FREE at offset 0x01C (RC, reset 0x00400040) holds, for each lane,
   the lowest number of free blocks since reset or the last write to it.
@@ -278,8 +323,16 @@ it when the recording ends. The cycle model's worst case at 56 channels
 leaves 5 of each lane's 64 blocks free (specification, section Rate and
 pool budget), so a lower reading shows traffic beyond that case.
 Firmware that must also run on release 1.0 can read the ID version
-before it relies on MIN_FREE.
+before it relies on MIN_FREE. The SRAM wrapper also gained an assertion
+(``same_row``) that a lane write and a drain read on one macro never
+address the same row, checked in simulation only.
 
-The SRAM wrapper also gains an assertion (``same_row``) that a lane
-write and a drain read on one macro never address the same row. It is
-checked in simulation only.
+Releases 1.0 and 1.1 are built from their own commits. Check out 261b8de
+(release 1.0) or 8d7ae9b (release 1.1) into a clean work tree and run
+``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` there. At
+8d7ae9b ``make handoff`` writes the views of release 1.1 and ``make
+handoff-1.0`` those of release 1.0. The lock check of those commits
+compares their locked files with the lock of their own release, so it
+fails against the lock of release 1.2. In this checkout ``make release-1.0``
+rebuilds the layout of release 1.0 from its commit under
+``build/release-1.0``, which the pin table and the frozen check read.

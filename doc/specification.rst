@@ -378,6 +378,9 @@ Stage                                      Flip-flops  Cells        Source
 56 channels, flat synthesis                13,454      32,786       flow run 013
 56 channels, placed before the tree        13,454      41,243       flow run 013
 56 channels, placed and routed             13,454      47,091       flow run 013
+Release 1.2, flat synthesis                13,469      32,462       flow run 021
+Release 1.2, placed before the tree        13,469      41,419       flow run 021
+Release 1.2, placed and routed             13,469      49,577       flow run 021
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -386,6 +389,11 @@ Between synthesis and placement the 56-channel design gains 8,457 cells
 of port buffers and slew and timing repair, against 8,466 at 64 channels,
 so the placed count falls by less than the synthesized one. We did not
 look further into where those buffers sit.
+
+The 56-channel rows are release 1.0. Release 1.2 adds 15 flip-flops
+(the MIN_FREE register of release 1.1 and its write pulse), and its
+routed count includes the 672 record gate copies of the scripted clock
+tree (`Clock tree`_).
 
 Clocks and resets
 -----------------
@@ -409,30 +417,288 @@ through ``rst_n``.
 Clock tree
 ~~~~~~~~~~
 
-clk_core reaches its tree without a gate. The two divider gates stand at
-the centre of the west region and are fed by the clk_core tree, which
-balances the divided trees to its own registers, gate delay included. At
-the slow corner a gate costs 0.35 to 0.63 ns, so the balance is measured
-at every synchronous crossing at both corners rather than assumed.
+clk_core reaches its tree without a gate. From release 1.2 the tree is
+built by ``flow/clock_tree.tcl`` in the flow's tree stage, level by level,
+from points that the script derives from the floorplan and never from the
+placement. Every sink sits six cells below the pin, in every region, so a
+change of the placement moves sinks between leaves but never adds a
+level. Releases 1.0 and 1.1 used the tree builder under a skew bound,
+whose depth followed the placement. On the pins of release 1.2 it reached
+3.691 ns at the slow corner, over the 3.5 ns limit.
 
-The insertion delay follows the distance from the clk_core pin. With
-chained slews on the placement estimate, a clkbuf_16 hop costs about
-0.54 ns per 900 um at the slow corner (``scripts/clock_budget.py`` derives
-it from the Liberty tables)::
+We hold the routed tree to tighter targets than the limits, so that a
+later ECO finds room:
 
-   port and pin wire            0.33 ns
-   root buffer, first hop       0.45 ns
-   each further 900 um hop      0.54 ns
-   macro buffer and pin         0.39 ns
-   tap and two leaf levels      1.06 ns
-   divider gate                 0.40 ns
+* clk_core insertion at most 3.3 ns at the slow corner, which keeps
+  0.2 ns of the 3.5 ns limit,
+* clock-pin slew at most 140 ps at the typical corner, which keeps 10 ps
+  of the 150 ps limit (ECO 1 raised it by 10 ps),
+* clk_fab and clk_smp within their 4.0 ns limit.
 
-A register 3.1 mm from the pin therefore needs about 3.5 ns at the
-placement estimate and a macro clock pin there about 2.8 ns, and every
-further millimetre costs about 0.6 ns. The
-floorplan holds the reach, the Manhattan distance from the clk_core pin
-to the farthest clock sink, to 4.1 mm, and keeps standard cells within
-3.1 mm of the pin (floorplan notes, section Clock reach).
+The tree is judged first on the placement estimate of the tree stage.
+Routing starts only when the latest clk_core sink is at 3.0 ns or less
+there.
+
+Regions and drivers
+^^^^^^^^^^^^^^^^^^^
+
+The script sorts the clk_core sinks by where they stand and by the clock
+cell above them, and gives each region its own drivers. A driver takes at
+most about 11 taps, so the drain's 42 taps need four drivers and the
+records' 128 need twelve. The points are listed in the floorplan notes,
+section Clock points.
+
+==============  ======  ================================================  ==========================================
+Region          Sinks   Where                                             Drivers
+==============  ======  ================================================  ==========================================
+drain           2,992   east of the macro field                           4, at the drain point east of the field
+field_south     890     macro field, nearest the south read channel       2, in the column gap (west and east taps)
+field_middle    411     macro field, nearest the write channel            2, as field_south
+field_north     159     macro field, nearest the north read channel       2, as field_south
+west            1,615   west of the field, in four parts                  4, one at the centre of each part
+records         6,944   the 56 channel records, behind the record gates   12, at the west hop point
+registers       203     clk_fab, behind the clk_fab gate                  1, at the west hop point
+ingest          141     clk_smp, behind the clk_smp gate                  1, at the west hop point
+ts              130     clk_ts, behind the scan clock mux (shift)         1, at the west hop point
+==============  ======  ================================================  ==========================================
+
+The 13,485 sinks are every register and macro clock pin. The clk_ts
+registers count here because in shift they take clk_core through input
+A1 of the scan clock mux.
+
+The drivers are fed by a trunk of clkbuf_16 hops, each of which drives
+one segment of at most about 0.9 mm to the point where the next hops or
+the drivers stand, never a star. The root stands at the pin, and the
+junction on the south read channel 185 um east of it, where the branches
+to the drain, the macro field and the west region part. The root and hop
+nets take a non-default rule of twice the width and spacing on met3 and
+met4.
+
+Two hops run side by side from the junction to the west hop point. The
+record hop drives the twelve record drivers alone, and the west hop the
+four part hops and the register, ingest and ts drivers. With all 19
+inputs on one hop, the routed layout of the earlier structure had
+0.505 ns of slew at them at the slow corner, over the 0.5 ns transition
+limit of the constraints.
+
+========================================  ================  ===================================================
+Segment                                   Manhattan length  Inputs at its end
+========================================  ================  ===================================================
+root to junction                          705 um            4 hops (east, field, west, record)
+junction to east                          900 um            1 hop
+east to drain                             951 um            4 drain drivers
+junction to field hop                     901 um            3 row hops
+field hop to the rows                     283, 263, 808 um  2 row drivers (south, middle, north)
+junction to west hop point, west hop      874 um            4 part hops and 3 drivers (register, ingest, ts)
+junction to west hop point, record hop    874 um            12 record drivers
+west hop point to the parts               819 um, 426 um    1 part driver (parts 0 and 2, 1 and 3)
+========================================  ================  ===================================================
+
+The drain drivers are the farthest, with 2,556 um of trunk from the pin.
+
+Levels
+^^^^^^
+
+Below each driver the script builds the taps and the leaves. A region's
+sinks are halved along the longer side of their box until a leaf holds at
+most 16 sinks within 200 um of half perimeter, and the leaves are grouped
+the same way into taps of at most 8 leaves within 600 um. Each tap and
+leaf is first sized by its estimated load. No tree builder runs after
+the script, and the repair stage only sizes a tree buffer up where the
+slew of its net is over its bound, which adds no level.
+
+=====================  ====================================================================
+Region                 Cells from the clk_core pin to the sink
+=====================  ====================================================================
+drain                  root, east hop, drain hop, one of 4 drain drivers, tap, leaf
+field (each row)       root, field hop, row hop, one of 2 row drivers, tap, leaf
+west                   root, west hop, part hop, one of 4 part drivers, tap, leaf
+records                root, record hop, one of 12 record drivers, tap, record gate or copy, leaf
+registers              root, west hop, register driver, clk_fab gate, tap, leaf
+ingest                 root, west hop, ingest driver, clk_smp gate, tap, leaf
+ts                     root, west hop, ts driver, scan clock mux, tap, leaf
+=====================  ====================================================================
+
+The clock report walks the final netlist from the clk_core pin through
+buffers, clock gates and the scan clock mux to every register and macro
+clock pin, counts the cells on the way and fails where a region's count
+differs from this table (six in every region, ``scripts/clock_levels.tcl``)
+or where a sink has no region driver above it. One extra level costs
+0.32 to 0.40 ns at the slow corner, more than the 0.2 ns kept for ECOs.
+
+The 124 registers of a channel record spread over its whole lane, so one
+record gate at their centre would drive a net across the lane. Each of
+the 56 record gates is therefore copied to 13 cells (728 gates in all)
+that share its enable inputs. Each copy stands at the centre of about 10
+of the record's registers and drives one leaf for them.
+
+The two divider gates and the scan clock mux stand at the centre of the
+leaves of their own registers, with a bank of taps beside them, so that
+each drives only a short net. clk_core reaches them through their own
+drivers at the west hop point. In func the scan clock mux passes clk_ts,
+which reaches it from the clk_ts pin through two repeaters. A gate costs
+0.35 to 0.63 ns at the slow corner, so the balance below counts it, and
+the clock report measures every synchronous crossing at both corners
+rather than assume it.
+
+Balance
+^^^^^^^
+
+Once the tree cells are legal and their wires estimated, the taps and
+then the leaves are sized toward one leaf arrival of 2.9 ns on the
+placement estimate (``CTS_LEAF_TARGET``). Each takes the slowest step of
+clkbuf_16, clkbuf_8, clkbuf_4, clkbuf_2 and the clock delay buffers
+clkdlybuf4s15, s18, s25 and s50 at which no leaf below it passes the
+target and its output slew stays within 0.38 ns (taps), 0.20 ns (leaves)
+or 0.16 ns (leaves of size 2). This balances the regions to each other,
+so that every crossing and every register in shift stays within 0.6 ns.
+
+After routing, the flow's ECO stage reads the extracted wires and steps
+every leaf whose register or macro clock pins are over 0.22 ns at the slow
+corner one step up the same ladder, which keeps clock-pin slew within
+140 ps at the typical corner. The hold repair that follows keeps 0.05 ns
+of margin.
+
+The region drivers keep the clkbuf_16 they are built with, because a
+driver slowed against the first sizes of the taps and leaves below it
+came out late once those were sized.
+
+The ts branch below the scan clock mux is balanced as well, for shift.
+It carries clk_ts in func, and in shift the timer passes no clock through
+the mux. Its taps and leaves are therefore sized on leaf arrivals timed
+from the mux's A0 input in func and moved by the difference of the
+arrivals at A1 and A0, since clk_core comes in at A1 in shift.
+
+Budget
+^^^^^^
+
+Each driver is budgeted in whole hops with ``scripts/clock_budget.py``,
+from the slow Liberty with chained slews. A path starts with a buf_4 port
+driver and 40 um of pin wire. The root and the hops drive their segments
+on twice-width wire, with the clkbuf_16 inputs at each segment's end.
+Every driver is given the net of a drain driver as placed in run 021
+(800 um to 11 taps), a tap is the plain budget's tap buffer (200 um to 8
+loads) and a leaf its second leaf level (80 um to 24 flops). The records
+and registers paths have a gate between the tap and the leaf, and the
+ingest and ts paths are budgeted as the registers path. ::
+
+   $ python3 scripts/clock_budget.py --liberty $LIB_SLOW \
+       --path drain=705:4,900,951:4 --path field_north=705:4,901:3,808:2 \
+       --path field_middle=705:4,901:3,263:2 --path field_south=705:4,901:3,283:2 \
+       --path west_0=705:4,874:7,819 --path west_1=705:4,874:7,426 \
+       --path records=705:4,874:12 --gated records \
+       --path registers=705:4,874:7 --gated registers
+     point (stage that drives it)                   arrival ns  slew ns
+   drain: 2556 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 900 um, 1 input)                1.280    0.323
+     driver input (hop 2, 951 um, 4 inputs)              1.861    0.371
+     tap input (driver, 800 um, 11 taps)                 2.493    0.402
+     leaf input (tap, 200 um, 8 leaves)                  2.927    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.273    0.175
+
+   field_north: 2414 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 901 um, 3 inputs)               1.297    0.345
+     driver input (hop 2, 808 um, 2 inputs)              1.836    0.305
+     tap input (driver, 800 um, 11 taps)                 2.441    0.402
+     leaf input (tap, 200 um, 8 leaves)                  2.875    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.220    0.175
+
+   field_middle: 1869 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 901 um, 3 inputs)               1.297    0.345
+     driver input (hop 2, 263 um, 2 inputs)              1.703    0.143
+     tap input (driver, 800 um, 11 taps)                 2.237    0.401
+     leaf input (tap, 200 um, 8 leaves)                  2.670    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.016    0.175
+
+   field_south: 1889 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 901 um, 3 inputs)               1.297    0.345
+     driver input (hop 2, 283 um, 2 inputs)              1.708    0.149
+     tap input (driver, 800 um, 11 taps)                 2.245    0.401
+     leaf input (tap, 200 um, 8 leaves)                  2.678    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.024    0.175
+
+   west_0: 2398 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 874 um, 7 inputs)               1.323    0.379
+     driver input (hop 2, 819 um, 1 input)               1.871    0.298
+     tap input (driver, 800 um, 11 taps)                 2.473    0.401
+     leaf input (tap, 200 um, 8 leaves)                  2.907    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.253    0.175
+
+   west_1: 2005 um of trunk, 3 whole hops (root and 2 hops)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     hop 2 input (hop 1, 874 um, 7 inputs)               1.323    0.379
+     driver input (hop 2, 426 um, 1 input)               1.775    0.181
+     tap input (driver, 800 um, 11 taps)                 2.326    0.401
+     leaf input (tap, 200 um, 8 leaves)                  2.760    0.148
+     latest sink (leaf, 80 um, 24 flops)                 3.105    0.175
+
+   records: 1579 um of trunk, 2 whole hops (root and 1 hop)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     driver input (hop 1, 874 um, 12 inputs)             1.364    0.433
+     tap input (driver, 800 um, 11 taps)                 2.022    0.402
+     gate input (tap, 200 um, 8 gates)                   2.456    0.148
+     leaf input (gate, 20 um, 1 buffer)                  2.803    0.101
+     latest sink (leaf, 80 um, 24 flops)                 3.127    0.175
+
+   registers: 1579 um of trunk, 2 whole hops (root and 1 hop)
+     root input (port driver, 40 um pin wire)            0.325    0.097
+     hop 1 input (root, 705 um, 4 inputs)                0.748    0.295
+     driver input (hop 1, 874 um, 7 inputs)              1.323    0.379
+     tap input (driver, 800 um, 11 taps)                 1.959    0.402
+     gate input (tap, 200 um, 8 gates)                   2.393    0.148
+     leaf input (gate, 20 um, 1 buffer)                  2.739    0.101
+     latest sink (leaf, 80 um, 24 flops)                 3.063    0.175
+
+   path           trunk um  whole hops latest sink ns
+   drain              2556           3          3.273
+   field_north        2414           3          3.220
+   field_middle       1869           3          3.016
+   field_south        1889           3          3.024
+   west_0             2398           3          3.253
+   west_1             2005           3          3.105
+   records            1579           2          3.127
+   registers          1579           2          3.063
+
+The drain drivers, the farthest, are reached at 1.86 ns with the root and
+two hops, and the drain is also the latest path. The budget counts 0.53
+to 0.58 ns for a hop of about 900 um, and 0.62 ns for the record hop,
+which ends with 0.43 ns of slew at its 12 inputs. The west hop ends with
+0.38 ns at its 7 inputs, where one hop to all 19 gave 0.51 ns in the
+budget. The latest sinks lie between 3.0 and 3.3 ns after the port
+driver's input.
+
+The budget is pessimistic, mostly before the root. It gives the port
+driver and pin wire 0.325 ns, while the clock report counts from the pin.
+On the routed layout of run 021, the earlier structure with one hop to
+the west hop point, the root input arrived 0.048 ns after the pin, and
+hop for hop the routed trunk was within about 0.05 ns of the budget. The
+routed latest sinks are what the balance leaves, so they do not follow
+the budget region by region.
+
+Figures
+^^^^^^^
+
+The routed figures of release 1.2 will come from the clock report on
+the final files of the release run (run 023). Run 021 routed the earlier
+structure, with one hop to the west hop point, so its figures are not
+those of the release.
+
+The insertion delay still follows the distance from the clk_core pin.
+The floorplan holds the reach, the Manhattan distance from the clk_core
+pin to the farthest clock sink, to 4.1 mm, and keeps standard cells
+within 3.1 mm of the pin (floorplan notes, section Clock reach).
 
 In mode shift every gate is open and clk_core is the only clock, so the
 divided registers and the clk_ts registers behind the scan clock mux

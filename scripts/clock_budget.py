@@ -101,11 +101,86 @@ def chained_hop(arc, pin_capacitance, length, width_factor, start_slew=0.3):
     return delay, slew
 
 
+def parse_path(text):
+    # NAME=L1,L2,... with an optional :PINS on a length, the clkbuf_16 inputs
+    # at the far end of that segment (1 if not given).
+    name, separator, lengths = text.partition("=")
+    if not separator or not name or not lengths:
+        sys.exit("clock_budget: --path takes NAME=L1,L2,..., not %r" % text)
+    segments = []
+    for item in lengths.split(","):
+        length, _, pins = item.partition(":")
+        try:
+            segments.append((float(length), int(pins) if pins else 1))
+        except ValueError:
+            sys.exit("clock_budget: can't read segment %r of path %s" % (item, name))
+    return name, segments
+
+
+def parse_net(text):
+    length, _, taps = text.partition(":")
+    try:
+        return float(length), int(taps)
+    except ValueError:
+        sys.exit("clock_budget: --driver takes [NAME=]LENGTH:TAPS, not %r" % text)
+
+
+def plural(count, noun):
+    return "%d %s%s" % (count, noun, "" if count == 1 else "s")
+
+
+def path_budget(name, segments, driver_net, gated, cells, pin_delay, pin_slew):
+    trunk, leaf, gate, trunk_pin, leaf_pin, flop_pin = cells
+    trunk_length = sum(length for length, _ in segments)
+    hops = len(segments)
+    print("%s: %.0f um of trunk, %d whole hops (root and %s)"
+          % (name, trunk_length, hops, plural(hops - 1, "hop")))
+    arrival, slew = pin_delay, pin_slew
+    print("  %-46s %10.3f %8.3f" % ("root input (port driver, 40 um pin wire)", arrival, slew))
+
+    # TRUNK
+    for index, (length, pins) in enumerate(segments):
+        delay, slew = stage(trunk, slew, length, pins * trunk_pin, TRUNK_WIDTH_FACTOR)
+        arrival += delay
+        point = "driver input" if index == hops - 1 else "hop %d input" % (index + 1)
+        cell = "root" if index == 0 else "hop %d" % index
+        print("  %-46s %10.3f %8.3f" % ("%s (%s, %.0f um, %s)" % (point, cell, length, plural(pins, "input")),
+                                       arrival, slew))
+
+    # DRIVER AND LEVELS BELOW
+    # The tap and the leaf are the plain budget's tap buffer and second leaf
+    # level. The driver's taps count as clkbuf_16 inputs, the largest size
+    # that the balance leaves them.
+    wire_length, taps = driver_net
+    levels = [("tap input", "driver, %.0f um, %s" % (wire_length, plural(taps, "tap")), trunk, wire_length,
+               taps * trunk_pin)]
+    if gated:
+        levels.append(("gate input", "tap, 200 um, 8 gates", trunk, 200.0, 8 * leaf_pin))
+        levels.append(("leaf input", "gate, 20 um, 1 buffer", gate, 20.0, trunk_pin))
+    else:
+        levels.append(("leaf input", "tap, 200 um, 8 leaves", trunk, 200.0, 8 * leaf_pin))
+    levels.append(("latest sink", "leaf, 80 um, 24 flops", leaf, 80.0, 24 * flop_pin))
+    for point, label, arc, length, load in levels:
+        delay, slew = stage(arc, slew, length, load, 1.0)
+        arrival += delay
+        print("  %-46s %10.3f %8.3f" % ("%s (%s)" % (point, label), arrival, slew))
+    return trunk_length, hops, arrival
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--reach", type=float, default=4100.0, help="um from the clk_core pin to the farthest sink")
     parser.add_argument("--hop", type=float, default=900.0)
+    parser.add_argument("--path", action="append", default=[],
+                        help="NAME=L1,L2,...: segment lengths in um from the root buffer's output, each with an "
+                             "optional :PINS for the clkbuf_16 inputs at its end")
+    parser.add_argument("--driver", action="append", default=[],
+                        help="[NAME=]LENGTH:TAPS: the region driver's net to its taps, for one path or for all "
+                             "(default 800:11)")
+    parser.add_argument("--gated", action="append", default=[],
+                        help="NAME of a path with a clock gate between its taps and its leaves (records, "
+                             "divided and scan clocks)")
     args = parser.parse_args()
     with open(args.liberty) as source:
         liberty = source.read()
@@ -118,6 +193,33 @@ def main():
     flop_pin = input_capacitance(liberty, "sky130_fd_sc_hd__sdfxtp_1", "CLK")
     macro_pin = MACRO_CLOCK_PIN
     gate_delay, _ = stage(gate, 0.3, 20.0, trunk_pin, 1.0)
+    pin_delay, pin_slew = stage(Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A"), 0.3, 40.0, trunk_pin, 1.0)
+
+    # PATHS
+    if args.path:
+        driver_nets = {}
+        default_net = (800.0, 11)
+        for text in args.driver:
+            name, separator, net = text.rpartition("=")
+            if separator:
+                driver_nets[name] = parse_net(net)
+            else:
+                default_net = parse_net(net)
+        paths = [parse_path(text) for text in args.path]
+        unknown = (set(driver_nets) | set(args.gated)) - {name for name, _ in paths}
+        if unknown:
+            sys.exit("clock_budget: no --path for %s" % ", ".join(sorted(unknown)))
+        cells = (trunk, leaf, gate, trunk_pin, leaf_pin, flop_pin)
+        summary = []
+        print("  %-46s %10s %8s" % ("point (stage that drives it)", "arrival ns", "slew ns"))
+        for name, segments in paths:
+            summary.append((name,) + path_budget(name, segments, driver_nets.get(name, default_net),
+                                                  name in args.gated, cells, pin_delay, pin_slew))
+            print()
+        print("%-14s %8s %11s %14s" % ("path", "trunk um", "whole hops", "latest sink ns"))
+        for name, trunk_length, hops, arrival in summary:
+            print("%-14s %8.0f %11d %14.3f" % (name, trunk_length, hops, arrival))
+        return 0
 
     # HOPS
     print("clkbuf_16 hop with chained slews, slow corner, twice-width wire")
@@ -131,7 +233,6 @@ def main():
     # own buffer or a tap and two levels of leaf buffers.
     hop_delay, hop_slew = chained_hop(trunk, trunk_pin, args.hop, TRUNK_WIDTH_FACTOR)
     rows = []
-    pin_delay, pin_slew = stage(Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A"), 0.3, 40.0, trunk_pin, 1.0)
     rows.append(("port driver and pin wire", pin_delay, pin_slew))
     root_delay, root_slew = stage(trunk, pin_slew, args.hop, trunk_pin, TRUNK_WIDTH_FACTOR)
     rows.append(("root buffer, first hop", root_delay, root_slew))
