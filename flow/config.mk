@@ -43,9 +43,7 @@ export PDN_MET5_PITCH     = 40.8
 export SIGNAL_LAYERS      = met1-met4
 export CLOCK_LAYERS       = met3-met4
 export PLACE_DENSITY      = 0.55
-# Two of five robustness copies overflowed global routing across the east
-# half of the write channel at 25% (1,004 nets against 772 tracks).
-export CHANNEL_DENSITY    = 15
+export CHANNEL_DENSITY    = 25
 export SCAN_CHAINS        = 8
 export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
 
