@@ -144,7 +144,7 @@ the fast corner, which hold repair covers.
      - serious
      - The plan gave 2.0 ns to a region driver 3.2 mm from the pin. The budget script gives 2.27 to 2.40 ns for that trunk, the driver and two levels add 1.06 ns and each further level about 0.33 ns, so three or four levels give 3.65 to 4.1 ns on the estimate against a 3.3 ns routed target.
      - Each driver is budgeted in whole hops with the budget script, driver delay counted. The farthest drivers (the drain's) have 2,556 um of trunk and are reached with the root and two hops at 1.86 ns, with only a tap and a leaf below them. Routing starts only when the estimate is at most 3.0 ns.
-     - budget table in the specification, section Clock tree; placement-estimate latency of each structure version in run 021 (2.963 ns for version 12, the one routed there), and of the release structure in run 023
+     - budget table in the specification, section Clock tree; placement-estimate latency of each structure version in run 021 (2.963 ns for version 12, the first routed), and 2.937 ns for the release structure in run 023
    * - W2
      - serious
      - A pin move or a netlist change re-places the whole block and redraws every region tree. If the latest region gains one builder level, insertion rises by 0.32 to 0.40 ns, from 3.3 ns to about 3.64 ns against 3.5 ns, and shift skew from 0.38 to about 0.72 ns. A balance at the top cannot take the level out again.

@@ -7,9 +7,8 @@ sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
 reset, power and time it. The ports and registers are specified in the
 interface specification. Release 1.2 keeps the outline, keep-out, ports,
 pins and power grid of release 1.0 (`Releases`_). The latencies in
-`Clocks`_ come from run 021, which routed an earlier version of the
-release 1.2 tree, and those of the release will come from run 023. The
-other figures come from the final layout of run 013, which the release
+`Clocks`_ and `Port timing`_ come from the release run of release 1.2
+(run 023). The other figures come from the final layout of run 013, which the release
 run 017 rebuilds, and from the sign-off runs named with them. ``make
 handoff`` writes the views they describe into ``build/handoff``.
 
@@ -113,33 +112,26 @@ clk_core reaches its registers without a gate. From release 1.2 its tree
 is built by script, six cells from the pin to every sink, and the two
 divider gates stand at the centre of their own registers, fed by the
 clk_core tree. The clock report (``make clock-report``) gives these
-latencies from the ``clk_core`` pin on the extracted layout of run 021:
+latencies from the ``clk_core`` pin on the extracted layout of release
+1.2 (run 023):
 
 ==============================  ====================  ====================
-Figure (run 021)                Slow corner           Fast corner
+Figure                          Slow corner           Fast corner
 ==============================  ====================  ====================
-clk_core registers              2.638 to 3.077 ns     0.972 to 1.141 ns
-clk_fab registers               2.829 to 2.948 ns     1.018 to 1.069 ns
-clk_smp registers               2.790 to 2.919 ns     1.012 to 1.063 ns
-clk_ts registers (from clk_ts)  2.403 to 2.648 ns     0.846 to 0.942 ns
-Worst crossing difference       0.275 ns              0.124 ns
-Skew in shift, every register   0.439 ns              0.169 ns
+clk_core registers              2.634 to 3.072 ns     0.960 to 1.140 ns
+clk_fab registers               2.669 to 2.962 ns     0.965 to 1.056 ns
+clk_smp registers               2.696 to 2.843 ns     0.972 to 1.027 ns
+clk_ts registers (from clk_ts)  2.490 to 2.749 ns     0.880 to 0.957 ns
+Worst crossing difference       0.349 ns              0.147 ns
+Skew in shift, every register   0.437 ns              0.179 ns
 ==============================  ====================  ====================
-
-The tree of run 021 drove the record drivers and the rest of the west
-region from one hop. On the routed layout of that structure the
-sign-off's electrical check found 0.505 ns of slew at the inputs of that
-hop at the slow corner, over the 0.5 ns limit. Release 1.2 gives the record drivers a hop of their own and also
-balances the branch below the scan clock mux for shift (specification,
-section Clock tree), so the figures of the release will differ from
-these. They will come from run 023.
 
 Release 1.1 reached its latest clk_core register at 3.178 ns at the slow
 corner, with 0.380 ns of skew (run 020). In func the clk_ts registers now
 take clk_ts through two repeaters to the scan clock mux, which stands
-among them. Their latency in run 021 was about 1.1 ns longer than in
-release 1.0 (run 013). clk_ts is asynchronous to the other clocks and
-has no data port, so this moves no interface budget.
+among them, so their latency is about 1.2 ns longer than in release 1.1.
+clk_ts is asynchronous to the other clocks and has no data port, so this
+moves no interface budget.
 
 In shift the clk_ts registers are clocked from clk_core through the scan
 clock mux, and their tree is balanced to the clk_core registers, so the
@@ -156,9 +148,9 @@ Minimum external delay is 0. Every input is modelled as driven by
 ==========================  =====  ========  =====================  ======================  ======================
 Ports                       Side   Clock     Budget                 Port registers, slow    Port registers, fast
 ==========================  =====  ========  =====================  ======================  ======================
-``ing_*``                   west   clk_smp   45% of 53.333 ns       2.952 / 2.978 / 2.997   1.090 / 1.102 / 1.111
-``axis_*``                  east   clk_core  55% of 13.333 ns       2.929 / 2.957 / 3.000   1.075 / 1.090 / 1.100
-``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.963 / 3.075 / 3.094   1.096 / 1.144 / 1.153
+``ing_*``                   west   clk_smp   45% of 53.333 ns       2.696 / 2.730 / 2.843   0.972 / 0.985 / 1.027
+``axis_*``                  east   clk_core  55% of 13.333 ns       2.872 / 2.948 / 3.071   1.064 / 1.093 / 1.139
+``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.669 / 2.709 / 2.962   0.966 / 0.980 / 1.056
 ``div_sync``                south  clk_core  50% of 13.333 ns       as clk_core
 ``scan_in``, ``scan_out``   south  clk_core  30% of 40 ns (shift)   as clk_core
 ``rst_n``, ``ts_rst_n``     south  none      asynchronous
@@ -271,9 +263,9 @@ In shift the clock gates are forced on, so every flop runs on clk_core.
 The clk_ts domain is clocked from clk_core through the clock mux, and the
 reset synchronizers are bypassed so that ``rst_n`` drives every reset.
 The eight chains are stitched by location after the first global
-placement. Chain 4 holds 1,795 flops, including the 130 of the clk_ts
-branch at its start, and the others 1,665 or 1,666, so a full load takes
-1,795 shift cycles. No chain ends on the first stage of a synchronizer.
+placement. Chain 4 holds 1,797 flops, including the 130 of the clk_ts
+branch at its start, and the others 1,667 or 1,668, so a full load takes
+1,797 shift cycles (run 023). No chain ends on the first stage of a synchronizer.
 ``make scan-shift`` passes a pattern through all eight chains of the
 final netlist.
 

@@ -378,9 +378,9 @@ Stage                                      Flip-flops  Cells        Source
 56 channels, flat synthesis                13,454      32,786       flow run 013
 56 channels, placed before the tree        13,454      41,243       flow run 013
 56 channels, placed and routed             13,454      47,091       flow run 013
-Release 1.2, flat synthesis                13,469      32,462       flow run 021
-Release 1.2, placed before the tree        13,469      41,419       flow run 021
-Release 1.2, placed and routed             13,469      49,577       flow run 021
+Release 1.2, flat synthesis                13,469      32,462       release run 023
+Release 1.2, placed before the tree        13,469      41,419       release run 023
+Release 1.2, placed and routed             13,469      49,706       release run 023
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -690,10 +690,24 @@ the budget region by region.
 Figures
 ^^^^^^^
 
-The routed figures of release 1.2 will come from the clock report on
-the final files of the release run (run 023). Run 021 routed the earlier
-structure, with one hop to the west hop point, so its figures are not
-those of the release.
+The clock report on the extracted layout of the release run (run 023)
+gives these figures. The release is held to tighter targets than the
+limits, as above.
+
+================================================  ==============  ==============  ==========
+Figure                                            Slow            Fast            Target
+================================================  ==============  ==============  ==========
+clk_core insertion                                3.072 ns        1.140 ns        3.3 ns
+clk_fab and clk_smp insertion                     2.962, 2.843    1.056, 1.027    4.0 ns
+clk_core skew, and in shift over every register   0.437 ns        0.179 ns        0.6 ns
+worst crossing difference                         0.349 ns        0.147 ns        0.6 ns
+level count of every region                       6               6               the table
+================================================  ==============  ==============  ==========
+
+Clock-pin slew at the typical corner is 137.2 ps against the 140 ps
+target (sign-off, run 023). The tree holds 2,359 cells of 36,481 um2, of
+which 730 are record and divider gates (16,441 um2), and takes 14.1 mW,
+11.5% of the workload power.
 
 The insertion delay still follows the distance from the clk_core pin.
 The floorplan holds the reach, the Manhattan distance from the clk_core

@@ -31,6 +31,9 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 018-eco1-trial         2026-12-26  ECO           +0.810     0.000      0.066     n/a                 n/a    2.979 mm2, 42%
 019-eco1-signoff       2026-12-26  ECO sign-off  +0.810     0.000      0.066     n/a                 0      2.979 mm2, 42%
 020-release-1.1        2026-12-26  release       +0.810     0.000      0.066     n/a                 0      2.979 mm2, 42%
+021-scripted-tree      2026-12-26  sign-off      +1.148     0.000      0.056     n/a                 0      3.015 mm2, 43%
+022-robustness         2026-12-26  GDS, 3 of 8   n/a        n/a        0.013     5 copies stopped    n/a    n/a
+023-release-1.2        2026-12-26  release       +1.148     0.000      0.056     n/a                 0      3.015 mm2, 43%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
