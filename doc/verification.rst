@@ -5,12 +5,13 @@ The top-level testbench (``tb/salida_agg_tb.sv`` with the block format
 in ``tb/salida_codec_pkg.sv``) was written from the specification and the
 interface specification alone.
 
-This note describes the bench of release 1.1: ``tb/`` of release 1.0 with
-the patch ``eco/eco1.patch`` applied, which ``make eco-src`` builds under
-``build/eco1/src`` and ``make eco-bench`` runs. The bench of release 1.0
-in ``tb/`` is frozen with its RTL. It is the same without the MIN_FREE
-and pool model checks, with ID 0x00380200 and with offset 0x01C read as
-unmapped, and its results are those of run 017. It drives the ports as the chip does and
+This note describes the bench of releases 1.1 and 1.2, which is ``tb/``
+of the main line: the bench of release 1.0 with the MIN_FREE and pool
+model checks of ECO 1, and with the SRAM model ``tb/sram_model.sv``, which
+stops on a write and a read of one row. The bench of release 1.0 stays
+at its commit (261b8de), without the MIN_FREE and pool model checks, with
+ID 0x00380200 and with offset 0x01C read as unmapped, and its results are
+those of run 017. It drives the ports as the chip does and
 checks every block that leaves the stream. The Python reference model
 (``model/salida_model.py``) codes, decodes and orders blocks by the same
 rules and checks the bench's blocks a second time from a log.
@@ -390,8 +391,8 @@ Results
 -------
 
 All runs were measured by the sign-off bench check in Verilator on the
-release 1.1 RTL, with the RTL's assertions on (``signoff run
-signoff/salida_agg_eco1.toml --only design,bench``). Time is the simulator's
+release 1.1 RTL, with the RTL's assertions on, in run 019; the release
+runs of releases 1.1 and 1.2 (runs 020 and 023) pass the same runs. Time is the simulator's
 processor time, 4.8 s for the twelve runs. Blocks are those the bench
 checked, flushed ones included.
 
@@ -418,8 +419,8 @@ every eight, but the ingest still carries 2 samples per clk_core cycle and
 every block still holds 38 escapes, so the expected figures are 2.0 and
 56 x 1,088 bits per 1,064 cycles, 4.2948 Gb/s at 13.333 ns (4.2947 Gb/s at
 exactly 150 Msample/s). Coverage over all runs is 99.36% of lines (625 of
-629) and 97.14% of branches (238 of 245), from ``signoff run
-signoff/salida_agg_eco1.toml --only coverage,mutants``. What is left is the
+629) and 97.14% of branches (238 of 245), from the sign-off coverage check (runs 019, 020 and 023 give the same
+figures). What is left is the
 saturation of DROP_SAMPLES and DROP_WORDS and the reset muxes of mode
 shift. Every line of ``agg_min_free`` is covered.
 
@@ -509,9 +510,9 @@ the odd field follows the even lane's count    ``workload``, ``stall``, ``uneven
 Sign-off mutants
 ----------------
 
-With these runs the sign-off mutant check on the release 1.1 RTL
-(``signoff run signoff/salida_agg_eco1.toml --only function``, run 019)
-catches all 30 mutants of its general draw and all 20 in control logic.
+With these runs the sign-off mutant check on the release 1.1 RTL (run
+019, and again in the release run of release 1.2, run 023) catches all
+30 mutants of its general draw and all 20 in control logic.
 One more control mutant was proved equivalent, and one of each draw was
 set aside by rule (a reset mux of mode shift and an idle SRAM input). The
 draw holds two mutants of ``agg_min_free``, each lane's comparison stuck
