@@ -81,8 +81,25 @@ clock-pin slew reached 157.6 ps at the typical corner, over its 150 ps
 limit, and 20% gave 0.680 ns of skew (run 021). The release keeps 25%,
 at which its own build meets every target.
 
+A third change was tried on copies only, at 8 threads: a write channel
+40 um taller, paid for by read channels of 94 um and margins of 56 and
+58 um (``READ_CHANNEL``, ``WRITE_CHANNEL`` and ``EDGE_MARGIN`` of
+``flow/floorplan.py``). It did not cure the routing, and it used up the
+skew:
+
+==================  ===============================================================
+Copy                With the taller write channel
+==================  ===============================================================
+release build       routed; clk_core insertion 3.144 ns, skew 0.580 ns (0.584 in shift)
+pin_y_5nm           global routing: 509 nets across the south read channel, 400 tracks
+pin_y_20nm          routed; 3.144 ns, skew 0.587 ns
+pin_y_50nm          routed; 3.172 ns, skew 0.608 ns, over the 0.6 ns limit
+and2_0_allowed      global routing: 1,467 nets across the field's centre, 1,203 tracks
+o21ai_0_kept_out    global routing: 1,554 nets across the field's centre, 1,206 tracks
+==================  ===============================================================
+
 What is open: five of the eight copies give no clock figures, so the
 measure of robustness is met for the three pin moves in x only. The
 routing of the channels needs a floorplan change (taller channels or
-fewer cells routed through them) whose clock figures have not been
-measured.
+fewer nets routed through them) that keeps the clock figures, which
+none of the three changes above did.
