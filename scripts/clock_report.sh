@@ -19,7 +19,7 @@ for input in "$final/$top.v" "$final/$top.slow.spef" "$final/$top.fast.spef" \
 done
 
 # One timer session for each mode and corner, four at a time. The func slow
-# session also lists the clock tree cells.
+# session also lists the clock tree cells and measures the record gate loads.
 declare -A liberty=([slow]=$LIB_SLOW [fast]=$LIB_FAST)
 declare -A sdc=([func]=$SDC_FUNC [shift]=$SDC_SHIFT)
 runs=()
@@ -27,11 +27,13 @@ for corner in slow fast; do
   for mode in func shift; do
     run=$mode.$corner
     cell_list=
+    gate_table=
     if [ "$run" = func.slow ]; then
       cell_list=$reports/clock_cells.txt
+      gate_table=$reports/record_gates.txt
     fi
     CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_LIMITS=$limits CLOCK_TOP=$top \
-    CLOCK_LEVELS=$levels CLOCK_CELL_LIST=$cell_list \
+    CLOCK_LEVELS=$levels CLOCK_CELL_LIST=$cell_list CLOCK_GATE_TABLE=$gate_table \
     CLOCK_RESULTS=$reports/$run.txt CLOCK_LIBERTY=${liberty[$corner]} \
     CLOCK_MACRO_LIBERTY=$SRAM_LIB CLOCK_NETLIST=$final/$top.v \
     CLOCK_SDC=${sdc[$mode]} CLOCK_SPEF=$final/$top.$corner.spef \
@@ -62,6 +64,10 @@ for entry in "${runs[@]}"; do
 done
 if [ ! -s "$reports/clock_cells.txt" ]; then
   echo "clock_report: no clock cell list, see $reports/func.slow.log" >&2
+  status=2
+fi
+if [ ! -s "$reports/record_gates.txt" ] || ! grep -q " record-gate-load " "$reports/func.slow.txt" 2>/dev/null; then
+  echo "clock_report: no record gate load, see $reports/func.slow.log" >&2
   status=2
 fi
 

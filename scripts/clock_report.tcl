@@ -23,7 +23,7 @@ proc arrival {pin} {
 if {[catch {source $::env(CLOCK_LIMITS)} message]} {
   fail_read "limits" $message
 }
-foreach key {skew insertion,clk_core insertion,clk_fab insertion,clk_smp crossing} {
+foreach key {skew insertion,clk_core insertion,clk_fab insertion,clk_smp crossing record_gate_load} {
   if {![info exists limit($key)] || ![string is double -strict $limit($key)]} {
     fail_read "limits" "no number for $key in $::env(CLOCK_LIMITS)"
   }
@@ -285,6 +285,117 @@ if {[catch {
   read_sdc $::env(CLOCK_SDC)
 } message]} {
   fail_read "design" $message
+}
+
+# RECORD GATE LOAD
+# Each record gate and each of its copies is measured on its GCLK net, pins
+# and extracted wire together, as the timer loads the net at this corner. A
+# record without a gate, or a net without pins or extracted wire, stops the
+# report rather than pass as a light load.
+if {[info exists ::env(CLOCK_GATE_TABLE)] && $::env(CLOCK_GATE_TABLE) ne ""} {
+  set record_pattern {^(u_lane_(?:even|odd)\.u_state\.g_record\[\d+\])\.}
+  set gate_pattern {^(u_lane_(?:even|odd)\.u_state\.g_record\[\d+\])\.u_gate\.u_cell(_copy_\d+)?$}
+  set records [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[regexp $record_pattern [get_full_name $pin] -> record]} {
+      dict set records $record 0
+    }
+  }
+  if {[dict size $records] == 0} {
+    fail_read "record gates" "no record register in the netlist"
+  }
+
+  set gates {}
+  set copies 0
+  foreach cell [get_cells -quiet * -filter "ref_name =~ *dlclkp*"] {
+    set name [get_full_name $cell]
+    if {![regexp $gate_pattern $name -> record copy]} {
+      continue
+    }
+    if {![dict exists $records $record]} {
+      fail_read "record gates" "$name belongs to no record with registers"
+    }
+    dict incr records $record
+    if {$copy ne ""} {
+      incr copies
+    }
+    lappend gates $cell
+  }
+  dict for {record count} $records {
+    if {$count == 0} {
+      fail_read "record gates" "record $record has no gate cell"
+    }
+  }
+
+  set scene [sta::cmd_scene]
+  set rows {}
+  foreach cell $gates {
+    set name [get_full_name $cell]
+    set net ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "GCLK"} {
+        set net [get_nets -quiet -of_objects $pin]
+      }
+    }
+    if {$net eq ""} {
+      fail_read "record gates" "$name has no net on GCLK"
+    }
+    set leaves 0
+    set others 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[string match "clock_leaf_*" [get_full_name [get_cells -of_objects $pin]]]} {
+        incr leaves
+      } else {
+        incr others
+      }
+    }
+    if {[catch {
+      set load [expr {[$net capacitance $scene max] * 1e12}]
+      set wire [expr {[$net wire_capacitance $scene max] * 1e12}]
+    } message]} {
+      fail_read "record gates" "no load on [get_full_name $net] of $name: $message"
+    }
+    if {$leaves + $others == 0 || !($wire > 0.0) || !($load > $wire) || $load > 1e3} {
+      fail_read "record gates" "no measurable load on [get_full_name $net] of $name\
+        ($leaves leaves, $others other loads, wire $wire pF)"
+    }
+    lappend rows [list $name $leaves $others $load]
+  }
+
+  set table [open $::env(CLOCK_GATE_TABLE).part w]
+  puts $table [format "%-52s %6s %6s %9s" gate leaves others "load (pF)"]
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    puts $table [format "%-52s %6d %6d %9.4f" {*}$row]
+  }
+  close $table
+  file rename -force $::env(CLOCK_GATE_TABLE).part $::env(CLOCK_GATE_TABLE)
+  puts "record gates: [llength $gates] gates of [dict size $records] records, $copies copies,\
+    table in $::env(CLOCK_GATE_TABLE)"
+
+  # Every gate over the limit is listed. Where none is, the heaviest stands
+  # for them all.
+  set heaviest [lindex [lsort -real -decreasing -index 3 $rows] 0]
+  set over 0
+  foreach row $rows {
+    lassign $row name leaves others load
+    if {$load > $limit(record_gate_load) || $row eq $heaviest} {
+      set status [expr {$load > $limit(record_gate_load) ? "FAIL" : "pass"}]
+      if {$status eq "FAIL"} {
+        incr failures
+        incr over
+      }
+      puts $results [format "%s %s record-gate-load %s %.4f %.4f %s" $mode $corner $name $load \
+        $limit(record_gate_load) $status]
+      puts [format "%-6s %-5s %-16s %-52s %7.4f pF  limit %6.4f  %s" $mode $corner record-gate-load \
+        $name $load $limit(record_gate_load) $status]
+    }
+  }
+  puts "record gates: $over over the $limit(record_gate_load) pF limit"
+  tally record-gates clk_core [llength $gates] -
+  tally record-gate-copies clk_core $copies -
 }
 
 # SINKS

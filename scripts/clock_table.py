@@ -22,6 +22,9 @@ UNITS = {
     "unknown-region": "sinks",
     "clock-cells": "cells",
     "clock-area": "um2",
+    "record-gate-load": "pF",
+    "record-gates": "cells",
+    "record-gate-copies": "cells",
 }
 WHOLE = ("levels", "sinks", "cells")
 
