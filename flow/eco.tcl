@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/modes.tcl
 set ::clock_tree_built 1
 load_corners $::env(FLOW_OUT)/8_detail_route.odb $::env(SDC_FUNC)
 set reports $::env(FLOW_REPORTS)
@@ -80,6 +81,11 @@ for {set round 1} {$round <= 2} {incr round} {
 
   repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # HOLD IN SHIFT
+  repair_hold_in_shift $::env(ECO_HOLD_MARGIN) $scratch/fast.spef
+  report_hold_by_mode $reports/8_eco_hold_round$round.rpt $scratch/fast.spef
+
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   check_placement -verbose

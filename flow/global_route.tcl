@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/modes.tcl
 set ::clock_tree_built 1
 load_corners $::env(FLOW_OUT)/6_shift.odb $::env(SDC_FUNC)
 set reports $::env(FLOW_REPORTS)
@@ -19,6 +20,10 @@ estimate_parasitics -global_routing
 repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# HOLD IN SHIFT
+repair_hold_in_shift $::env(HOLD_MARGIN)
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -38,6 +43,7 @@ save_stage 7_global_route
 # REPORTS
 estimate_parasitics -global_routing
 report_corners $reports/7_global_route_slack.rpt
+report_hold_by_mode $reports/7_global_route_hold.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area
