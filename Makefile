@@ -14,11 +14,11 @@ PYTHON     ?= python3
 STAGE       = $(PYTHON) flow/stage.py
 LOGS        = $(FLOW_OUT)/logs
 RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_ENV    = NUM_CORES SDC_FUNC SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CHANNEL_DENSITY \
+FLOW_ENV    = NUM_CORES SDC_FUNC SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SLEW_MARGIN CHANNEL_DENSITY RECORD_GROUPS \
               SCAN_CHAINS SCAN_GROUP_CLOCK_PIN DONT_USE_CELLS
 COMMON_TCL  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(LIB_SLOW)
 
-.PHONY: all views synth floorplan pdn global_place detail_place place ci-flow flow-checks \
+.PHONY: all views synth floorplan pdn global_place detail_place place ci-flow flow-checks first-pass channel-report \
         early flow-summary clean-flow cts global_route route final picture clock-report
 
 all: place
@@ -53,14 +53,15 @@ export FLOORPLAN_DATA = $(FLOW_OUT)/floorplan.tcl
 floorplan: synth
 	@mkdir -p $(FLOW_OUT) $(FLOW_REPORTS) $(LOGS)
 	@$(STAGE) --name outline --stamp $(FLOW_OUT)/outline.sha256 --log $(LOGS)/2_outline.log \
-	  --inputs flow/floorplan.py $(SYNTH_NETLIST) $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) \
-	  --outputs $(FLOW_OUT)/floorplan.json $(FLOORPLAN_DATA) -- \
+	  --inputs flow/floorplan.py flow/channels.py flow/config.mk $(SYNTH_NETLIST) $(LIB_SLOW) $(SRAM_LIB) \
+	    $(SRAM_LEF) \
+	  --outputs $(FLOW_OUT)/floorplan.json $(FLOORPLAN_DATA) $(FLOW_OUT)/sides.txt -- \
 	  $(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --liberty $(LIB_SLOW) \
 	    --liberty $(SRAM_LIB) --macro-lef $(SRAM_LEF) --macro $(MACRO_NAME) \
 	    --json $(FLOW_OUT)/floorplan.json --tcl $(FLOORPLAN_DATA)
 	@cat $(LOGS)/2_outline.log
 	@$(STAGE) --name floorplan --stamp $(FLOW_OUT)/2_floorplan.sha256 --log $(LOGS)/2_floorplan.log \
-	  --inputs flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
+	  --inputs flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/regions.tcl $(FLOW_OUT)/sides.txt $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
 	    $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER \
 	  --outputs $(FLOW_OUT)/2_floorplan.odb -- \
@@ -98,15 +99,31 @@ place: detail_place
 	@cat $(FLOW_REPORTS)/5_detail_place_slack.rpt
 
 # CLOCK TREE AND REPAIR
-CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
+CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_ROUTED_TARGET CTS_FIRST_PASS \
+            CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
             CTS_WEAK_LEAF_SLEW
 ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
 
-cts: detail_place
+# The clock tree is built twice. A first pass in its own folder routes and
+# extracts the design once, and the tree of the second pass is balanced on
+# that pass's routed leaf arrivals.
+FIRST_PASS_FILES = $(if $(CTS_FIRST_PASS),$(CTS_FIRST_PASS)/clock_leaves.txt $(CTS_FIRST_PASS)/clock_arrivals.txt)
+
+first-pass:
+	@$(MAKE) --no-print-directory final FLOW_OUT=$(FIRST_PASS) CTS_FIRST_PASS=
+	@$(STAGE) --name clock_arrivals --stamp $(FIRST_PASS)/clock_arrivals.sha256 \
+	  --log $(FIRST_PASS)/logs/9_arrivals.log \
+	  --inputs flow/clock_arrivals.tcl $(FIRST_PASS)/final/$(DESIGN_NAME).odb \
+	    $(FIRST_PASS)/final/$(DESIGN_NAME).slow.spef $(COMMON_TCL) \
+	  --env $(FLOW_ENV) DESIGN_NAME \
+	  --outputs $(FIRST_PASS)/clock_arrivals.txt -- \
+	  env FLOW_OUT=$(FIRST_PASS) $(PNR_RUN) flow/clock_arrivals.tcl
+
+cts: detail_place $(if $(CTS_FIRST_PASS),first-pass)
 	@$(STAGE) --name cts --stamp $(FLOW_OUT)/6_cts.sha256 --log $(LOGS)/6_cts.log \
 	  --inputs flow/cts.tcl flow/clock_tree.tcl $(FLOW_OUT)/5_detail_place.odb $(FLOORPLAN_DATA) \
-	    $(COMMON_TCL) $(SDC_SHIFT) \
+	    $(COMMON_TCL) $(SDC_SHIFT) $(FIRST_PASS_FILES) \
 	  --env $(CTS_ENV) \
 	  --outputs $(FLOW_OUT)/6_cts.odb -- \
 	  $(PNR_RUN) flow/cts.tcl
@@ -126,7 +143,7 @@ cts: detail_place
 global_route: cts
 	@$(STAGE) --name global_route --stamp $(FLOW_OUT)/7_global_route.sha256 \
 	  --log $(LOGS)/7_global_route.log \
-	  --inputs flow/global_route.tcl $(FLOW_OUT)/6_shift.odb $(ROUTE_TCL) \
+	  --inputs flow/global_route.tcl flow/modes.tcl $(FLOW_OUT)/6_shift.odb $(ROUTE_TCL) \
 	  --env $(ROUTE_ENV) ROUTE_LAYER_ADJUSTMENTS \
 	  --outputs $(FLOW_OUT)/7_global_route.odb -- \
 	  $(PNR_RUN) flow/global_route.tcl
@@ -141,7 +158,7 @@ route: global_route
 	  $(PNR_RUN) flow/detail_route.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_detail_route.log | tail -1
 	@$(STAGE) --name eco --stamp $(FLOW_OUT)/8_eco.sha256 --log $(LOGS)/8_eco.log \
-	  --inputs flow/eco.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
+	  --inputs flow/eco.tcl flow/modes.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW ECO_HOLD_MARGIN \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
@@ -242,10 +259,19 @@ xcheck:
 scan-shift:
 	scripts/scan_shift.sh $(FINAL).v $(FLOW_OUT)/scan_chains.txt
 
-final-checks:
+final-checks: channel-report
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL).def \
 	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
+
+# CHANNEL CROSSINGS
+# The nets that cross each channel edge on the global routes, against the
+# router's tracks there. Every edge must stay within 80%.
+channel-report: global_route
+	env CHANNEL_DB=$(FLOW_OUT)/7_global_route.odb CHANNEL_REPORT=$(FLOW_REPORTS)/7_channels.rpt \
+	  $(PNR_RUN) scripts/channel_report.tcl
+	@grep -q 'edges over 80%: 0$$' $(FLOW_REPORTS)/7_channels.rpt || \
+	  { echo "channel report: an edge is over 80% of its tracks"; exit 1; }
 
 # RELEASE 1.0 START
 # The sign-off's frozen check compares the outline and pins of this layout
@@ -304,3 +330,20 @@ handoff: final
 
 handoff-views: $(HANDOFF_INPUTS)
 	PNR_RUN="$(PNR_RUN)" HANDOFF=$(HANDOFF) PYTHON=$(PYTHON) scripts/handoff_views.sh
+# PICTURES
+# Both pictures read the saved layout only, so that they can be drawn from a
+# build without its stages being checked again.
+CONGESTION_CSV ?= $(FLOW_REPORTS)/7_congestion_map.csv
+PICTURE_LEFS    = --lef $(SC_LEF) --lef $(SRAM_LEF)
+PICTURE_RUN     = $(DESIGN_NAME) at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')
+.PHONY: pictures
+
+pictures: $(FINAL).def $(FLOW_OUT)/7_global_route.odb $(FLOW_OUT)/floorplan.json
+	@mkdir -p $(dir $(CONGESTION_CSV))
+	$(PYTHON) scripts/placement_picture.py --def $(FINAL).def --plan $(FLOW_OUT)/floorplan.json \
+	  --regions $(FLOW_OUT)/regions.txt $(PICTURE_LEFS) --caption "$(PICTURE_RUN), final placement" \
+	  --out doc/placement.png
+	env CONGESTION_DB=$(FLOW_OUT)/7_global_route.odb CONGESTION_CSV=$(CONGESTION_CSV) \
+	  $(PNR_RUN) scripts/congestion_map.tcl
+	$(PYTHON) scripts/congestion_picture.py --csv $(CONGESTION_CSV) --plan $(FLOW_OUT)/floorplan.json \
+	  --caption "$(PICTURE_RUN), global route" --out doc/congestion.png

@@ -199,7 +199,7 @@ set west_middle_y [expr {($west_low + $west_high) / 2}]
 array set point [list \
   root         [list $pin_x [expr {$fp_core_y + 10.0}]] \
   junction     [list [expr {$pin_x + 185.0}] $read_south_y] \
-  east         [list [expr {$pin_x + 1085.0}] $read_south_y] \
+  east         [list [expr {$pin_x + 185.0 + ($field_east + 150.0 - $pin_x - 185.0 + $write_y - 186.0 - $read_south_y) / 2.0}] $read_south_y] \
   drain        [list [expr {$field_east + 150.0}] [expr {$write_y - 186.0}]] \
   field_hop    [list $gap_x [expr {($read_south_y + $write_y) / 2 + 10.0}]] \
   field_south  [list $gap_x $read_south_y] \
@@ -219,9 +219,12 @@ foreach name [lsort [array names point]] {
 set leaf_sinks 16
 set leaf_span 200.0
 set gate_sinks 10
+set record_span 180.0
+set record_leaves 4
 set divided_leaf_sinks 12
 set leaves_per_tap 8
-set drain_drivers 4
+set drain_drivers 12
+set taps_per_driver 6
 set record_drivers 12
 set tap_span 600.0
 set leaf_master sky130_fd_sc_hd__clkbuf_8
@@ -305,13 +308,26 @@ foreach region [lsort [array names region_sinks]] {
 }
 
 # RECORD GATES
-# Each record gate is copied so that every copy drives the leaf buffers of at
-# most gate_sinks registers, from their centre. The copies take the place of
-# taps under the record drivers.
+# A record whose registers stand in their placement group keeps one gate at
+# their centre, driving record_leaves leaf buffers. A record spread wider
+# than record_span is copied instead, so that every copy drives the leaf
+# buffers of at most gate_sinks registers from their centre. Gates and
+# copies take the place of taps under the record drivers.
 set copies 0
+set grouped 0
 foreach gate $record_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set gate_sinks_list [sinks_of $gate_net]
+  set xs [lsort -real [lmap load $gate_sinks_list {lindex $load 1}]]
+  set ys [lsort -real [lmap load $gate_sinks_list {lindex $load 2}]]
+  set gate_name [string map {. _ \\ "" [ "" ] ""} [$gate getName]]
+  if {[lindex $xs end] - [lindex $xs 0] <= $record_span && [lindex $ys end] - [lindex $ys 0] <= $record_span} {
+    set per_leaf [expr {int(ceil([llength $gate_sinks_list] / double($record_leaves)))}]
+    lassign [gate_leaves $gate GCLK clock_leaf_record_${gate_name}_0 $gate_sinks_list $per_leaf] x y
+    lappend leaf_loads(records_[quadrant $x $y]) [list [$gate findITerm CLK] $x $y]
+    incr grouped
+    continue
+  }
   set groups [split_groups $gate_sinks_list [group_count $gate_sinks_list $gate_sinks]]
   set index 0
   foreach group $groups {
@@ -328,12 +344,12 @@ foreach gate $record_gates {
       lappend ::clock_cells [$cell getName]
       incr copies
     }
-    set leaf_prefix clock_leaf_record_[string map {. _ \\ "" [ "" ] ""} [$gate getName]]_$index
-    lassign [gate_leaves $cell GCLK $leaf_prefix $group $gate_sinks] x y
+    lassign [gate_leaves $cell GCLK clock_leaf_record_${gate_name}_$index $group $gate_sinks] x y
     lappend leaf_loads(records_[quadrant $x $y]) [list [$cell findITerm CLK] $x $y]
     incr index
   }
 }
+puts "clock tree: $grouped grouped records"
 puts "clock tree: $copies record gate copies"
 
 # DIVIDED AND SCAN CLOCKS
@@ -368,9 +384,18 @@ foreach region [lsort [array names tap_loads]] {
 # drain has drain_drivers side by side, each with its share of the taps, and
 # the record drivers stand together at the west hop.
 array set driver_loads {}
+# Each part of the west region gets a driver for every taps_per_driver taps,
+# all at its point, and they are numbered across the parts. One driver for
+# the 16 taps of a part came to 0.66 ns of slew at the taps.
+set west_index 0
 foreach region {west_0 west_1 west_2 west_3} {
-  set driver_loads($region) [list [add_clock_buffer clock_region_$region $hop_master {*}$point($region) \
-    $tap_loads($region)]]
+  set driver_loads($region) {}
+  set count [expr {max(1, int(ceil([llength $tap_loads($region)] / double($taps_per_driver))))}]
+  foreach group [split_groups $tap_loads($region) $count] {
+    lappend driver_loads($region) [add_clock_buffer clock_region_west_$west_index $hop_master \
+      {*}$point($region) $group]
+    incr west_index
+  }
 }
 foreach region {field_south field_middle field_north} {
   set halves [list {} {}]
@@ -423,8 +448,16 @@ set west_loads [concat $driver_loads(registers) $driver_loads(ingest) $driver_lo
 foreach region {west_0 west_1 west_2 west_3} {
   lappend west_loads [add_hop clock_hop_$region west_hop $driver_loads($region)]
 }
+# The drain drivers take two hops side by side from the east point, each for
+# half of them, since one hop for all eight came to 0.44 ns of slew.
+set drain_hops {}
+set index 0
+foreach half [split_groups $driver_loads(drain) 2] {
+  lappend drain_hops [add_hop clock_hop_drain_$index east $half]
+  incr index
+}
 set junction_loads [list \
-  [add_hop clock_hop_east junction [list [add_hop clock_hop_drain east $driver_loads(drain)]]] \
+  [add_hop clock_hop_east junction $drain_hops] \
   [add_hop clock_hop_field junction $field_loads] \
   [add_hop clock_hop_west junction $west_loads] \
   [add_hop clock_hop_records junction $driver_loads(records)]]
@@ -481,10 +514,18 @@ proc leaf_pins_below {inst} {
 # through it in shift. The leaves below it are therefore timed from A0 in
 # func and moved by the difference of the arrivals at A1 and A0, which is
 # where clk_core comes in shift.
+# A leaf that a first pass has routed carries the difference between its
+# extracted sink arrival there and its estimate, so the balance aims the
+# routed arrival at the target.
 proc latest_of {pins {through_mux 0}} {
   set latest 0.0
   foreach pin $pins {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set correction 0.0
+    set leaf [get_name [get_property $pin instance]]
+    if {[info exists ::routed_correction($leaf)]} {
+      set correction $::routed_correction($leaf)
+    }
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $correction)}]
   }
   if {$through_mux} {
     set mux u_clocks.u_mux_ts.u_cell
@@ -534,6 +575,45 @@ proc balance_level {names target slew_bound} {
   }
   estimate_parasitics -placement
   puts "balance: $changed of [llength $names] cells resized"
+}
+
+# FIRST PASS
+# The first pass writes each leaf's estimate at the end of the tree stage,
+# and its extracted sink arrivals after routing. The second pass reads both.
+proc read_first_pass {folder} {
+  foreach {kind file} {estimate clock_leaves.txt routed clock_arrivals.txt} {
+    set path $folder/$file
+    if {![file exists $path]} {
+      error "clock tree: first pass has no $path"
+    }
+    set source [open $path]
+    while {[gets $source line] >= 0} {
+      lassign $line leaf value
+      set first($kind,$leaf) $value
+    }
+    close $source
+  }
+  set count 0
+  foreach key [array names first estimate,*] {
+    set leaf [string range $key 9 end]
+    if {[info exists first(routed,$leaf)]} {
+      set ::routed_correction($leaf) [expr {$first(routed,$leaf) - $first($key)}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock tree: no leaf of the first pass in $folder matches"
+  }
+  puts "clock tree: $count leaves corrected from the first pass"
+}
+
+proc write_leaf_estimates {path} {
+  estimate_parasitics -placement
+  set target [open $path w]
+  foreach name [lsearch -all -inline -glob $::clock_cells clock_leaf_*] {
+    puts $target [format "%s %.4f" $name [get_property [get_pins $name/X] arrival_max_rise]]
+  }
+  close $target
 }
 
 proc balance_tree {target tree_slew leaf_slew} {

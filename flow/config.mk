@@ -42,8 +42,12 @@ export PDN_MET5_PITCH     = 40.8
 # PLACEMENT
 export SIGNAL_LAYERS      = met1-met4
 export CLOCK_LAYERS       = met3-met4
-export PLACE_DENSITY      = 0.55
+export PLACE_DENSITY      = 0.45
 export CHANNEL_DENSITY    = 25
+# Channel records in placement groups of their own (flow/regions.tcl). Off:
+# grouped, the west region overflowed at global routing and the detailed
+# routes of the ECO did not close (run 024).
+export RECORD_GROUPS      = 0
 export SCAN_CHAINS        = 8
 export SCAN_GROUP_CLOCK_PIN = u_clocks.u_mux_ts.u_cell/X
 
@@ -61,6 +65,14 @@ export CTS_ROUTED_LEAF_SLEW = 0.22
 # estimate at the slow corner, and the slew bound of the leaves in that
 # balance.
 export CTS_LEAF_TARGET       = 2.9
+# A second pass of the tree, balanced on the routed leaf arrivals of a first
+# pass (CTS_FIRST_PASS=$(FIRST_PASS)), aims them at CTS_ROUTED_TARGET at the
+# slow corner. It is off: on the release floorplan it took clk_core skew
+# from 0.562 to 0.548 ns and the clk_core to clk_fab crossing from 0.346 to
+# 0.500 ns (run 024).
+export FIRST_PASS            = $(BUILD)/first_pass
+export CTS_FIRST_PASS       ?=
+export CTS_ROUTED_TARGET     = 3.10
 export CTS_BALANCE_LEAF_SLEW = 0.20
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
@@ -69,6 +81,7 @@ export HOLD_MARGIN          = 0.10
 # extraction.
 export ECO_HOLD_MARGIN      = 0.05
 export SLEW_MARGIN          = 20
+export PLACE_SLEW_MARGIN    = 30
 export CAP_MARGIN           = 20
 export SDC_SHIFT           ?= constraints/shift.sdc
 

@@ -26,9 +26,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-balance_tree $::env(CTS_LEAF_TARGET) $::env(CTS_TREE_SLEW) $::env(CTS_BALANCE_LEAF_SLEW)
+set leaf_target $::env(CTS_LEAF_TARGET)
+if {$::env(CTS_FIRST_PASS) ne ""} {
+  read_first_pass $::env(CTS_FIRST_PASS)
+  set leaf_target $::env(CTS_ROUTED_TARGET)
+}
+balance_tree $leaf_target $::env(CTS_TREE_SLEW) $::env(CTS_BALANCE_LEAF_SLEW)
 detailed_placement
 check_placement -verbose
+write_leaf_estimates $::env(FLOW_OUT)/clock_leaves.txt
 
 save_stage 6_cts
 

@@ -2,8 +2,11 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
+
+import channels as channel_budget
 
 # TARGETS
 UTILIZATION = 0.45
@@ -28,12 +31,10 @@ CLOCK_PINS = ["clk0", "clk1"]
 # MACRO FIELD
 # The field stands just east of the keep-out, so its clock pins and read
 # registers stay within the cell reach.
-FIELD_KEEPOUT_GAP = 140.0
+FIELD_KEEPOUT_GAP = 390.0
 COLUMN_GAP = 80.0
-READ_CHANNEL = 100.0
-WRITE_CHANNEL = 150.0
 EDGE_MARGIN = 60.0
-ROW_ORIENTATION = ["R0", "MX", "R0", "MX"]
+ROW_ORIENTATION = channel_budget.ROW_ORIENTATION
 # Columns of SRAMs routed cleanly with each top edge this far above a
 # multiple of the grid pitch, so every macro row is lifted onto it.
 TOP_EDGE_PITCH = 6.9
@@ -146,12 +147,39 @@ def outline(width, height):
     return core, keepout
 
 
-def macro_rows(core, keepout, macro_width, macro_height):
+def channel_heights(budget, available, per_um):
+    # The nets between the west units and the drain are sized into the write
+    # channel, where the budget puts them first. The margins keep EDGE_MARGIN
+    # unless their own macro pins need more, because the router does not use
+    # them for through traffic. The rest of the core height goes to the read
+    # and write channels in proportion to their nets, so all three are planned
+    # at the same share of their tracks, and that share is at or under the
+    # limit exactly when the budget fits.
+    names = channel_budget.CHANNELS
+    edges = budget["pin_edges"]
+    band = {name: channel_budget.PIN_ACCESS_BAND * edges[name] for name in names}
+    nets = {name: sum(budget["fixed"][name].values()) for name in names}
+    nets["write"] += sum(budget["shared"].values())
+    heights = {}
+    for name in names:
+        if name.startswith("margin"):
+            tracks = math.ceil(nets[name] / channel_budget.PLAN_LIMIT)
+            heights[name] = max(EDGE_MARGIN, band[name] + (tracks + 1) / per_um)
+    shared = [name for name in names if name not in heights]
+    needed = sum(heights.values()) + sum(band[name] + math.ceil(nets[name] / channel_budget.PLAN_LIMIT) / per_um
+                                         for name in shared)
+    room = available - sum(heights.values()) - sum(band[name] for name in shared)
+    total = sum(nets[name] for name in shared)
+    for name in shared:
+        heights[name] = band[name] + max(room, 0.0) * nets[name] / total
+    return heights, needed
+
+
+def macro_rows(core, keepout, macro_width, macro_height, gaps_below):
     # Columns start just east of the keep-out, rows stack from the south edge
     # with their channel below each.
     west_x = snap_up(keepout["width"] + FIELD_KEEPOUT_GAP, SITE_WIDTH, core["x"])
     east_x = snap_up(west_x + macro_width + COLUMN_GAP, SITE_WIDTH, core["x"])
-    gaps_below = [EDGE_MARGIN, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL]
     rows = []
     floor = core["y"]
     for row, gap in enumerate(gaps_below):
@@ -217,7 +245,24 @@ def build(args):
     width = DIE_WIDTH
     height = DIE_HEIGHT
     core, keepout = outline(width, height)
-    macro_spans = macro_rows(core, keepout, macro_width, macro_height)
+
+    # CHANNEL BUDGET
+    # Each row is lifted by up to one grid pitch, which the top margin pays
+    # for, so the lifts of a first share-out are held back from the next.
+    design = channel_budget.Design(args.netlist, args.liberty, args.macro_lef, args.macro, ROW_ORIENTATION)
+    budget = channel_budget.budget(design)
+    per_um = channel_budget.tracks_per_um(channel_budget.layer_adjustments(args.config))
+    lift_reserve = 0.0
+    for _ in range(4):
+        available = core["height"] - len(ROW_ORIENTATION) * macro_height - lift_reserve
+        planned, needed = channel_heights(budget, available, per_um)
+        gaps_below = [planned[name] for name in channel_budget.CHANNELS[:len(ROW_ORIENTATION)]]
+        _, _, lifted_rows, lifted_floor = macro_rows(core, keepout, macro_width, macro_height, gaps_below)
+        lifts = lifted_floor - (core["y"] + sum(gaps_below) + len(ROW_ORIENTATION) * macro_height)
+        if lifts <= lift_reserve + 1e-6:
+            break
+        lift_reserve = lifts
+    macro_spans = macro_rows(core, keepout, macro_width, macro_height, gaps_below)
     tap_area = count_taps(core, keepout, macro_spans, macro_width, macro_height) * TAP_AREA
     placed_area = cell_area + scan_area + repair_area + tap_area
     keepout_core = (keepout["width"] - core["x"]) * (keepout["height"] - core["y"])
@@ -229,6 +274,9 @@ def build(args):
     west_x, east_x, rows, floor = macro_spans
     top_margin = core_top - floor
     problems = []
+    if needed > available:
+        problems.append("the channels need %.1f um at %d%% of their tracks, the core leaves %.1f um"
+                        % (needed, round(100 * channel_budget.PLAN_LIMIT), available))
     if top_margin < EDGE_MARGIN:
         problems.append("macro column does not fit: top margin %.2f um under %.1f um" % (top_margin, EDGE_MARGIN))
     if west_x < keepout["width"] + 100.0:
@@ -278,6 +326,13 @@ def build(args):
                          "height": row["channel_below"]})
     channels.append({"name": "top margin", "y": round(floor, 3), "height": round(top_margin, 3)})
 
+    built = {name: channel["height"] for name, channel in zip(channel_budget.CHANNELS, channels)}
+    channel_table = channel_budget.table(budget, built, per_um)
+    for row in channel_table:
+        if row["over"]:
+            problems.append("channel %s is planned at %.1f%% of its tracks, over %d%%"
+                            % (row["channel"], row["percent"], round(100 * channel_budget.PLAN_LIMIT)))
+
     return {
         "die": {"width": width, "height": height},
         "core": {key: round(value, 3) for key, value in core.items()},
@@ -303,8 +358,11 @@ def build(args):
             "flops": flops,
             "utilization": round(utilization, 4),
         },
+        "channel_budget": {"tracks_per_um": round(per_um, 4), "limit": channel_budget.PLAN_LIMIT,
+                           "blocks_side": budget["blocks_side"], "weight_bus": budget["weights"],
+                           "channels": channel_table},
         "problems": problems,
-    }
+    }, budget["sides"], design.units
 
 
 def write_tcl(plan, path):
@@ -342,12 +400,16 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--sides", help="cell sides for the placement regions, beside --json by default")
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk"))
     args = parser.parse_args()
 
-    plan = build(args)
+    plan, sides, units = build(args)
     with open(args.json, "w") as target:
         json.dump(plan, target, indent=2)
     write_tcl(plan, args.tcl)
+    channel_budget.write_sides(sides, args.sides or os.path.join(os.path.dirname(os.path.abspath(args.json)), "sides.txt"),
+                               units)
 
     areas = plan["areas"]
     print("die %.2f x %.2f um, core %.2f x %.2f um" % (plan["die"]["width"], plan["die"]["height"],
@@ -356,8 +418,7 @@ def main():
         areas["synthesized_cells_um2"], areas["scan_um2"], areas["repair_um2"], areas["taps_um2"],
         areas["placed_cells_um2"], areas["macros_um2"]))
     print("utilization %.1f%% of the core less the keep-out" % (100 * areas["utilization"]))
-    for channel in plan["channels"]:
-        print("channel %-13s %8.2f um" % (channel["name"], channel["height"]))
+    print(channel_budget.format_table(plan["channel_budget"]["channels"]))
     reach = plan["reach"]
     print("clk_core pin at x %.2f um; farthest macro clock pin %s at %.0f um, limit %.0f; cells within %.0f um"
           % (plan["clock_pin"]["x"], reach["farthest_macro_pin"], reach["macro_pins_um"][reach["farthest_macro_pin"]],

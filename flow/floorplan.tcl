@@ -150,4 +150,7 @@ foreach bterm [$block getBTerms] {
 # SCAN FLIP-FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# REGIONS
+source $::env(FLOW_DIR)/regions.tcl
+
 save_stage 2_floorplan

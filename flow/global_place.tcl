@@ -15,12 +15,23 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY)
 
+# REGIONS
+# The cells stay where the regions put them. Without the regions, the
+# buffers that repair and the clock tree add can stand next to their loads.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS AND DESIGN REPAIR
 # Repair for slew and load also builds the buffer trees of scan_en, which
 # reaches every scan flip-flop and record clock gate, and of scan_mode.
 buffer_ports
+# The margins are larger than at global route, where the routes come out
+# longer than the placement estimate: with none here, the first repair on
+# the global routes buffered 4,900 nets, and the second route overflowed
+# across the record rows.
 estimate_parasitics -placement
-repair_design_with_scan_controls
+repair_design_with_scan_controls -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
 global_connect
 
 save_stage 4_global_place
