@@ -69,7 +69,7 @@ export CTS_LEAF_TARGET       = 2.9
 # pass (CTS_FIRST_PASS=$(FIRST_PASS)), aims them at CTS_ROUTED_TARGET at the
 # slow corner. It is off: on the release floorplan it took clk_core skew
 # from 0.562 to 0.548 ns and the clk_core to clk_fab crossing from 0.346 to
-# 0.500 ns (run 024).
+# 0.500 ns (run 025).
 export FIRST_PASS            = $(BUILD)/first_pass
 export CTS_FIRST_PASS       ?=
 export CTS_ROUTED_TARGET     = 3.10
