@@ -160,3 +160,32 @@ the fast corner, which hold repair covers.
      - Only the ECO 1 configuration held ports, pins, pin order and outline, and it leaves the main line. Release 1.2 places its pins again on a new netlist, and run 016 showed that a changed pin shape passes DRC and LVS.
      - The release configuration has a [frozen] table (ports, pins, pin order, outline) that starts from release 1.0's final DEF, which make builds from its commit. The floorplan draws every pin but clk_core from release 1.0's boxes. ECO 1 kept those pins.
      - sign-off frozen check in the release run (run 023)
+
+The fourth revision (release 1.3: a channel budget, grouped records and a
+balance on the routed layout) added rows X1 to X3, from the robustness
+copies of release 1.2 and the clock figures of its tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - serious
+     - The 0.45 ns routed skew target relied on sizing taps and leaves after routing. On the 15% channel-density build of run 021 that step moved 205 cells and took skew from 0.451 to 0.464 ns, since an early leaf cannot be slowed within the 0.22 ns pin bound.
+     - A second pass balances the tree on the first pass's routed leaf arrivals (``make first-pass``, ``CTS_FIRST_PASS``). It predicted routed arrivals to 0.058 ns but took skew only from 0.562 to 0.548 ns, because the earliest leaves are at the slowest step within their slew bound and the latest are at the end of the longest trunk. Not fixed: the flow builds in one pass, and the 0.45 ns target is missed (0.562 ns).
+     - run 025 (before and after); clock report of the release build and of every robustness copy (run 026)
+   * - X2
+     - serious
+     - The 10.5 mW cap leaves room for about 140 record-gate copies, and one gate driving leaves spread over a lane loads about 0.31 pF.
+     - Grouping was built (``RECORD_GROUPS``: one strip per record, one gate at its centre) and tried in four arrangements. Each overflowed the west region or left the post-route ECO unrouted, so the records stay ungrouped with 672 copies. Not fixed: clock area and power stay over their targets. The clock report now measures every record gate's load against 0.075 pF.
+     - run 024 (the arrangements); clock report gate loads (heaviest 0.0232 pF) and clock cells of the release build
+   * - X3
+     - minor
+     - Each lane's 75-bit pool write register feeds two bank pairs whose pins face channels about 0.93 mm apart, so it cannot sit in the channel that its pins face.
+     - It is budgeted on the side of its source (west), and its region keeps it there.
+     - channel table of the floorplan (``flow/channels.py``) and the placement picture

@@ -45,7 +45,7 @@ The clk_core insertion delay grows with the distance from the pin, by
 about 0.6 ns a millimetre at the slow corner (specification, section
 Clock tree). The first layout put the macro field flush with the east
 edge, 4.2 mm from clk_core, and missed 3.5 ns. The field now starts
-140 um east of the keep-out, and rows end where their upper edge leaves
+390 um east of the keep-out, and rows end where their upper edge leaves
 3.1 mm of Manhattan distance from the clk_core pin, so no register can be
 placed beyond that.
 
@@ -53,9 +53,9 @@ placed beyond that.
 Figure                                 Value       Limit
 =====================================  ==========  ======================
 clk_core pin                           x 715.07    placed by script
-Farthest macro clock pin               3,180 um    4,100 um
+Farthest macro clock pin               3,437 um    4,100 um
 Farthest standard cell                 3,100 um    by the row ends
-Clock reach on the final layout        3,180 um    4,100 um, floorplan check
+Clock reach on the final layout        3,437 um    4,100 um, floorplan check
 =====================================  ==========  ======================
 
 Macro field
@@ -70,28 +70,90 @@ channel between rows 1 and 2 and the two margins carry write data and
 ``addr1[8:7]``. In the top row, MX puts ``clk1`` on the south edge, which
 keeps the farthest clock pin 0.4 mm nearer the clk_core pin than R0.
 
-The column is stacked from the south core edge with a 60 um margin, then a
-100 um read channel, a 150 um write channel and another 100 um read
-channel. Columns of SRAMs have routed cleanly with each top edge 0.8 um
-above a multiple of 6.9 um, so each row is lifted onto that grid, which
-widens each gap by up to 6.9 um.
+The channel heights come from a crossing budget (`Channel budget`_).
+Columns of SRAMs have routed cleanly with each top edge 0.8 um above a
+multiple of 6.9 um, so each row is lifted onto that grid, which widens
+each gap by up to 6.9 um, and the top margin takes what is left.
 
-================  ==========  ===============
-Channel           Planned     Placed
-================  ==========  ===============
-Bottom margin     60 um       63.28 um
-Read, rows 0-1    100 um      100.96 um
-Write, rows 1-2   150 um      156.16 um
-Read, rows 2-3    100 um      100.96 um
-Top margin        60 um       72.16 um
-================  ==========  ===============
+In the release 1.3 candidate the field starts 390 um east of the
+keep-out, 250 um further east than before, so that the west region is
+1,030 um wide. With the block manager east of the field, the west region
+holds the lanes, their records and the rest of the west units, and at
+780 um it was the most crowded part of the die (run 024). The move puts
+the top margin east of x = 1,717 um and the north read channel east of
+x = 2,134 um beyond the cell reach, where no row is left, so no buffer can
+stand beside the pins of the north-east macro there. The sign-off's
+electrical check fails on eleven of them (run 027).
 
-With the drain east of the field, the write channel also carries the
-block manager's and the registers' traffic to the drain. At 100 um it
-overflowed at global route (706 nets across the east column, run 012).
-The wider channel, the 80 um column gap and a 25% density limit on logic
-in the channels during global placement cleared it. The script fails if
-the top margin falls under 60 um.
+Channel budget
+--------------
+
+Every net between the west region and the drain runs through one of the
+five channels, because the macros obstruct met1 to met4 almost whole.
+``flow/channels.py`` counts these nets from the synthesized netlist before
+any placement, and ``flow/floorplan.py`` sizes the channels from the count.
+
+* Every cell gets a unit: a register or clock gate by its name, a
+  combinational cell by the registers, macro pins and ports that it feeds.
+* Every unit gets a side. West: the lanes with their records, ingest,
+  registers, clocks and dividers, timestamp, flush, MIN_FREE, status and
+  the pool's lane write registers, which feed two bank pairs about
+  0.93 mm apart and so stay with their source. East: the drain, the
+  block manager (217 nets cross the field with it east, 773 with it west)
+  and the pool's read registers. In a channel: nothing but the cells that
+  only drive macro pins there.
+* A net counts in each channel that it must run along: write nets of the
+  east column, read data of both columns on their way to the read
+  registers, read address and control, macro clocks, nets between units
+  on opposite sides (the WEIGHT bus among them), resets, the clock trunk
+  and scan hops. Nets between the west units and the drain are budgeted in
+  the write channel, which faces the units along the whole field.
+* A channel's tracks are its horizontal met1 and met3 tracks in the
+  router's capacity: six of the eight met1 tracks of a row survive the
+  rails, the layer adjustments take their share, and a 2.72 um band at
+  each edge that carries macro pins is left out. That is 2.599 tracks per
+  um of height.
+
+Each channel is sized so that its count takes at most 70% of its tracks.
+The margins keep at least 60 um. The rest of the core height goes to the
+read and write channels in proportion to their counts, and the script
+fails, with the table, where any channel is over 70%.
+
+================  =========  ======  =====  ========  =======
+Channel           Height     Tracks  Nets   Planned   Routed
+================  =========  ======  =====  ========  =======
+Bottom margin     63.28 um   157     53     33.8%     34.8%
+Read, rows 0-1    87.16 um   212     138    65.1%     70.3%
+Write, rows 1-2   190.66 um  481     323    67.2%     72.4%
+Read, rows 2-3    87.16 um   212     138    65.1%     52.4%
+Top margin        65.26 um   162     53     32.7%     32.3%
+================  =========  ======  =====  ========  =======
+
+The routed column gives the most crowded of each channel's four edges
+(the field's west and east edges and the column gap's two) on the global
+routes of the release build, from ``scripts/channel_report.tcl`` against
+the router's own track count there (``make channel-report``, part of
+``make final-checks``). It fails where an edge is over 80%.
+
+Placement regions
+-----------------
+
+``flow/regions.tcl`` turns the sides into placement regions at the
+floorplan: the west region (the core west of the field, and the strip
+between the keep-out and the field), the east region, one region for
+each channel, and a 150 um region at the west mouth of the write channel
+for the AHB registers, whose control outputs reach the drain. Global
+placement keeps every cell in its region. The regions are removed before
+repair and the clock tree, whose buffers must stand beside their loads,
+and the 25% density limit on the channels still holds those. With the
+regions, global routing left 332 edges over their adjusted capacity on
+the release build, against 2,473 in release 1.2 (run 024).
+
+``RECORD_GROUPS`` puts each channel record into a strip of its own, 57 by
+170 um, 14 to a row and two rows to a lane. It is off. Grouped, every
+net of a lane's write-back bus and read multiplexer spans the lane, and
+in three arrangements the west region overflowed and the post-route
+repair did not close (run 024).
 
 Pins
 ----
@@ -140,23 +202,24 @@ carry is described in the specification, section Clock tree.
 Point           x, y (um)           Place
 ==============  ==================  ===========================================================
 root            715.1, 20.9         at the ``clk_core`` pin, 10 um above the core's south edge
-junction        900.1, 541.2        south read channel centre, 185 um east of the pin
-east            1800.1, 541.2       south read channel centre, 1,085 um east of the pin
-drain           2391.6, 900.3       150 um east of the macro field, 186 um below the write
+junction        900.1, 534.3        south read channel centre, 185 um east of the pin
+east            1955.4, 534.3       south read channel centre, halfway along the trunk from
+                                    the junction to the drain point
+drain           2641.4, 903.7       150 um east of the macro field, 186 um below the write
                                     channel centre
-field_hop       1518.4, 823.7       column gap, 10 um above the middle between the south
+field_hop       1768.2, 822.0       column gap, 10 um above the middle between the south
                                     read channel and the write channel
-field_south     1518.4, 541.2       column gap, south read channel centre
-field_middle    1518.4, 1086.3      column gap, write channel centre
-field_north     1518.4, 1631.4      column gap, north read channel centre
-west_hop        725.2, 1240.7       midway between the keep-out's east edge and the field,
+field_south     1768.2, 534.3       column gap, south read channel centre
+field_middle    1768.2, 1089.7      column gap, write channel centre
+field_north     1768.2, 1645.2      column gap, north read channel centre
+west_hop        850.1, 1240.7       midway between the keep-out's east edge and the field,
                                     at the mid-height of the west drivers
-west_0          206.4, 940.7        a quarter of the way from the core's west edge to the
+west_0          268.9, 940.7        a quarter of the way from the core's west edge to the
                                     field, 150 um above the south end of the ingest pin range
-west_1          599.0, 940.7        three quarters of that way, as high as west_0
-west_2          206.4, 1540.7       as far east as west_0, 150 um above the north end of the
+west_1          786.4, 940.7        three quarters of that way, as high as west_0
+west_2          268.9, 1540.7       as far east as west_0, 150 um above the north end of the
                                     ingest pin range
-west_3          599.0, 1540.7       as far east as west_1, as high as west_2
+west_3          786.4, 1540.7       as far east as west_1, as high as west_2
 ==============  ==================  ===========================================================
 
 A small move of the placement changes none of these points. A move of
@@ -192,4 +255,5 @@ an AXI pin in the northern half, a macro in the wrong orientation, off the
 top-edge grid or away from the plan's place, a clock sink more than
 4.1 mm from the clk_core pin, a layer range other than met1 to met4, and
 anything other than eight closed scan chains that hold every scan flop.
-CI runs it on the placed design, and ``make signoff`` on the final layout.
+CI runs it on the placed design, and ``make signoff`` on the final layout,
+together with the channel report (section Channel budget).

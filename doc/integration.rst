@@ -12,6 +12,13 @@ pins and power grid of release 1.0 (`Releases`_). The latencies in
 run 017 rebuilds, and from the sign-off runs named with them. ``make
 handoff`` writes the views they describe into ``build/handoff``.
 
+These notes describe release 1.2 (commit a47367e), the current release.
+The main line carries a candidate for release 1.3 with the same ports,
+pins, outline and function, which is not signed off and must not be
+integrated: its sign-off fails the electrical check on eleven macro pins
+(README, section What is open). Its clock latencies differ from those
+below (clk_core 2.59 to 3.15 ns at the slow corner, run 024).
+
 Channels
 --------
 

@@ -381,6 +381,7 @@ Stage                                      Flip-flops  Cells        Source
 Release 1.2, flat synthesis                13,469      32,462       release run 023
 Release 1.2, placed before the tree        13,469      41,419       release run 023
 Release 1.2, placed and routed             13,469      49,706       release run 023
+Release 1.3 candidate, placed and routed   13,469      50,397       flow run 024
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -443,19 +444,22 @@ Regions and drivers
 ^^^^^^^^^^^^^^^^^^^
 
 The script sorts the clk_core sinks by where they stand and by the clock
-cell above them, and gives each region its own drivers. A driver takes at
-most about 11 taps, so the drain's 42 taps need four drivers and the
-records' 128 need twelve. The points are listed in the floorplan notes,
+cell above them, and gives each region its own drivers. A driver takes
+about five to eleven taps: the drain's 64 taps have twelve drivers, the
+records' 136 have twelve, and each part of the west region has one driver
+for every six of its taps. The points are listed in the floorplan notes,
 section Clock points.
 
 ==============  ======  ================================================  ==========================================
 Region          Sinks   Where                                             Drivers
 ==============  ======  ================================================  ==========================================
-drain           2,992   east of the macro field                           4, at the drain point east of the field
-field_south     890     macro field, nearest the south read channel       2, in the column gap (west and east taps)
-field_middle    411     macro field, nearest the write channel            2, as field_south
-field_north     159     macro field, nearest the north read channel       2, as field_south
-west            1,615   west of the field, in four parts                  4, one at the centre of each part
+drain           4,555   east of the field: drain, block manager, read      12, at the drain point east of the field
+                        registers
+field_south     7       macro field, nearest the south read channel       2, in the column gap (west and east taps)
+field_middle    4       macro field, nearest the write channel            2, as field_south
+field_north     18      macro field, nearest the north read channel       2, as field_south
+west            1,483   west of the field, in four parts                  7, one for every six taps at the centre
+                                                                          of each part
 records         6,944   the 56 channel records, behind the record gates   12, at the west hop point
 registers       203     clk_fab, behind the clk_fab gate                  1, at the west hop point
 ingest          141     clk_smp, behind the clk_smp gate                  1, at the west hop point
@@ -474,6 +478,10 @@ to the drain, the macro field and the west region part. The root and hop
 nets take a non-default rule of twice the width and spacing on met3 and
 met4.
 
+Two hops run side by side from the east point to the drain point, each
+for six of the drain drivers. One hop for all of them came to 0.44 ns of
+slew at the drivers on the placement estimate.
+
 Two hops run side by side from the junction to the west hop point. The
 record hop drives the twelve record drivers alone, and the west hop the
 four part hops and the register, ingest and ts drivers. With all 19
@@ -484,17 +492,20 @@ limit of the constraints.
 ========================================  ================  ===================================================
 Segment                                   Manhattan length  Inputs at its end
 ========================================  ================  ===================================================
-root to junction                          705 um            4 hops (east, field, west, record)
-junction to east                          900 um            1 hop
-east to drain                             951 um            4 drain drivers
-junction to field hop                     901 um            3 row hops
-field hop to the rows                     283, 263, 808 um  2 row drivers (south, middle, north)
-junction to west hop point, west hop      874 um            4 part hops and 3 drivers (register, ingest, ts)
-junction to west hop point, record hop    874 um            12 record drivers
-west hop point to the parts               819 um, 426 um    1 part driver (parts 0 and 2, 1 and 3)
+root to junction                          698 um            4 hops (east, field, west, record)
+junction to east                          1,055 um          2 drain hops
+east to drain, each drain hop             1,055 um          6 drain drivers
+junction to field hop                     1,156 um          3 row hops
+field hop to the rows                     288, 268, 823 um  2 row drivers (south, middle, north)
+junction to west hop point, west hop      756 um            4 part hops and 3 drivers (register, ingest, ts)
+junction to west hop point, record hop    756 um            12 record drivers
+west hop point to the parts               881 um, 364 um    1 to 3 part drivers (parts 0 and 2, 1 and 3)
 ========================================  ================  ===================================================
 
-The drain drivers are the farthest, with 2,556 um of trunk from the pin.
+The drain drivers are the farthest, with 2,808 um of trunk from the pin.
+In the release 1.3 candidate the macro field stands 250 um further east, so the
+hops to the drain and to the field are longer than the 0.9 mm of
+release 1.2.
 
 Levels
 ^^^^^^
@@ -510,9 +521,9 @@ slew of its net is over its bound, which adds no level.
 =====================  ====================================================================
 Region                 Cells from the clk_core pin to the sink
 =====================  ====================================================================
-drain                  root, east hop, drain hop, one of 4 drain drivers, tap, leaf
+drain                  root, east hop, one of 2 drain hops, one of 12 drain drivers, tap, leaf
 field (each row)       root, field hop, row hop, one of 2 row drivers, tap, leaf
-west                   root, west hop, part hop, one of 4 part drivers, tap, leaf
+west                   root, west hop, part hop, one of 7 part drivers, tap, leaf
 records                root, record hop, one of 12 record drivers, tap, record gate or copy, leaf
 registers              root, west hop, register driver, clk_fab gate, tap, leaf
 ingest                 root, west hop, ingest driver, clk_smp gate, tap, leaf
@@ -530,7 +541,11 @@ The 124 registers of a channel record spread over its whole lane, so one
 record gate at their centre would drive a net across the lane. Each of
 the 56 record gates is therefore copied to 13 cells (728 gates in all)
 that share its enable inputs. Each copy stands at the centre of about 10
-of the record's registers and drives one leaf for them.
+of the record's registers and drives one leaf for them. Where the records
+are placed as groups (``RECORD_GROUPS``, off), a record whose registers
+stand within 180 um keeps one gate at their centre, driving four leaves.
+The clock report measures the load on every record gate and copy and
+fails over 0.075 pF.
 
 The two divider gates and the scan clock mux stand at the centre of the
 leaves of their own registers, with a bank of taps beside them, so that
@@ -562,6 +577,18 @@ of margin.
 The region drivers keep the clkbuf_16 they are built with, because a
 driver slowed against the first sizes of the taps and leaves below it
 came out late once those were sized.
+
+A second pass can balance the tree on routed arrivals instead
+(``CTS_FIRST_PASS``). ``make first-pass`` routes and extracts the design
+once, and the second tree adds to each leaf's estimate the difference
+that routing made to it in the first pass, aiming at 3.10 ns
+(``CTS_ROUTED_TARGET``). It predicted the routed leaf arrivals to
+0.058 ns, but took clk_core skew only from 0.562 to 0.548 ns and a
+crossing from 0.346 to 0.500 ns, so the flow builds in one pass (run 025).
+
+After routing, every post-route stage repairs hold at the fast corner in
+func and then in shift, in a scene of its own with the shift constraints,
+and reports both (``flow/modes.tcl``).
 
 The ts branch below the scan clock mux is balanced as well, for shift.
 It carries clk_ts in func, and in shift the timer passes no clock through

@@ -34,6 +34,10 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 021-scripted-tree      2026-12-26  sign-off      +1.148     0.000      0.056     n/a                 0      3.015 mm2, 43%
 022-robustness         2026-12-26  GDS, 3 of 8   n/a        n/a        0.013     5 copies stopped    n/a    n/a
 023-release-1.2        2026-12-26  release       +1.148     0.000      0.056     n/a                 0      3.015 mm2, 43%
+024-channel-budget     2026-12-26  GDS           +1.265     0.000      0.116     332 edges           0      3.027 mm2, 43%
+025-two-pass-balance   2026-12-26  GDS           +1.002     0.000      n/a       n/a                 0      n/a
+026-robustness-1.3     2026-12-26  GDS, 7 of 8   n/a        n/a        0.106     1 copy stopped      0      n/a
+027-candidate-signoff  2026-12-26  sign-off      +1.307     0.000      0.111     n/a                 0      3.027 mm2, 43%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the

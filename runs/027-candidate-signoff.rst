@@ -1,0 +1,44 @@
+027 Sign-off of the release 1.3 candidate
+=========================================
+
+The one-pass build of run 024 (final DEF 4bdee1a5..., flow at commit
+8a45fb4, 8 threads) went through the whole sign-off run with
+``--record``, in 27 minutes at 7 jobs. The lock was not beside that work
+tree, so its check did not run.
+
+::
+
+   FAIL  electrical   11 of 19 items passed
+   SIGNOFF FAIL salida_agg (not signed off): 28 passed; failed: electrical;
+                not applicable: lock, rebuilt, levels, faults, record
+
+Every other check passed: equivalence, the RTL and gate-level benches,
+coverage and mutants, placement, routing, DRC, LVS, antennas, the frozen
+ports and pins of release 1.0, slack at every corner in both modes, IR
+drop, power, crossings and the constraints.
+
+The electrical misses are all on two macros in the north-east of the
+field, at the slow corner and, for the capacitance, at all three:
+
+==========================================  ===============  ===========
+Pin                                         Figure           Limit
+==========================================  ===============  ===========
+pair 3 east macro, ``addr1[7]``             0.704 ns slew    0.5 ns
+pair 3 east macro, ``addr1[8]``             0.613 ns slew    0.5 ns
+pair 3 east macro, ``dout1[28]``, ``[31]``  34.66, 34.04 fF  27.56 fF
+pair 2 and 3 east macros, three more pins   over             as above
+==========================================  ===============  ===========
+
+The field now stands 250 um further east (run 024), so the top margin east
+of x = 1,717 um and the north read channel east of x = 2,134 um lie beyond
+the 3.1 mm cell reach, where the floorplan cuts the rows. Repair can put
+no buffer near those pins, and the flow's own final report lists the same
+pins. Rows that run on through the channels (run 026, trials) let repair
+reach them but moved the overflow elsewhere.
+
+Figures of this run (``runs/signoff.csv``): setup +1.307 ns (func, slow),
+hold +0.111 ns (fast), 126.82 mW on the workload, 3.506 m of wire,
+32,454 synthesized cells. Clock-pin slew at the typical corner is
+147.71 ps (limit 150, target 140). The clock network takes 17.95 mW
+(``scripts/clock_power.py`` on this run's power check), 14.2% of the
+workload power.
