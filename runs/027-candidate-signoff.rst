@@ -42,3 +42,30 @@ hold +0.111 ns (fast), 126.82 mW on the workload, 3.506 m of wire,
 147.71 ps (limit 150, target 140). The clock network takes 17.95 mW
 (``scripts/clock_power.py`` on this run's power check), 14.2% of the
 workload power.
+
+Fixes tried
+-----------
+
+Each was built at 8 threads from the candidate's files with one change
+more, judged on the flow's own final report (the same slew and load
+checks at the slow corner), and none is in the flow:
+
+================================================  ======================================================
+Change                                            Flow's final report
+================================================  ======================================================
+Rows in the channels run on to the field's east   global routing stopped at the east end of the south
+edge                                              read channel (628 nets, 382 tracks)
+The same with the last 100 um of both read        routed (514 edges over); setup -2.01 ns and slews up to
+channels blocked                                  0.87 ns from the post-route repair's own buffers
+Field 190 um east of the keep-out                 routed; clock slew misses at west taps, setup -0.71 ns
+Field 240 um east, AHB region 260 um wide         global routing stopped at the south read channel's end
+The channel rows beyond the reach blocked during  routed (215 edges over), setup +1.404 ns, hold
+placement only, AHB region 260 um wide, three     +0.117 ns; the north-east pins clean; one slew miss
+ECO rounds and a last pass that sizes up the      left, 0.56 ns at a nand4 output on a 50 um net
+drivers of the last misses
+The same with a 30% slew margin in the ECO        the ECO's detailed routing left 39 faults, and
+                                                  extraction stopped (RCX-0577)
+================================================  ======================================================
+
+The fifth row is the nearest to a clean layout. It was not taken through
+sign-off, the robustness copies or the clock report yet.
