@@ -182,7 +182,7 @@ copies of release 1.2 and the clock figures of its tree.
    * - X2
      - serious
      - The 10.5 mW cap leaves room for about 140 record-gate copies, and one gate driving leaves spread over a lane loads about 0.31 pF.
-     - Grouping was built (``RECORD_GROUPS``: one strip per record, one gate at its centre) and tried in four arrangements. Each overflowed the west region or left the post-route ECO unrouted, so the records stay ungrouped with 672 copies. Not fixed: clock area and power stay over their targets. The clock report now measures every record gate's load against 0.075 pF.
+     - Grouping was built (``RECORD_GROUPS``: one strip per record, one gate at its centre) and tried in the arrangements of run 024, versions 1 to 13. Each overflowed the west region or left the post-route ECO unrouted, so the records stay ungrouped with 672 copies. Not fixed: clock area and power stay over their targets. The clock report now measures every record gate's load against 0.075 pF.
      - run 024 (the arrangements); clock report gate loads (heaviest 0.0232 pF) and clock cells of the release build
    * - X3
      - minor

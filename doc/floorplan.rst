@@ -152,8 +152,8 @@ the release build, against 2,473 in release 1.2 (run 024).
 ``RECORD_GROUPS`` puts each channel record into a strip of its own, 57 by
 170 um, 14 to a row and two rows to a lane. It is off. Grouped, every
 net of a lane's write-back bus and read multiplexer spans the lane, and
-in three arrangements the west region overflowed and the post-route
-repair did not close (run 024).
+in the arrangements of run 024 the west region overflowed or the
+post-route repair did not close.
 
 Pins
 ----
