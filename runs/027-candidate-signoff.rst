@@ -67,5 +67,22 @@ The same with a 30% slew margin in the ECO        the ECO's detailed routing lef
                                                   extraction stopped (RCX-0577)
 ================================================  ======================================================
 
-The fifth row is the nearest to a clean layout. It was not taken through
-sign-off, the robustness copies or the clock report yet.
+The fifth row is the nearest to a clean layout, and two more steps were
+taken with it, through the clock report and the sign-off's electrical,
+slack and clock checks only:
+
+================================================  ======================================================
+Build                                             Result
+================================================  ======================================================
+Fifth row as it stands                            clk_core skew 0.445 ns (func) and 0.523 ns (shift),
+                                                  insertion 3.089 ns; electrical fails on three pins:
+                                                  the inputs of two field leaves at 0.518 ns, where the
+                                                  flow read under 0.5 ns
+The same, and the ECO steps up a tap whose leaf   electrical and slack pass; clock-pin slew at the
+inputs are over 0.40 ns                           typical corner fails (156.94 ps, 20 record pins over
+                                                  150 ps), and clk_core skew rises to 0.586 ns
+================================================  ======================================================
+
+Neither was taken through the whole sign-off or the robustness copies.
+The last one needs stronger record leaves after routing (a tighter
+``CTS_ROUTED_LEAF_SLEW``) before it can pass.
