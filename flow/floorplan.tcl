@@ -49,14 +49,27 @@ foreach row [$block getRows] {
 
 # CELL REACH
 # Rows end where their upper edge leaves the cell reach of the clk_core pin,
-# so the north-east corner holds no standard cells and no clock sinks.
+# so the north-east corner holds no standard cells and no clock sinks. Rows
+# in the macro channels run on to the field's east edge, under a blockage
+# that global placement sees and that is lifted after it, so that only
+# repair buffers stand there, beside the pins of the north-east macro.
 lassign $fp_clock_pin clock_x clock_y
+set field_east_edge [micron [lindex $fp_macro_field 1]]
+set beyond_reach {}
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   set site [$row getSite]
   set spacing [$row getSpacing]
   set row_top [expr {$row_y + [$site getHeight]}]
   set limit [expr {[micron [expr {$clock_x + $fp_cell_reach}]] - ($row_top - [micron $clock_y])}]
+  foreach channel $fp_channels {
+    lassign $channel channel_name channel_y channel_height
+    if {$row_y >= [micron $channel_y] && $row_top <= [micron [expr {$channel_y + $channel_height}]]
+        && $limit < $field_east_edge} {
+      lappend beyond_reach [list $limit $row_y $field_east_edge $row_top]
+      set limit $field_east_edge
+    }
+  }
   set row_end [expr {$row_x + [$row getSiteCount] * $spacing}]
   if {$limit >= $row_end} {
     continue
@@ -72,6 +85,11 @@ foreach row [$block getRows] {
 }
 
 create_blockage -region [list 0 0 $fp_keepout_width $fp_keepout_height]
+foreach box $beyond_reach {
+  lassign $box left bottom right top
+  odb::dbBlockage_create $block $left $bottom $right $top
+}
+puts "floorplan: [llength $beyond_reach] channel rows run beyond the cell reach, blocked for placement"
 
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {

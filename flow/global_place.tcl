@@ -22,6 +22,15 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# The blockage over the channel rows beyond the cell reach is lifted, so
+# that repair can buffer the pins of the north-east macro there.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0 && [$box xMin] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # PORT BUFFERS AND DESIGN REPAIR
 # Repair for slew and load also builds the buffer trees of scan_en, which
 # reaches every scan flip-flop and record clock gate, and of scan_mode.

@@ -62,10 +62,12 @@ foreach lane {u_lane_even u_lane_odd} {
 # The AHB slave stands at the mouth of the write channel. Its control
 # registers, the WEIGHT bus among them, reach the drain, and from the
 # north-west corner by the AHB pins they ran through the north read channel.
+# In a box of 150 by 170 um its nets took detours that the post-route
+# repair could not mend.
 set write_y [lindex [lindex $fp_channels 2] 1]
 set write_height [lindex [lindex $fp_channels 2] 2]
-set region_boxes(registers) [list [list [expr {$west_edge - 160.0}] [expr {$write_y + 10.0}] \
-  [expr {$west_edge - 10.0}] [expr {$write_y + $write_height - 10.0}]]]
+set region_boxes(registers) [list [list [expr {$west_edge - 270.0}] [expr {$write_y - 40.0}] \
+  [expr {$west_edge - 10.0}] [expr {$write_y + $write_height + 40.0}]]]
 
 # MEMBERS
 set sides_file [open $::env(FLOW_OUT)/sides.txt]
