@@ -159,7 +159,7 @@ route: global_route
 	@grep -E 'Number of violations' $(LOGS)/8_detail_route.log | tail -1
 	@$(STAGE) --name eco --stamp $(FLOW_OUT)/8_eco.sha256 --log $(LOGS)/8_eco.log \
 	  --inputs flow/eco.tcl flow/modes.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
-	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW ECO_HOLD_MARGIN \
+	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW CTS_ROUTED_TAP_SLEW ECO_HOLD_MARGIN \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1

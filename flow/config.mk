@@ -61,6 +61,10 @@ export CTS_WEAK_LEAF_SLEW   = 0.16
 # extracted wires: 0.25 ns there came to 143 ps at the typical corner, and
 # the tree keeps 10 ps of the 150 ps limit for later ECOs.
 export CTS_ROUTED_LEAF_SLEW = 0.22
+# Bound of a tap's leaf inputs in the same ECO, below the 0.5 ns limit
+# because sign-off's extraction read two field leaves 0.03 ns above the
+# flow's.
+export CTS_ROUTED_TAP_SLEW  = 0.40
 # Leaf arrival that the scripted tree balances to, on the placement
 # estimate at the slow corner, and the slew bound of the leaves in that
 # balance.

@@ -12,9 +12,55 @@ file mkdir $scratch
 # the slews and loads that sign-off will see rather than the placement
 # estimate, buffers only the nets that still break a limit, and reroutes
 # just the nets whose pins changed. A buffer that lands far along a long
-# net can leave a miss of its own, hence a second round.
+# net can leave a miss of its own, hence three rounds: with two, the
+# release floorplan kept six slews over the limit.
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-for {set round 1} {$round <= 2} {incr round} {
+
+# Clock drivers whose register or macro clock pins are over
+# CTS_ROUTED_LEAF_SLEW at the slow corner, or whose leaf inputs are over
+# CTS_ROUTED_TAP_SLEW, and which have a faster step on the ladder. The
+# sign-off extraction put two field leaves at 0.518 ns, over the 0.5 ns
+# transition limit, where the flow's read 0.49, hence the tap bound.
+set ladder {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+proc slow_clock_drivers {ladder} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    set worst_leaf 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      } elseif {[string match clock_leaf_* [[$iterm getInst] getName]]} {
+        set worst_leaf [expr {max($worst_leaf, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+    }
+    if {$driver eq "" || ($worst <= $::env(CTS_ROUTED_LEAF_SLEW)
+        && $worst_leaf <= $::env(CTS_ROUTED_TAP_SLEW))} {
+      continue
+    }
+    set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+proc step_up {inst ladder} {
+  set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+  replace_cell [$inst getName] [lindex $ladder [expr {$step + 1}]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
   foreach corner {slow fast} rules [list $::env(RCX_RULES_SLOW) $::env(RCX_RULES_FAST)] {
     extract_parasitics -ext_model_file $rules
     write_spef $scratch/$corner.spef
@@ -47,35 +93,13 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $swapped and2_0 swapped for and2_1"
   }
 
-  # Leaf drivers whose register or macro clock pins are over
-  # CTS_ROUTED_LEAF_SLEW at the slow corner are sized up a step of the clock
+  # Leaf drivers over the clock bounds are sized up a step of the clock
   # tree's ladder, which keeps the pins within 140 ps at the typical corner.
   # The placement estimate misses the leaves that routing lengthens.
-  set ladder {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
-    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   set leaves 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
-    }
-    if {$driver eq "" || $worst <= $::env(CTS_ROUTED_LEAF_SLEW)} {
-      continue
-    }
-    set step [lsearch -exact $ladder [[$driver getMaster] getName]]
-    if {$step >= 0 && $step < [llength $ladder] - 1} {
-      replace_cell [$driver getName] [lindex $ladder [expr {$step + 1}]]
-      incr leaves
-    }
+  foreach driver [slow_clock_drivers $ladder] {
+    step_up $driver $ladder
+    incr leaves
   }
   puts "eco round $round: $leaves clock leaf drivers sized up"
 
@@ -95,6 +119,87 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $reports/8_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
+
+# LAST SLEWS
+# A buffer of the last round can still be over its slew limit once its
+# input net is routed, where that net takes a detour. Its driver then takes
+# the next drive strength of its own function, and only its nets are
+# routed again, so that no new net is made. Clock drivers are held to the
+# bounds of the rounds once more, since a tap of the field stepped up in
+# the third round came out at 0.53 ns once rerouted. Rerouting can move a
+# neighbour onto a detour (a 500 um net took 1,122 um), so the pass repeats
+# until the extraction shows no miss that a larger driver could mend.
+proc destroy_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  foreach corner {slow fast} rules [list $::env(RCX_RULES_SLOW) $::env(RCX_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $scratch/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $scratch/$corner.spef
+  }
+  report_check_types -max_slew -violators > $reports/8_eco_last$pass.rpt
+  set report [open $reports/8_eco_last$pass.rpt]
+  set drivers {}
+  while {[gets $report line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_property $driver instance]]]
+      if {$inst ne "NULL" && $inst ni $drivers && ![string match clock_* [$inst getName]]} {
+        lappend drivers $inst
+      }
+    }
+  }
+  close $report
+
+  set sized 0
+  set clock_drivers [slow_clock_drivers $ladder]
+  global_route -start_incremental
+  foreach inst $clock_drivers {
+    step_up $inst $ladder
+    destroy_wires $inst
+  }
+  foreach inst $drivers {
+    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [[$inst getMaster] getName] -> function strength]} {
+      continue
+    }
+    foreach next {2 4 6 8 12 16} {
+      if {$next > $strength && [[ord::get_db] findMaster ${function}_$next] ne "NULL"} {
+        replace_cell [$inst getName] ${function}_$next
+        destroy_wires $inst
+        incr sized
+        break
+      }
+    }
+  }
+  puts "eco last pass $pass: [llength $clock_drivers] clock drivers and $sized drivers of slew misses sized up"
+  if {[llength $clock_drivers] + $sized == 0} {
+    global_route -end_incremental
+    break
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $reports/8_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
 check_antennas -report_file $reports/8_eco_antennas.rpt
 
 save_stage 8_eco
