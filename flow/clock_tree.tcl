@@ -134,11 +134,17 @@ proc group_count {sinks size} {
   return [expr {max(1, int(ceil([llength $sinks] / double($size))))}]
 }
 
-# Leaf buffers over groups of sinks.
+# Leaf buffers over groups of sinks. The sinks are shared out by count
+# first, so that a leaf drives about leaf_sinks registers, and a group wider
+# than leaf_span is then cut again.
 proc add_leaves {prefix sinks} {
   set inputs {}
   set index 0
-  foreach group [split_loads $sinks $::leaf_sinks $::leaf_span] {
+  set groups {}
+  foreach group [split_groups $sinks [group_count $sinks $::leaf_sinks]] {
+    lappend groups {*}[split_loads $group $::leaf_sinks $::leaf_span]
+  }
+  foreach group $groups {
     lassign [centroid $group] x y
     lappend inputs [add_clock_buffer ${prefix}_$index [leaf_master $group] $x $y $group]
     incr index
@@ -216,10 +222,11 @@ foreach name [lsort [array names point]] {
 }
 
 # SIZES
-set leaf_sinks 16
+set leaf_sinks 24
 set leaf_span 200.0
 set gate_sinks 10
 set record_span 180.0
+set record_copy_span 400.0
 set record_leaves 4
 set divided_leaf_sinks 12
 set leaves_per_tap 8
@@ -328,7 +335,13 @@ foreach gate $record_gates {
     incr grouped
     continue
   }
-  set groups [split_groups $gate_sinks_list [group_count $gate_sinks_list $gate_sinks]]
+  # A part of a spread record can straddle two clusters of its registers.
+  # Such a part is cut again, since one leaf over 600 um of registers put
+  # their clock pins at 157 ps at the typical corner.
+  set groups {}
+  foreach group [split_groups $gate_sinks_list [group_count $gate_sinks_list $gate_sinks]] {
+    lappend groups {*}[split_loads $group $gate_sinks $record_copy_span]
+  }
   set index 0
   foreach group $groups {
     set cell $gate
