@@ -42,3 +42,49 @@ proc repair_design_with_scan_controls {args} {
 proc micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Timing repair sizes up registers, and one at a row end cut by the cell
+# reach can then be legalized hundreds of um away from its leaf buffer (two
+# drain registers moved 320 um). A register of a plain region that stands
+# further than span um from its leaf is moved to the nearest leaf of the
+# same region. Gated leaves keep their registers.
+proc reattach_displaced_sinks {span} {
+  set block [ord::get_db_block]
+  set limit [micron $span]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_leaf_(drain|west_[0-9]+)_[0-9]+$} [$inst getName] -> region]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $inst $region $x $y]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst region leaf_x leaf_y
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        lassign $other other_inst other_region other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_region eq $region && ($best eq "" || $distance < $best_distance)} {
+          set best $other_inst
+          set best_distance $distance
+        }
+      }
+      if {$best ne $inst} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+        incr moved
+      }
+    }
+  }
+  puts "clock tree: $moved displaced registers moved to the nearest leaf"
+}

@@ -61,6 +61,9 @@ export CTS_WEAK_LEAF_SLEW   = 0.16
 # extracted wires: 0.25 ns there came to 143 ps at the typical corner, and
 # the tree keeps 10 ps of the 150 ps limit for later ECOs.
 export CTS_ROUTED_LEAF_SLEW = 0.22
+# Distance from its leaf buffer beyond which a register that repair has
+# moved is handed to the nearest leaf of its region.
+export CTS_SINK_REACH       = 150
 # Bound of a tap's leaf inputs in the same ECO, below the 0.5 ns limit
 # because sign-off's extraction read two field leaves 0.03 ns above the
 # flow's.
