@@ -177,13 +177,13 @@ copies of release 1.2 and the clock figures of its tree.
    * - X1
      - serious
      - The 0.45 ns routed skew target relied on sizing taps and leaves after routing. On the 15% channel-density build of run 021 that step moved 205 cells and took skew from 0.451 to 0.464 ns, since an early leaf cannot be slowed within the 0.22 ns pin bound.
-     - A second pass balances the tree on the first pass's routed leaf arrivals (``make first-pass``, ``CTS_FIRST_PASS``). It predicted routed arrivals to 0.058 ns but took skew only from 0.562 to 0.548 ns, because the earliest leaves are at the slowest step within their slew bound and the latest are at the end of the longest trunk. Not fixed: the flow builds in one pass, and the 0.45 ns target is missed (0.562 ns).
-     - run 025 (before and after); clock report of the release build and of every robustness copy (run 026)
+     - A second pass balances the tree on the first pass's routed leaf arrivals (``make first-pass``, ``CTS_FIRST_PASS``). It predicted routed arrivals to 0.058 ns but took skew only from 0.562 to 0.548 ns, because the earliest leaves are at the slowest step within their slew bound and the latest are at the end of the longest trunk. Not fixed: the flow builds in one pass, and the 0.45 ns target is missed (0.562 ns in run 024, 0.487 ns in run 028 with leaves of about 24 sinks and displaced registers moved to the nearest leaf).
+     - run 025 (before and after); clock report of the candidate build and of every robustness copy (runs 026 and 028)
    * - X2
      - serious
      - The 10.5 mW cap leaves room for about 140 record-gate copies, and one gate driving leaves spread over a lane loads about 0.31 pF.
-     - Grouping was built (``RECORD_GROUPS``: one strip per record, one gate at its centre) and tried in the arrangements of run 024, versions 1 to 13. Each overflowed the west region or left the post-route ECO unrouted, so the records stay ungrouped with 672 copies. Not fixed: clock area and power stay over their targets. The clock report now measures every record gate's load against 0.075 pF.
-     - run 024 (the arrangements); clock report gate loads (heaviest 0.0232 pF) and clock cells of the release build
+     - Grouping was built (``RECORD_GROUPS``: one strip per record, one gate at its centre) and tried in the arrangements of run 024, versions 1 to 13. Each overflowed the west region or left the post-route ECO unrouted, so the records stay ungrouped with gate copies (743 in run 028). Not fixed: clock area and power stay over their targets (42,069 um2 and 14.37 mW in run 028, with 1.45 mW in the record gates and copies). The clock report now measures every record gate's load against 0.075 pF.
+     - run 024 (the arrangements); clock report gate loads (heaviest 0.0138 pF in run 028) and clock cells of the candidate build
    * - X3
      - minor
      - Each lane's 75-bit pool write register feeds two bank pairs whose pins face channels about 0.93 mm apart, so it cannot sit in the channel that its pins face.

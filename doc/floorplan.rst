@@ -81,9 +81,13 @@ keep-out, 250 um further east than before, so that the west region is
 holds the lanes, their records and the rest of the west units, and at
 780 um it was the most crowded part of the die (run 024). The move puts
 the top margin east of x = 1,717 um and the north read channel east of
-x = 2,134 um beyond the cell reach, where no row is left, so no buffer can
-stand beside the pins of the north-east macro there. The sign-off's
-electrical check fails on eleven of them (run 027).
+x = 2,134 um beyond the cell reach. With no rows there, no buffer could
+stand beside the pins of the north-east macros, and the sign-off's
+electrical check failed on eleven of them (run 027). The rows of the
+macro channels therefore run on to the field's east edge. A hard blockage
+over their part beyond the reach keeps global placement out of it and is
+lifted after global placement, so only repair buffers stand there, and no
+register or clock sink (run 028).
 
 Channel budget
 --------------
@@ -141,13 +145,16 @@ Placement regions
 ``flow/regions.tcl`` turns the sides into placement regions at the
 floorplan: the west region (the core west of the field, and the strip
 between the keep-out and the field), the east region, one region for
-each channel, and a 150 um region at the west mouth of the write channel
-for the AHB registers, whose control outputs reach the drain. Global
-placement keeps every cell in its region. The regions are removed before
-repair and the clock tree, whose buffers must stand beside their loads,
-and the 25% density limit on the channels still holds those. With the
-regions, global routing left 332 edges over their adjusted capacity on
-the release build, against 2,473 in release 1.2 (run 024).
+each channel, and a region at the west mouth of the write channel for
+the AHB registers, whose control outputs reach the drain. That region is
+260 um wide and 40 um taller than the write channel at either end. At
+150 um wide its nets took detours that the post-route repair could not
+mend (run 027). Global placement keeps every cell in its region. The
+regions are removed before repair and the clock tree, whose buffers must
+stand beside their loads, and the 25% density limit on the channels still
+holds those. With the regions, global routing left 332 edges over their
+adjusted capacity on the build of run 024 and 207 on that of run 028,
+against 2,473 in release 1.2.
 
 ``RECORD_GROUPS`` puts each channel record into a strip of its own, 57 by
 170 um, 14 to a row and two rows to a lane. It is off. Grouped, every

@@ -14,10 +14,11 @@ handoff`` writes the views they describe into ``build/handoff``.
 
 These notes describe release 1.2 (commit a47367e), the current release.
 The main line carries a candidate for release 1.3 with the same ports,
-pins, outline and function, which is not signed off and must not be
-integrated: its sign-off fails the electrical check on eleven macro pins
-(README, section What is open). Its clock latencies differ from those
-below (clk_core 2.59 to 3.15 ns at the slow corner, run 024).
+pins, outline and function. It is not a release and should not be
+integrated, because it misses release 1.3 targets on clk_core skew, clock
+power and clock area (README, section What is open). Its clock latencies
+differ from those below (clk_core 2.58 to 3.07 ns at the slow corner,
+run 028).
 
 Channels
 --------

@@ -511,12 +511,18 @@ Levels
 ^^^^^^
 
 Below each driver the script builds the taps and the leaves. A region's
-sinks are halved along the longer side of their box until a leaf holds at
-most 16 sinks within 200 um of half perimeter, and the leaves are grouped
-the same way into taps of at most 8 leaves within 600 um. Each tap and
-leaf is first sized by its estimated load. No tree builder runs after
-the script, and the repair stage only sizes a tree buffer up where the
-slew of its net is over its bound, which adds no level.
+sinks are shared out by count into leaves of about 24, cutting the box
+along its longer side, and a leaf wider than 200 um of half perimeter is
+cut again. The leaves are grouped into taps of at most 8 leaves within
+600 um. Each tap and leaf is first sized by its estimated load. No tree
+builder runs after the script, and the repair stage only sizes a tree
+buffer up where the slew of its net is over its bound, which adds no
+level. Timing repair can move a register that it sizes up far from its
+leaf, at a row end that the cell reach cuts, so after each repair stage a
+register of the drain or the west region that stands more than 150 um
+from its leaf is moved to the nearest leaf of its region
+(``CTS_SINK_REACH``). With 16 sinks a leaf, most leaves drove 8 to 12
+registers, and the 506 drain leaves alone drew 7.56 mW (run 028).
 
 =====================  ====================================================================
 Region                 Cells from the clk_core pin to the sink
@@ -539,9 +545,10 @@ or where a sink has no region driver above it. One extra level costs
 
 The 124 registers of a channel record spread over its whole lane, so one
 record gate at their centre would drive a net across the lane. Each of
-the 56 record gates is therefore copied to 13 cells (728 gates in all)
-that share its enable inputs. Each copy stands at the centre of about 10
-of the record's registers and drives one leaf for them. Where the records
+the 56 record gates is therefore copied to 13 or more cells that share its enable inputs. Each copy stands at the centre of about 10
+of the record's registers and drives one leaf for them. A share whose
+registers lie more than 400 um apart (half perimeter) is cut again, which
+gives 743 copies on the candidate's layout. Where the records
 are placed as groups (``RECORD_GROUPS``, off), a record whose registers
 stand within 180 um keeps one gate at their centre, driving four leaves.
 The clock report measures the load on every record gate and copy and
@@ -571,8 +578,12 @@ so that every crossing and every register in shift stays within 0.6 ns.
 After routing, the flow's ECO stage reads the extracted wires and steps
 every leaf whose register or macro clock pins are over 0.22 ns at the slow
 corner one step up the same ladder, which keeps clock-pin slew within
-140 ps at the typical corner. The hold repair that follows keeps 0.05 ns
-of margin.
+140 ps at the typical corner, and every tap whose leaf inputs are over
+0.40 ns, 0.1 ns inside the limit because sign-off's extraction read two
+field leaves 0.03 ns above the flow's. It does so in three rounds and in
+a last pass that repeats until the extraction shows no slew miss that a
+larger driver could mend. The hold repair that follows keeps 0.05 ns of
+margin.
 
 The region drivers keep the clkbuf_16 they are built with, because a
 driver slowed against the first sizes of the taps and leaves below it
