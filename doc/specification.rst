@@ -381,7 +381,7 @@ Stage                                      Flip-flops  Cells        Source
 Release 1.2, flat synthesis                13,469      32,462       release run 023
 Release 1.2, placed before the tree        13,469      41,419       release run 023
 Release 1.2, placed and routed             13,469      49,706       release run 023
-Release 1.3 candidate, placed and routed   13,469      50,397       flow run 024
+Release 1.3 candidate, placed and routed   13,469      50,064       sign-off run 028
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count

@@ -110,6 +110,14 @@ Utilization                     45.32%              45.19%
 ``make handoff`` then wrote the views of build G and read each of them
 back ("every view written and read", 4 min 20 s).
 
+A clean clone of commit 3d46c7a, with an empty build folder and the lock
+beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads in
+34 minutes. It rebuilt the layout with the same final DEF as build G
+(sha256 c5793ced...), the own checks passed, and the release bars gave::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS salida_agg: 31 passed; not applicable: rebuilt, levels, faults
+
 The skew and crossing figures are the clock report's, the rest the
 sign-off run's (``runs/signoff.csv``) and the flow's. The crossing
 figure is the clk_fab to clk_core difference, within its 0.45 ns target.
@@ -169,4 +177,3 @@ Not met
   clkbuf_16.
 * Clock power (14.37 mW) and clock area (42,069 um2) are over 10.5 mW and
   25,000 um2, and the records are not grouped.
-* Not run on this build: a ``--release`` run from a clean clone.
