@@ -58,11 +58,13 @@ grouped records.
 the 20 pins over 150 ps hung on four record copies whose ten registers
 stood up to 652 um apart: the copies are cut by count, and a cut can
 straddle two clusters of a spread record. Copies over 400 um of half
-perimeter are now cut again (A). With 24 sinks a leaf, two drain leaves
-reached 141 ps (D). Each had registers that timing repair had moved 320 um
-after the tree: repair sizes up a register at a row end cut by the cell
-reach, and the wider cell is legalized far away. Nine such registers are
-now handed to the nearest leaf of their region (G).
+perimeter are now cut again (A). With 24 sinks a leaf, three leaves
+reached 136 to 141 ps (D). One of them had two registers that timing
+repair had moved 320 um after the tree: repair sized them up (sedfxtp_1
+to sedfxtp_2) near the row ends that the cell reach cuts, and the wider
+cells were legalized far away. The router's option to move no cells in
+repair did not stop it (F). Nine such registers are now handed to the
+nearest leaf of their region (G).
 
 *Electrical.* The misses of A and D were nets that the last reroute put on
 a detour after their last check. The last pass now repeats until the
@@ -172,8 +174,9 @@ Not met
 * clk_core skew is 0.487 ns at the slow corner and 0.542 ns in shift,
   against 0.45 ns. The earliest sinks are a record leaf and an SRAM clock
   leaf of the field (2.58 ns), and in shift the clk_fab registers
-  (2.53 ns). The late end is spread over the west region, the drain and
-  the records (3.05 to 3.07 ns), whose latest leaves are already
-  clkbuf_16.
+  (2.53 ns). The latest sink hangs on a west leaf that the balance made
+  a delay cell (3.07 ns). Behind it come a record leaf and the drain
+  leaves (up to 3.05 ns), which are already clkbuf_16, so a faster west
+  leaf alone would leave 0.47 ns.
 * Clock power (14.37 mW) and clock area (42,069 um2) are over 10.5 mW and
   25,000 um2, and the records are not grouped.
