@@ -79,6 +79,25 @@ if ! cat "$reports"/*.*.txt 2>/dev/null | python3 scripts/clock_table.py > "$tab
   echo "clock_report: the results could not be read into a table" >&2
   status=2
 fi
+
+# EARLIEST AND LATEST SINKS
+# Each run names the earliest and latest sink of every clock with its leaf
+# and cell; a run without them fails the report.
+{
+  echo
+  echo "Earliest and latest sinks"
+  echo "-------------------------"
+  echo
+  echo "::"
+  echo
+  for run in func.slow func.fast shift.slow shift.fast; do
+    if ! grep -q "^sink " "$reports/$run.log" 2>/dev/null; then
+      echo "clock_report: $run names no earliest or latest sink, see $reports/$run.log" >&2
+      status=2
+    fi
+    grep -h "^sink " "$reports/$run.log" 2>/dev/null | awk '{printf "  %-5s %-4s %-8s %-8s %s  %s  leaf %s (%s)\n", $2, $3, $4, $6, $5, $7, $8, $9}'
+  done
+} >> "$table"
 cat "$table"
 if [ "$status" -ne 0 ]; then
   echo "clock_report: FAIL" >&2

@@ -478,13 +478,31 @@ proc spread {pins} {
   return [list $earliest $earliest_pin $latest $latest_pin [expr {$total / [llength $pins]}]]
 }
 
+# The leaf buffer that drives a sink, and its cell.
+proc leaf_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$net eq "" || $driver eq ""} {
+    fail_read "sinks" "no driver of the clock pin [get_full_name $pin]"
+  }
+  set cell [get_cells -of_objects $driver]
+  return [list [get_full_name $cell] [get_property $cell ref_name]]
+}
+
 # SKEW AND INSERTION
+# The earliest and latest sink of each clock go to the log with their leaf
+# and its cell, as lines that begin with "sink".
 set synchronous {clk_core clk_fab clk_smp}
 foreach clock [lsort [dict keys $sinks]] {
   lassign [spread [dict get $sinks $clock]] earliest earliest_pin latest latest_pin
   puts [format "%s: %d sinks, earliest %.3f at %s, latest %.3f at %s" $clock \
     [llength [dict get $sinks $clock]] $earliest [get_full_name $earliest_pin] \
     $latest [get_full_name $latest_pin]]
+  foreach end {earliest latest} time [list $earliest $latest] pin [list $earliest_pin $latest_pin] {
+    lassign [leaf_of $pin] leaf leaf_cell
+    puts [format "sink %s %s %s %.3f %s %s %s" $mode $corner $clock $time $end [get_full_name $pin] \
+      "$leaf $leaf_cell"]
+  }
   check skew $clock [expr {$latest - $earliest}] $limit(skew)
   if {$clock in $synchronous} {
     check insertion $clock $latest $limit(insertion,$clock)
