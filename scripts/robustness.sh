@@ -107,6 +107,22 @@ run_copy() {
   else
     echo "report-failed" > "$copy/status"
   fi
+  # CHANNEL REPORT AND SIGN-OFF SLACK CHECK
+  # Each copy that routed also gets the channel report, and the sign-off's
+  # electrical, slack and clocks checks in a folder of their own. Their
+  # results go into the second table; a copy whose checks fail or don't run
+  # fails there.
+  if [ -s "$copy/src/build/flow/final/salida_agg.def" ]; then
+    echo "$name: make channel-report NUM_CORES=$cores" >> "$log"
+    make --no-print-directory -C "$copy/src" channel-report NUM_CORES="$cores" > "$copy/channel_report.log" 2>&1
+    echo "channel report exit $?" >> "$log"
+    if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
+      echo "$name: signoff run --only electrical,slack,clocks" >> "$log"
+      (cd "$copy/src" && signoff run signoff/salida_agg.toml --only electrical,slack,clocks \
+         --out "$copy/signoff" -j "${SIGNOFF_JOBS:-4}") > "$copy/signoff.log" 2>&1
+      echo "signoff exit $?" >> "$log"
+    fi
+  fi
   echo "$name: $(cat "$copy/status") after $((SECONDS - start)) s" >> "$log"
 }
 
@@ -138,6 +154,18 @@ code=$?
 cat "$table"
 if [ "$code" -ne 0 ] && [ "$status" -eq 0 ]; then
   status=$code
+fi
+if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
+  slack_copies=()
+  for name in "${names[@]}"; do
+    slack_copies+=(--copy "$name=$out/$name")
+  done
+  python3 scripts/robustness_slack.py "${slack_copies[@]}" > "$out/robustness_slack.rst"
+  code=$?
+  cat "$out/robustness_slack.rst"
+  if [ "$code" -ne 0 ] && [ "$status" -eq 0 ]; then
+    status=$code
+  fi
 fi
 for name in "${names[@]}"; do
   printf '%-18s %s\n' "$name" "$(cat "$out/$name/status")"

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Table of the robustness copies' sign-off slack check and channel report.
+
+Each copy folder holds signoff/report.json, written by the sign-off's
+electrical, slack and clocks checks, and src/build/flow/reports/7_channels.rpt,
+written by the channel report. The table gives each copy's check results,
+its worst setup and hold per mode over the corners, and its widest channel
+edge. The script exits 1 when a copy fails a check or misses setup or hold,
+and 2 when a file is missing or a line can't be read, so that neither passes
+as a clean copy.
+"""
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+CHECKS = ("electrical", "slack", "clocks")
+MODES = ("func", "shift")
+EDGE_LIMIT = 80.0
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_signoff(folder):
+    path = os.path.join(folder, "signoff", "report.json")
+    if not os.path.isfile(path):
+        raise Unreadable("missing %s" % path)
+    with open(path) as source:
+        report = json.load(source)
+    checks = report.get("checks")
+    if not isinstance(checks, dict):
+        raise Unreadable("%s: no checks" % path)
+    status = {}
+    for name in CHECKS:
+        entry = checks.get(name)
+        if not isinstance(entry, dict) or "status" not in entry:
+            raise Unreadable("%s: no result of %s" % (path, name))
+        status[name] = entry["status"]
+    figures = report.get("figures", {})
+    worst = {}
+    for mode in MODES:
+        for kind in ("setup", "hold"):
+            values = []
+            pattern = re.compile(r"^%s_slack_%s_(\w+)_ns$" % (kind, mode))
+            for key, value in figures.items():
+                if pattern.match(key):
+                    if not isinstance(value, (int, float)) or not math.isfinite(value):
+                        raise Unreadable("%s: %s is not a number" % (path, key))
+                    values.append(value)
+            if len(values) != 3:
+                raise Unreadable("%s: %d corners of %s slack in %s, not 3" % (path, len(values), kind, mode))
+            worst[(mode, kind)] = min(values)
+    return status, worst
+
+
+def read_channels(folder):
+    path = os.path.join(folder, "src", "build", "flow", "reports", "7_channels.rpt")
+    if not os.path.isfile(path):
+        raise Unreadable("missing %s" % path)
+    widest = None
+    lines = open(path).read().splitlines()
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) == 6 and fields[5].endswith("%"):
+            value = float(fields[5][:-1])
+            if widest is None or value > widest[0]:
+                widest = (value, "%s %s" % (fields[0], fields[1]))
+        elif line.startswith("nets with guides") or line in ("PASS", "FAIL"):
+            continue
+        else:
+            raise Unreadable("%s: unread line: %s" % (path, line))
+    if widest is None:
+        raise Unreadable("%s: no channel edge" % path)
+    return widest
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--copy", action="append", default=[], help="NAME=FOLDER")
+    args = parser.parse_args()
+    if not args.copy:
+        print("robustness_slack: no copy given", file=sys.stderr)
+        return 2
+    rows = []
+    code = 0
+    for entry in args.copy:
+        name, folder = entry.split("=", 1)
+        try:
+            status, worst = read_signoff(folder)
+            widest = read_channels(folder)
+        except (Unreadable, OSError, ValueError) as error:
+            print("robustness_slack: %s: %s" % (name, error), file=sys.stderr)
+            rows.append([name] + ["no result"] * 8 + ["FAIL"])
+            code = 2
+            continue
+        failed = any(status[check] != "pass" for check in CHECKS)
+        failed = failed or any(value < 0 for value in worst.values()) or widest[0] > EDGE_LIMIT
+        if failed and code == 0:
+            code = 1
+        rows.append([name] + [status[check] for check in CHECKS]
+                    + ["%+.3f" % worst[(mode, kind)] for mode in MODES for kind in ("setup", "hold")]
+                    + ["%.1f%% (%s)" % widest, "FAIL" if failed else "pass"])
+    header = ["Copy", "electrical", "slack", "clocks", "func setup", "func hold", "shift setup",
+              "shift hold", "Widest channel edge", "Result"]
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)))
+    print(rule)
+    for row in rows:
+        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    print(rule)
+    print()
+    print("Setup and hold are the worst of the slow, typical and fast corners of each mode in the sign-off's")
+    print("slack check; the widest edge is from the channel report on the copy's global routes.")
+    return code
+
+
+if __name__ == "__main__":
+    sys.exit(main())
