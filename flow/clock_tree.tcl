@@ -562,6 +562,9 @@ proc balance_level {names target slew_bound} {
     } else {
       set leaves [leaf_pins_below $inst]
     }
+    if {![info exists ::balance_start($name)]} {
+      set ::balance_start($name) $start
+    }
     set best [lindex $::balance_ladder 0]
     foreach master $::balance_ladder {
       if {[[$inst getMaster] getName] ne $master} {
@@ -633,4 +636,66 @@ proc balance_tree {target tree_slew leaf_slew} {
   foreach pattern {clock_tap_* clock_leaf_*} bound [list $tree_slew $leaf_slew] {
     balance_level [lsearch -all -inline -glob $::clock_cells $pattern] $target $bound
   }
+}
+
+# BALANCE CHECK
+# A cell that the balance made slower than it was built may not put a leaf
+# after the target. The sizing of the leaves after their taps and the
+# legalization after both move arrivals once a cell has been chosen, so a
+# slowed cell whose leaves end after the target first steps back towards
+# its built size, and check_balance then stops the stage on any cell left
+# after the target.
+proc balance_leaves {name} {
+  if {[string match clock_leaf_* $name]} {
+    return [list [get_pins $name/X]]
+  }
+  return [leaf_pins_below [$::block findInst $name]]
+}
+
+proc balance_late {} {
+  estimate_parasitics -placement
+  set late {}
+  foreach name [lsort [array names ::balance_start]] {
+    set inst [$::block findInst $name]
+    set built [lsearch -exact $::balance_ladder $::balance_start($name)]
+    set step [lsearch -exact $::balance_ladder [[$inst getMaster] getName]]
+    if {$step > $built} {
+      set latest [latest_of [balance_leaves $name] [string match *_ts* $name]]
+      if {$latest > $::balance_target} {
+        lappend late [list $name $step $built $latest]
+      }
+    }
+  }
+  return $late
+}
+
+proc settle_balance {target} {
+  set ::balance_target $target
+  set stepped 0
+  foreach entry [balance_late] {
+    lassign $entry name step built
+    set leaves [balance_leaves $name]
+    set through_mux [string match *_ts* $name]
+    while {$step > $built && [latest_of $leaves $through_mux] > $target} {
+      incr step -1
+      replace_cell $name [lindex $::balance_ladder $step]
+      incr stepped
+    }
+  }
+  estimate_parasitics -placement
+  puts "balance: $stepped steps back towards the built sizes"
+}
+
+proc check_balance {target} {
+  set ::balance_target $target
+  set late [balance_late]
+  foreach entry $late {
+    lassign $entry name step built latest
+    puts [format "balance check: %s made %s puts a leaf at %.3f ns, after the target %.3f ns" $name \
+      [lindex $::balance_ladder $step] $latest $target]
+  }
+  if {[llength $late] > 0} {
+    error "balance check: [llength $late] cells made slower end after the target $target ns"
+  }
+  puts "balance check: no cell made slower ends after the target $target ns"
 }

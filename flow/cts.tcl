@@ -32,8 +32,12 @@ if {$::env(CTS_FIRST_PASS) ne ""} {
   set leaf_target $::env(CTS_ROUTED_TARGET)
 }
 balance_tree $leaf_target $::env(CTS_TREE_SLEW) $::env(CTS_BALANCE_LEAF_SLEW)
+settle_balance $leaf_target
+detailed_placement
+settle_balance $leaf_target
 detailed_placement
 check_placement -verbose
+check_balance $leaf_target
 write_leaf_estimates $::env(FLOW_OUT)/clock_leaves.txt
 
 save_stage 6_cts
