@@ -19,7 +19,7 @@ FLOW_ENV    = NUM_CORES SDC_FUNC SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_
 COMMON_TCL  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(LIB_SLOW)
 
 .PHONY: all views synth floorplan pdn global_place detail_place place ci-flow flow-checks first-pass channel-report \
-        early flow-summary clean-flow cts global_route route final picture clock-report
+        early flow-summary clean-flow cts global_route route final picture clock-report balance-check-case
 
 all: place
 
@@ -158,8 +158,10 @@ route: global_route
 	  $(PNR_RUN) flow/detail_route.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_detail_route.log | tail -1
 	@$(STAGE) --name eco --stamp $(FLOW_OUT)/8_eco.sha256 --log $(LOGS)/8_eco.log \
-	  --inputs flow/eco.tcl flow/modes.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
+	  --inputs flow/eco.tcl flow/modes.tcl flow/routed_balance.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
+	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW CTS_ROUTED_TAP_SLEW ECO_HOLD_MARGIN \
+	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1
@@ -347,3 +349,17 @@ pictures: $(FINAL).def $(FLOW_OUT)/7_global_route.odb $(FLOW_OUT)/floorplan.json
 	  $(PNR_RUN) scripts/congestion_map.tcl
 	$(PYTHON) scripts/congestion_picture.py --csv $(CONGESTION_CSV) --plan $(FLOW_OUT)/floorplan.json \
 	  --caption "$(PICTURE_RUN), global route" --out doc/congestion.png
+
+# BALANCE CHECK CASE
+# The routed balance check must stop on a late end put 0.3 ns early
+# (tests/cases/clock/balance_overshoot.tcl); the target passes only if it
+# does, with the check's own message.
+balance-check-case: final
+	@if $(PNR_RUN) tests/cases/clock/balance_overshoot.tcl > $(LOGS)/balance_case.log 2>&1; then \
+	  echo "balance-check-case: the check passed a late end 0.3 ns early"; exit 1; \
+	elif grep -q "routed balance check: [0-9]* clock cells end after the late end" $(LOGS)/balance_case.log; then \
+	  grep "^routed balance check\|^balance case" $(LOGS)/balance_case.log | tail -3; \
+	  echo "balance-check-case: the check failed as it must"; \
+	else \
+	  echo "balance-check-case: the case stopped without the check's message, see $(LOGS)/balance_case.log"; exit 1; \
+	fi

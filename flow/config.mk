@@ -87,6 +87,16 @@ export HOLD_MARGIN          = 0.10
 # clock arrivals: with none, shift hold came to 16 ps on the flow's
 # extraction.
 export ECO_HOLD_MARGIN      = 0.05
+# Setup slack that the post-route ECO keeps: endpoints that its design
+# repair takes below the worst slack of the round's start, up to this, are
+# repaired back to it.
+export ECO_SETUP_KEEP       = 1.0
+# Routed balance in the ECO (flow/routed_balance.tcl): the early branches
+# are slowed at the tap level until their earliest sink is within
+# CTS_ROUTED_SKEW_AIM of the late end, and no sink below a slowed cell comes
+# within CTS_ROUTED_GUARD of the late end.
+export CTS_ROUTED_SKEW_AIM  = 0.38
+export CTS_ROUTED_GUARD     = 0.01
 export SLEW_MARGIN          = 20
 export PLACE_SLEW_MARGIN    = 30
 export CAP_MARGIN           = 20

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/routed_balance.tcl
 set ::clock_tree_built 1
 load_corners $::env(FLOW_OUT)/8_detail_route.odb $::env(SDC_FUNC)
 set reports $::env(FLOW_REPORTS)
@@ -17,8 +18,8 @@ file mkdir $scratch
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 
 # Clock drivers whose register or macro clock pins are over
-# CTS_ROUTED_LEAF_SLEW at the slow corner, or whose leaf inputs are over
-# CTS_ROUTED_TAP_SLEW, and which have a faster step on the ladder. The
+# CTS_ROUTED_LEAF_SLEW at the slow corner, or whose leaf and clock gate
+# inputs are over CTS_ROUTED_TAP_SLEW, and which have a faster step on the ladder. The
 # sign-off extraction put two field leaves at 0.518 ns, over the 0.5 ns
 # transition limit, where the flow's read 0.49, hence the tap bound.
 set ladder {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -35,11 +36,15 @@ proc slow_clock_drivers {ladder} {
     set worst 0.0
     set worst_leaf 0.0
     foreach iterm [$net getITerms] {
+      # A clock gate's CLK input is a pin of the tree, held to the tap bound
+      # like a leaf input; the register bound had sized the record taps up
+      # four steps, which made the records the earliest sinks (run 029).
+      set load [$iterm getInst]
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+        set driver $load
+      } elseif {[$load findITerm GCLK] eq "NULL" && [[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
         set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      } elseif {[string match clock_leaf_* [[$iterm getInst] getName]]} {
+      } elseif {[string match clock_leaf_* [$load getName]] || [$load findITerm GCLK] ne "NULL"} {
         set worst_leaf [expr {max($worst_leaf, [get_property [get_pins [$iterm getName]] slew_max])}]
       }
     }
@@ -55,8 +60,18 @@ proc slow_clock_drivers {ladder} {
   return $drivers
 }
 
+proc destroy_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc step_up {inst ladder} {
   set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+  puts "eco: [$inst getName] [lindex $ladder $step] to [lindex $ladder [expr {$step + 1}]] for slew"
   replace_cell [$inst getName] [lindex $ladder [expr {$step + 1}]]
 }
 
@@ -103,12 +118,38 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "eco round $round: $leaves clock leaf drivers sized up"
 
+  # The tree is balanced again on the extracted arrivals in every round,
+  # after the clock drivers have been sized up for slew, which makes their
+  # branches earlier (flow/routed_balance.tcl). The nets of the cells that
+  # it steps are routed again.
+  foreach inst [routed_balance $::env(CTS_ROUTED_SKEW_AIM) $::env(CTS_ROUTED_GUARD)] {
+    destroy_wires $inst
+  }
+
+  # SETUP KEPT
+  # Design repair buffers and sizes by slew and load alone. With its margin
+  # it rebuffered nets inside the increment chains of the status counters,
+  # each within the 0.5 ns limit but over 0.4 ns, and took 1.9 ns from
+  # DROP_WORDS (run 029). Endpoints that the round takes below the worst
+  # setup slack it started from, up to ECO_SETUP_KEEP, are repaired back to
+  # it, with the clock tree left as balanced.
+  # The repairs of the round leave the clock cells as the balance set them.
+  set clock_cells [get_cells -quiet {clock_* *u_cell*}]
+  set_dont_touch $clock_cells
+  set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
   repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set setup_after [sta::worst_slack -max]
+  if {$setup_after < $setup_start} {
+    repair_timing -setup -setup_margin $setup_start
+  }
+  puts [format "eco round %d: setup %.3f ns before design repair, %.3f after, %.3f after setup repair" \
+    $round $setup_start $setup_after [sta::worst_slack -max]]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
   # HOLD IN SHIFT
   repair_hold_in_shift $::env(ECO_HOLD_MARGIN) $scratch/fast.spef
   report_hold_by_mode $reports/8_eco_hold_round$round.rpt $scratch/fast.spef
+  unset_dont_touch $clock_cells
 
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
@@ -129,15 +170,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # the third round came out at 0.53 ns once rerouted. Rerouting can move a
 # neighbour onto a detour (a 500 um net took 1,122 um), so the pass repeats
 # until the extraction shows no miss that a larger driver could mend.
-proc destroy_wires {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 
+set settled 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   foreach corner {slow fast} rules [list $::env(RCX_RULES_SLOW) $::env(RCX_RULES_FAST)] {
     extract_parasitics -ext_model_file $rules
@@ -173,6 +207,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     step_up $inst $ladder
     destroy_wires $inst
   }
+  # Clock cells that rerouting has put after the late end take the faster
+  # step that brings them back, so that the check below holds.
+  set late [rb_late_end]
+  foreach inst [rb_overshoots $late 0.0] {
+    set first [[$inst getMaster] getName]
+    if {[rb_speed_up $inst $late]} {
+      puts "eco: [$inst getName] $first to [[$inst getMaster] getName] after the late end"
+      destroy_wires $inst
+      lappend clock_drivers $inst
+    }
+  }
   foreach inst $drivers {
     if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [[$inst getMaster] getName] -> function strength]} {
       continue
@@ -189,6 +234,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   puts "eco last pass $pass: [llength $clock_drivers] clock drivers and $sized drivers of slew misses sized up"
   if {[llength $clock_drivers] + $sized == 0} {
     global_route -end_incremental
+    set settled 1
     break
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -199,6 +245,20 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   detailed_route -output_drc $reports/8_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
+
+# BALANCE CHECK
+# On the last extraction, no clock cell that could be faster may end after
+# the late end (flow/routed_balance.tcl).
+if {!$settled} {
+  foreach corner {slow fast} rules [list $::env(RCX_RULES_SLOW) $::env(RCX_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $scratch/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $scratch/$corner.spef
+  }
+}
+check_routed_balance 0.0
 
 check_antennas -report_file $reports/8_eco_antennas.rpt
 
