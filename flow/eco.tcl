@@ -201,6 +201,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   close $report
 
   set sized 0
+  set unsized 0
   set clock_drivers [slow_clock_drivers $ladder]
   global_route -start_incremental
   foreach inst $clock_drivers {
@@ -220,19 +221,68 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   foreach inst $drivers {
     if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [[$inst getMaster] getName] -> function strength]} {
+      incr unsized
       continue
     }
+    set larger 0
     foreach next {2 4 6 8 12 16} {
       if {$next > $strength && [[ord::get_db] findMaster ${function}_$next] ne "NULL"} {
         replace_cell [$inst getName] ${function}_$next
         destroy_wires $inst
         incr sized
+        set larger 1
         break
       }
     }
+    if {!$larger} {
+      # A driver at its largest size whose one load is a buffer that
+      # legalization put away from it gets the buffer beside it: on the
+      # release floorplan of run 029 an a2111oi_4 drove 64 um to its repair
+      # buffer and came to 0.58 ns.
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set loads {}
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+          }
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] == 1 && [regexp {__(clk)?buf_\d+$} [[$load getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lassign [$load getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > [micron 10]} {
+          $load setLocation $x $y
+          $load setPlacementStatus PLACED
+          destroy_wires $load
+          incr sized
+          puts "eco: [$load getName] moved beside [$inst getName]"
+          continue
+        }
+      }
+      incr unsized
+    }
   }
-  puts "eco last pass $pass: [llength $clock_drivers] clock drivers and $sized drivers of slew misses sized up"
-  if {[llength $clock_drivers] + $sized == 0} {
+  # A miss whose driver has no larger size (a repair buffer's input net
+  # driven by an a2111oi_4 came to 0.549 ns on the release floorplan of run
+  # 029) goes back to design repair, with setup kept as in the rounds.
+  set repaired 0
+  if {$unsized > 0} {
+    set clock_cells [get_cells -quiet {clock_* *u_cell*}]
+    set_dont_touch $clock_cells
+    set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    if {[sta::worst_slack -max] < $setup_start} {
+      repair_timing -setup -setup_margin $setup_start
+    }
+    unset_dont_touch $clock_cells
+    set repaired [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before + 1}]
+  }
+  puts "eco last pass $pass: [llength $clock_drivers] clock drivers and $sized drivers of slew misses\
+    sized up, $unsized misses without a larger driver"
+  if {[llength $clock_drivers] + $sized + $repaired == 0} {
     global_route -end_incremental
     set settled 1
     break
