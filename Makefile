@@ -102,7 +102,8 @@ place: detail_place
 CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_ROUTED_TARGET CTS_FIRST_PASS \
             CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
             CTS_WEAK_LEAF_SLEW
-ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CTS_SINK_REACH
+ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CTS_SINK_REACH \
+            CTS_LEAF_SINKS_MAX
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
 
 # The clock tree is built twice. A first pass in its own folder routes and
@@ -161,7 +162,7 @@ route: global_route
 	  --inputs flow/eco.tcl flow/modes.tcl flow/routed_balance.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
 	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW CTS_ROUTED_TAP_SLEW ECO_HOLD_MARGIN \
-	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD \
+	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD ECO_SLEW_MARGIN \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1

@@ -47,7 +47,10 @@ proc micron {value} {
 # reach can then be legalized hundreds of um away from its leaf buffer (two
 # drain registers moved 320 um). A register of a plain region that stands
 # further than span um from its leaf is moved to the nearest leaf of the
-# same region. Gated leaves keep their registers.
+# same region that drives fewer than CTS_LEAF_SINKS_MAX sinks: in one
+# robustness copy the nearest leaf took 27 such registers, drove 51 and put
+# its clock pins at 174 ps at the typical corner (run 030). Gated leaves
+# keep their registers.
 proc reattach_displaced_sinks {span} {
   set block [ord::get_db_block]
   set limit [micron $span]
@@ -59,6 +62,11 @@ proc reattach_displaced_sinks {span} {
     }
   }
   set moved 0
+  array set load_count {}
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set load_count($inst) [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+  }
   foreach leaf $leaves {
     lassign $leaf inst region leaf_x leaf_y
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -74,14 +82,17 @@ proc reattach_displaced_sinks {span} {
       foreach other $leaves {
         lassign $other other_inst other_region other_x other_y
         set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$other_region eq $region && ($best eq "" || $distance < $best_distance)} {
+        if {$other_region eq $region && $load_count($other_inst) < $::env(CTS_LEAF_SINKS_MAX)
+            && ($best eq "" || $distance < $best_distance)} {
           set best $other_inst
           set best_distance $distance
         }
       }
-      if {$best ne $inst} {
+      if {$best ne "" && $best ne $inst} {
         $iterm disconnect
         $iterm connect [[$best findITerm X] getNet]
+        incr load_count($best)
+        incr load_count($inst) -1
         incr moved
       }
     }

@@ -64,6 +64,8 @@ export CTS_ROUTED_LEAF_SLEW = 0.22
 # Distance from its leaf buffer beyond which a register that repair has
 # moved is handed to the nearest leaf of its region.
 export CTS_SINK_REACH       = 150
+# Most sinks that such a move may give one leaf of about 24.
+export CTS_LEAF_SINKS_MAX   = 32
 # Bound of a tap's leaf inputs in the same ECO, below the 0.5 ns limit
 # because sign-off's extraction read two field leaves 0.03 ns above the
 # flow's.
@@ -98,6 +100,10 @@ export ECO_SETUP_KEEP       = 1.0
 export CTS_ROUTED_SKEW_AIM  = 0.38
 export CTS_ROUTED_GUARD     = 0.01
 export SLEW_MARGIN          = 20
+# Slew and load margin of design repair in the post-route ECO, which sees
+# extracted wires: 20% there reworked nets within the limit and piled
+# buffers onto the D pin of a status counter bit (run 030).
+export ECO_SLEW_MARGIN      = 10
 export PLACE_SLEW_MARGIN    = 30
 export CAP_MARGIN           = 20
 export SDC_SHIFT           ?= constraints/shift.sdc

@@ -127,17 +127,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # SETUP KEPT
-  # Design repair buffers and sizes by slew and load alone. With its margin
-  # it rebuffered nets inside the increment chains of the status counters,
-  # each within the 0.5 ns limit but over 0.4 ns, and took 1.9 ns from
-  # DROP_WORDS (run 029). Endpoints that the round takes below the worst
-  # setup slack it started from, up to ECO_SETUP_KEEP, are repaired back to
-  # it, with the clock tree left as balanced.
-  # The repairs of the round leave the clock cells as the balance set them.
+  # Design repair buffers and sizes by slew and load alone. With a 20%
+  # margin it rebuffered nets inside the increment chains of the status
+  # counters, each within the 0.5 ns limit but over 0.4 ns, and took 1.9 ns
+  # from DROP_WORDS (run 029), so it now keeps ECO_SLEW_MARGIN. Endpoints
+  # that the round takes below the worst setup slack it started from, up to
+  # ECO_SETUP_KEEP, are repaired back to it. The repairs of the round leave
+  # the clock cells as the balance set them.
   set clock_cells [get_cells -quiet {clock_* *u_cell*}]
   set_dont_touch $clock_cells
   set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
-  repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design_with_scan_controls -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   set setup_after [sta::worst_slack -max]
   if {$setup_after < $setup_start} {
     repair_timing -setup -setup_margin $setup_start
@@ -273,7 +273,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set_dont_touch $clock_cells
     set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
     set cells_before [llength [[ord::get_db_block] getInsts]]
-    repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design_with_scan_controls -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     if {[sta::worst_slack -max] < $setup_start} {
       repair_timing -setup -setup_margin $setup_start
     }
