@@ -98,4 +98,68 @@ proc reattach_displaced_sinks {span} {
     }
   }
   puts "clock tree: $moved displaced registers moved to the nearest leaf"
+
+  # Registers that still stand further than span um from their leaf, since
+  # no leaf of their region stands near them, get a leaf of their own beside
+  # them, fed by the tap of the leaf that they leave, so that the level
+  # count stays. In one robustness copy repair had moved pool read
+  # registers 400 um north of every drain leaf, and their leaf's clock pins
+  # came to 163 ps at the typical corner (run 030).
+  set far {}
+  foreach leaf $leaves {
+    lassign $leaf inst region leaf_x leaf_y
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $limit} {
+        lappend far [list $iterm $x $y $inst $region]
+      }
+    }
+  }
+  set added 0
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] - first_x first_y parent region
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y entry_parent
+      if {$entry_parent eq $parent && [llength $group] < $::leaf_sinks_extra
+          && abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set index 0
+    while {[$block findInst clock_leaf_${region}_$index] ne "NULL"} {
+      incr index
+    }
+    set name clock_leaf_${region}_$index
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$leaf findITerm X] connect $net
+    [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    incr added
+    puts "clock tree: $name for [llength $group] registers far from [$parent getName]"
+  }
+  if {$added > 0} {
+    global_connect
+  }
+  return $added
 }
+set ::leaf_sinks_extra 24

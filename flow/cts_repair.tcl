@@ -90,7 +90,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
-reattach_displaced_sinks $::env(CTS_SINK_REACH)
+if {[reattach_displaced_sinks $::env(CTS_SINK_REACH)] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
 
 save_stage 6_repair
 
