@@ -69,6 +69,80 @@ proc destroy_wires {inst} {
   }
 }
 
+# A leaf that is already the largest clock buffer and still puts a register
+# pin over CTS_ROUTED_LEAF_SLEW drives sinks spread too wide: in the
+# o21ai_0_kept_out copy a record leaf drove ten registers over 681 um of
+# wire and came to 155 ps at the typical corner, over the 150 ps limit
+# (run 030). The farther half of its sinks, cut along the longer side of
+# their box, gets a leaf of its own beside them, fed by the same net, so
+# every sink keeps its level.
+proc split_wide_leaves {} {
+  set block [ord::get_db_block]
+  set top sky130_fd_sc_hd__clkbuf_16
+  set split {}
+  foreach leaf [$block getInsts] {
+    if {![string match clock_leaf_* [$leaf getName]] || [[$leaf getMaster] getName] ne $top} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$worst > $::env(CTS_ROUTED_LEAF_SLEW) && [llength $sinks] >= 2} {
+      lappend split [list $leaf $sinks]
+    }
+  }
+  foreach entry $split {
+    lassign $entry leaf sinks
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The half whose middle stands further from the leaf moves.
+    set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+    set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+    set here [expr {$axis == 1 ? $leaf_x : $leaf_y}]
+    set moving [expr {abs($low_mid - $here) > abs($high_mid - $here) ? $low : $high}]
+    set index 0
+    while {[$block findInst [$leaf getName]_split_$index] ne "NULL"} {
+      incr index
+    }
+    set name [$leaf getName]_split_$index
+    set new [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$new findITerm X] connect $net
+    [$new findITerm A] connect [[$leaf findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moving {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $new setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
+    $new setPlacementStatus PLACED
+    destroy_wires $leaf
+    puts "eco: $name takes [llength $moving] of the [llength $sinks] sinks of [$leaf getName]"
+  }
+  if {[llength $split] > 0} {
+    global_connect
+  }
+  return [llength $split]
+}
+
 proc step_up {inst ladder} {
   set step [lsearch -exact $ladder [[$inst getMaster] getName]]
   puts "eco: [$inst getName] [lindex $ladder $step] to [lindex $ladder [expr {$step + 1}]] for slew"
@@ -111,6 +185,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # Leaf drivers over the clock bounds are sized up a step of the clock
   # tree's ladder, which keeps the pins within 140 ps at the typical corner.
   # The placement estimate misses the leaves that routing lengthens.
+  split_wide_leaves
   set leaves 0
   foreach driver [slow_clock_drivers $ladder] {
     step_up $driver $ladder
