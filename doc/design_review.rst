@@ -189,3 +189,36 @@ copies of release 1.2 and the clock figures of its tree.
      - Each lane's 75-bit pool write register feeds two bank pairs whose pins face channels about 0.93 mm apart, so it cannot sit in the channel that its pins face.
      - It is budgeted on the side of its source (west), and its region keeps it there.
      - channel table of the floorplan (``flow/channels.py``) and the placement picture
+
+The outcome of the fourth revision (release 1.3 from the candidate) added
+rows Y1 to Y4, from the candidate of run 028.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - serious
+     - The worst setup endpoint was a status counter: DROP_WORDS bit 30 at +0.482 ns in the flow and +0.961 ns in sign-off on the candidate, and BLOCKS_SENT at -0.570 ns (pin_x_50nm) and -0.304 ns (pin_y_5nm) in the flow of two copies. The counter's path starts at its own bit 0: its increment chain takes 8.3 ns, and the post-route ECO's design repair, whose slew margin reworked nets within the limit, added 1.9 ns (2.2 ns in pin_x_50nm) with buffers in the chain and an upsized cell legalized 60 um away.
+     - Each ECO round repairs setup back to the worst slack it started from, up to 1.0 ns, with the clock cells held (``ECO_SETUP_KEEP``). The chain stays as synthesis builds it, within its clock by 1.6 to 2.4 ns before the ECO; no RTL change is needed. The worst endpoints are now the FIFO count behind the ``axis_tready`` port budget (+1.433 ns), DROP_SAMPLES (+1.99 ns) and the lane's record accumulators (+2.13 ns).
+     - worst paths of the sign-off slack check before and after (run 029); sign-off slack check of every robustness copy (run 030)
+   * - Y2
+     - serious
+     - Shift skew was 0.542 ns against 0.487 ns in func: the clk_fab registers came first in shift (2.53 ns), since no step of the tree balanced the divider branches to clk_core on the routed layout.
+     - The routed balance in the ECO (``flow/routed_balance.tcl``) treats the single-load drivers of the clk_fab and clk_smp branches and of the scan clock mux's clk_core input as taps and moves their registers into the clk_core window. Shift skew 0.411 ns against func 0.394 ns on the release build.
+     - clock report in shift, release build (run 029) and every copy (run 030)
+   * - Y3
+     - serious
+     - The latest clk_core sink (3.07 ns) hung on a west leaf that the estimate balance had made a delay cell, past the routed end of the fastest leaves.
+     - The tree stage steps a slowed cell back where its leaves end after the target and stops on any left (``check_balance``). On the routed layout, leaves and taps past the latest sink of the clkbuf_16 leaves take the faster step that brings them back, and ``check_routed_balance`` stops the ECO on any left; ``make balance-check-case`` shows it failing on a late end put 0.3 ns early. The latest sink is now a clkbuf_16 drain leaf at 3.051 ns.
+     - clock report's earliest and latest sink with leaf and cell (run 029); the balance check case
+   * - Y4
+     - minor
+     - The earliest clk_core sinks were the field's SRAM clock leaves, 0.10 to 0.15 ns earlier routed than estimated; the tap-level delay that run 025 named was not tried.
+     - The routed balance gives early branches their delay at the tap level, delay cells included, within the six levels. It also found that the ECO's clock sizing held clock gate inputs to the register bound, which had sized the record taps up four steps; they now take the tap bound. Skew 0.487 to 0.394 ns; the earliest sink is a west leaf at clkbuf_16 (2.657 ns).
+     - clock report, release build (run 029) and every copy (run 030)

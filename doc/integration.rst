@@ -5,20 +5,17 @@ Salida-AGG is one hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
 sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
 64 channels. These notes give what the chip team needs to place, clock,
 reset, power and time it. The ports and registers are specified in the
-interface specification. Release 1.2 keeps the outline, keep-out, ports,
-pins and power grid of release 1.0 (`Releases`_). The latencies in
-`Clocks`_ and `Port timing`_ come from the release run of release 1.2
-(run 023). The other figures come from the final layout of run 013, which the release
-run 017 rebuilds, and from the sign-off runs named with them. ``make
-handoff`` writes the views they describe into ``build/handoff``.
+interface specification. Release 1.3 keeps the outline, keep-out, ports,
+pins, pin order and power grid of release 1.0, and the RTL and function of
+release 1.2 (`Releases`_). The latencies in `Clocks`_ and `Port timing`_
+come from the release build of release 1.3 (runs 029 and 031). The IR
+drop figures come from the sign-off run named with them. ``make handoff``
+writes the views they describe into ``build/handoff``.
 
-These notes describe release 1.2 (commit a47367e), the current release.
-The main line carries a candidate for release 1.3 with the same ports,
-pins, outline and function. It is not a release and should not be
-integrated, because it misses release 1.3 targets on clk_core skew, clock
-power and clock area (README, section What is open). Its clock latencies
-differ from those below (clk_core 2.58 to 3.07 ns at the slow corner,
-run 028).
+These notes describe release 1.3, the current release. Its floorplan is
+derived from a channel budget, and its clock tree is balanced again on the
+routed layout, so its latencies differ from those of release 1.2
+(clk_core 2.634 to 3.072 ns at the slow corner, run 023).
 
 Channels
 --------
@@ -119,23 +116,25 @@ and clk_smp rise together.
 clk_core reaches its registers without a gate. From release 1.2 its tree
 is built by script, six cells from the pin to every sink, and the two
 divider gates stand at the centre of their own registers, fed by the
-clk_core tree. The clock report (``make clock-report``) gives these
-latencies from the ``clk_core`` pin on the extracted layout of release
-1.2 (run 023):
+clk_core tree. From release 1.3 the post-route ECO balances it again on
+the extracted arrivals. The clock report (``make clock-report``) gives
+these latencies from the ``clk_core`` pin on the extracted layout of
+release 1.3 (run 029, commit c3fcb27):
 
 ==============================  ====================  ====================
 Figure                          Slow corner           Fast corner
 ==============================  ====================  ====================
-clk_core registers              2.634 to 3.072 ns     0.960 to 1.140 ns
-clk_fab registers               2.669 to 2.962 ns     0.965 to 1.056 ns
-clk_smp registers               2.696 to 2.843 ns     0.972 to 1.027 ns
-clk_ts registers (from clk_ts)  2.490 to 2.749 ns     0.880 to 0.957 ns
-Worst crossing difference       0.349 ns              0.147 ns
-Skew in shift, every register   0.437 ns              0.179 ns
+clk_core registers              2.650 to 3.051 ns     0.969 to 1.142 ns
+clk_fab registers               2.792 to 2.867 ns     0.977 to 1.020 ns
+clk_smp registers               2.635 to 2.984 ns     0.953 to 1.057 ns
+clk_ts registers (from clk_ts)  2.214 to 2.493 ns     0.791 to 0.872 ns
+Worst crossing difference       0.272 ns              0.127 ns
+Skew in shift, every register   0.416 ns              0.189 ns
 ==============================  ====================  ====================
 
-Release 1.1 reached its latest clk_core register at 3.178 ns at the slow
-corner, with 0.380 ns of skew (run 020). In func the clk_ts registers now
+Release 1.2 reached its latest clk_core register at 3.072 ns at the slow
+corner, with 0.437 ns of skew (run 023), and release 1.1 at 3.178 ns, with
+0.380 ns (run 020). In func the clk_ts registers now
 take clk_ts through two repeaters to the scan clock mux, which stands
 among them, so their latency is about 1.2 ns longer than in release 1.1.
 clk_ts is asynchronous to the other clocks and has no data port, so this
@@ -156,9 +155,9 @@ Minimum external delay is 0. Every input is modelled as driven by
 ==========================  =====  ========  =====================  ======================  ======================
 Ports                       Side   Clock     Budget                 Port registers, slow    Port registers, fast
 ==========================  =====  ========  =====================  ======================  ======================
-``ing_*``                   west   clk_smp   45% of 53.333 ns       2.696 / 2.730 / 2.843   0.972 / 0.985 / 1.027
-``axis_*``                  east   clk_core  55% of 13.333 ns       2.872 / 2.948 / 3.071   1.064 / 1.093 / 1.139
-``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.669 / 2.709 / 2.962   0.966 / 0.980 / 1.056
+``ing_*``                   west   clk_smp   45% of 53.333 ns       2.635 / 2.681 / 2.947   0.953 / 0.972 / 1.042
+``axis_*``                  east   clk_core  55% of 13.333 ns       2.870 / 2.886 / 2.897   1.078 / 1.087 / 1.090
+``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.792 / 2.853 / 2.867   0.978 / 1.012 / 1.020
 ``div_sync``                south  clk_core  50% of 13.333 ns       as clk_core
 ``scan_in``, ``scan_out``   south  clk_core  30% of 40 ns (shift)   as clk_core
 ``rst_n``, ``ts_rst_n``     south  none      asynchronous
@@ -271,9 +270,9 @@ In shift the clock gates are forced on, so every flop runs on clk_core.
 The clk_ts domain is clocked from clk_core through the clock mux, and the
 reset synchronizers are bypassed so that ``rst_n`` drives every reset.
 The eight chains are stitched by location after the first global
-placement. Chain 4 holds 1,797 flops, including the 130 of the clk_ts
+placement. Chain 3 holds 1,797 flops, including the 130 of the clk_ts
 branch at its start, and the others 1,667 or 1,668, so a full load takes
-1,797 shift cycles (run 023). No chain ends on the first stage of a synchronizer.
+1,797 shift cycles (release build, run 029). No chain ends on the first stage of a synchronizer.
 ``make scan-shift`` passes a pattern through all eight chains of the
 final netlist.
 
@@ -285,8 +284,24 @@ Release  ID          Made by                                              Commit
 =======  ==========  ===================================================  ==========
 1.0      0x00380200  implementation from RTL, signed off in run 017       261b8de
 1.1      0x00380201  ECO 1 on the routed database of 1.0, run 020         8d7ae9b
-1.2      0x00380201  implementation from the RTL of 1.1, run 023          main
+1.2      0x00380201  implementation from the RTL of 1.1, run 023          a47367e
+1.3      0x00380201  implementation from the RTL of 1.2 on a channel      main
+                     budget, run 031
 =======  ==========  ===================================================  ==========
+
+Release 1.3 replaces release 1.2 where it sits. It changes only the
+layout and the clock tree:
+
+* The RTL, the function and the ID register are those of release 1.2,
+  and the outline, keep-out, ports, pins and pin order those of release
+  1.0, held by the same frozen check.
+* The floorplan comes from a channel budget: the macro field stands
+  250 um further east, every macro channel is sized for the nets that
+  must cross it, and placement regions keep each unit on its side.
+* The clock tree keeps six cells from the pin to every sink, and the
+  post-route ECO balances it again on the extracted arrivals, so the
+  latencies in `Clocks`_ and `Port timing`_ change.
+
 
 Release 1.2 replaces release 1.1 where it sits. It changes only the
 layout and the clock tree:

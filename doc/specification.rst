@@ -574,16 +574,49 @@ clkdlybuf4s15, s18, s25 and s50 at which no leaf below it passes the
 target and its output slew stays within 0.38 ns (taps), 0.20 ns (leaves)
 or 0.16 ns (leaves of size 2). This balances the regions to each other,
 so that every crossing and every register in shift stays within 0.6 ns.
+After legalization a cell that the balance slowed and whose leaves now
+end after the target steps back towards its built size, and the tree
+stage stops on any slowed cell still after it (``check_balance``).
 
 After routing, the flow's ECO stage reads the extracted wires and steps
 every leaf whose register or macro clock pins are over 0.22 ns at the slow
 corner one step up the same ladder, which keeps clock-pin slew within
-140 ps at the typical corner, and every tap whose leaf inputs are over
-0.40 ns, 0.1 ns inside the limit because sign-off's extraction read two
-field leaves 0.03 ns above the flow's. It does so in three rounds and in
-a last pass that repeats until the extraction shows no slew miss that a
-larger driver could mend. The hold repair that follows keeps 0.05 ns of
-margin.
+140 ps at the typical corner, and every tap whose leaf or clock gate
+inputs are over 0.40 ns, 0.1 ns inside the limit because sign-off's
+extraction read two field leaves 0.03 ns above the flow's. It does so in
+three rounds and in a last pass that repeats until the extraction shows
+no slew miss that a larger driver could mend.
+
+Each round then balances the tree again on the extracted arrivals at the
+slow corner (``flow/routed_balance.tcl``). The placement estimate misses
+the routed arrivals by branch, by up to 0.18 ns. The late end is the
+latest sink below the leaves at clkbuf_16, which no size below the
+drivers makes earlier: a leaf or tap after it takes the faster step that
+brings it back. A tap whose earliest sink is more than 0.38 ns before the
+late end (``CTS_ROUTED_SKEW_AIM``) takes a slower step, delay cells
+included, as long as every sink below it stays 0.01 ns before the late
+end and its slews stay within 90% of the ECO's bounds; leaves whose tap
+cannot move follow on the same terms. The single-load drivers of the
+clk_fab and clk_smp branches and of the scan clock mux's clk_core input
+count as taps, since in shift their registers are clk_core sinks: the
+clk_ts registers' shift arrival is taken as their func arrival moved by
+the difference between the mux's two inputs, with 0.05 ns more kept
+before the late end because the mux passes the slower clk_core edge
+later than that. Each cell tries every step of its side of the ladder,
+since the delay buffers are not in order of delay for every load. The
+clock gates keep the size that the RTL gives them. The ECO ends with
+``check_routed_balance``, which stops the stage if a clock cell that a
+faster step would make earlier ends after the late end.
+
+The repairs of each round hold the clock cells. Design repair there
+works with a 20% slew margin, and on the candidate it rebuffered nets
+inside the status counters' increment chains that were within the limit,
+which took 1.9 ns from one of them. Each round therefore repairs setup
+back to the worst slack it started from, up to 1.0 ns
+(``ECO_SETUP_KEEP``). The hold repair that follows keeps 0.05 ns of
+margin. In the last pass, a slew miss whose driver has no larger size
+gets its single buffer load moved beside it, or goes back to design
+repair.
 
 The region drivers keep the clkbuf_16 they are built with, because a
 driver slowed against the first sizes of the taps and leaves below it
