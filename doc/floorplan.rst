@@ -75,7 +75,7 @@ Columns of SRAMs have routed cleanly with each top edge 0.8 um above a
 multiple of 6.9 um, so each row is lifted onto that grid, which widens
 each gap by up to 6.9 um, and the top margin takes what is left.
 
-In the release 1.3 candidate the field starts 390 um east of the
+In release 1.3 the field starts 390 um east of the
 keep-out, 250 um further east than before, so that the west region is
 1,030 um wide. With the block manager east of the field, the west region
 holds the lanes, their records and the rest of the west units, and at

@@ -285,7 +285,7 @@ Release  ID          Made by                                              Commit
 1.0      0x00380200  implementation from RTL, signed off in run 017       261b8de
 1.1      0x00380201  ECO 1 on the routed database of 1.0, run 020         8d7ae9b
 1.2      0x00380201  implementation from the RTL of 1.1, run 023          a47367e
-1.3      0x00380201  implementation from the RTL of 1.2 on a channel      main
+1.3      0x00380201  implementation from the RTL of 1.2 on a channel      033c7df
                      budget, run 031
 =======  ==========  ===================================================  ==========
 

@@ -382,6 +382,7 @@ Release 1.2, flat synthesis                13,469      32,462       release run 
 Release 1.2, placed before the tree        13,469      41,419       release run 023
 Release 1.2, placed and routed             13,469      49,706       release run 023
 Release 1.3 candidate, placed and routed   13,469      50,064       sign-off run 028
+Release 1.3, placed and routed             13,469      49,591       release run 031
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -503,7 +504,7 @@ west hop point to the parts               881 um, 364 um    1 to 3 part drivers 
 ========================================  ================  ===================================================
 
 The drain drivers are the farthest, with 2,808 um of trunk from the pin.
-In the release 1.3 candidate the macro field stands 250 um further east, so the
+In release 1.3 the macro field stands 250 um further east, so the
 hops to the drain and to the field are longer than the 0.9 mm of
 release 1.2.
 
@@ -548,7 +549,7 @@ record gate at their centre would drive a net across the lane. Each of
 the 56 record gates is therefore copied to 13 or more cells that share its enable inputs. Each copy stands at the centre of about 10
 of the record's registers and drives one leaf for them. A share whose
 registers lie more than 400 um apart (half perimeter) is cut again, which
-gives 743 copies on the candidate's layout. Where the records
+gives 743 copies on the layout of release 1.3. Where the records
 are placed as groups (``RECORD_GROUPS``, off), a record whose registers
 stand within 180 um keeps one gate at their centre, driving four leaves.
 The clock report measures the load on every record gate and copy and

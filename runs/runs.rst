@@ -39,6 +39,9 @@ Run                    Date        Stage         WNS (ns)   TNS (ns)   Hold     
 026-robustness-1.3     2026-12-26  GDS, 7 of 8   n/a        n/a        0.106     1 copy stopped      0      n/a
 027-candidate-signoff  2026-12-26  sign-off      +1.307     0.000      0.111     n/a                 0      3.027 mm2, 43%
 028-candidate-clock    2026-12-26  sign-off      +0.961     0.000      0.100     207 edges           0      3.018 mm2, 43%
+029-causes-fixed       2026-12-26  sign-off      +1.434     0.000      0.113     208 edges           0      3.016 mm2, 43%
+030-robustness-1.3     2026-12-26  GDS, 8 of 8   n/a        n/a        0.099     0 copies stopped    0      n/a 
+031-release-1.3        2026-12-26  release       +1.434     0.000      0.113     n/a                 0      3.016 mm2, 43%
 =====================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
