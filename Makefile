@@ -1,6 +1,12 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
+# LEVEL
+# salida_agg builds under build/, the derivative salida_agg64 (make
+# LEVEL=salida_agg64) under build/salida_agg64/ with the settings of
+# flow/salida_agg64.mk over those of flow/config.mk.
+LEVEL              ?= salida_agg
+LEVELS              = salida_agg salida_agg64
 export BUILD        = build
 export FLOW_DIR     = flow
 export FLOW_OUT     = $(BUILD)/flow
@@ -8,15 +14,19 @@ export FLOW_REPORTS = $(FLOW_OUT)/reports
 export NUM_CORES   ?= 8
 
 include flow/config.mk
+LEVEL_CONFIG        = $(if $(filter salida_agg,$(LEVEL)),,flow/$(LEVEL).mk)
+ifneq ($(LEVEL_CONFIG),)
+include $(LEVEL_CONFIG)
+endif
 include tools/tools.mk
 
 PYTHON     ?= python3
 STAGE       = $(PYTHON) flow/stage.py
 LOGS        = $(FLOW_OUT)/logs
-RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_ENV    = NUM_CORES SDC_FUNC SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SLEW_MARGIN CHANNEL_DENSITY RECORD_GROUPS \
               SCAN_CHAINS SCAN_GROUP_CLOCK_PIN DONT_USE_CELLS
-COMMON_TCL  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(LIB_SLOW)
+COMMON_TCL  = flow/common.tcl flow/config.mk $(LEVEL_CONFIG) tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(LIB_SLOW)
 
 .PHONY: all views synth floorplan pdn global_place detail_place place ci-flow flow-checks first-pass channel-report \
         early flow-summary clean-flow cts global_route route final picture clock-report balance-check-case
@@ -37,10 +47,10 @@ export SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 
 synth: views
 	@mkdir -p $(BUILD)/synth $(LOGS)
-	@env THREADS=$(NUM_CORES) DESIGN_JSON=design.json DESIGN_ROOT=. \
+	@env THREADS=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DESIGN_ROOT=. \
 	  SDC_FILE=$(SDC_FUNC) SDC_DIR=$(SYNTH_SDC_DIR) OUT_DIR=$(BUILD)/synth \
 	  $(STAGE) --name synth --stamp $(BUILD)/synth/synth.sha256 --log $(LOGS)/1_synth.log \
-	  --inputs design.json $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC) \
+	  --inputs $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC) \
 	    $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) \
 	  --env NUM_CORES SDC_FUNC DONT_USE_CELLS \
 	  --outputs $(SYNTH_NETLIST) -- \
@@ -193,10 +203,11 @@ final: route
 	@grep -E '^worst' $(LOGS)/9_shift.log
 
 picture: final
+	@mkdir -p $(PICTURE_DIR)
 	@$(STAGE) --name picture --stamp $(FLOW_OUT)/picture.sha256 --log $(LOGS)/picture.log \
 	  --inputs flow/picture.py $(FINAL).gds $(KLAYOUT_LAYERS) \
-	  --outputs doc/layout.png -- \
-	  $(PYTHON) flow/picture.py --gds $(FINAL).gds --layers $(KLAYOUT_LAYERS) --out doc/layout.png
+	  --outputs $(PICTURE_DIR)/layout.png -- \
+	  $(PYTHON) flow/picture.py --gds $(FINAL).gds --layers $(KLAYOUT_LAYERS) --out $(PICTURE_DIR)/layout.png
 
 # CLOCK MEASUREMENT
 clock-report: final
@@ -242,7 +253,7 @@ bench:
 
 bench-files:
 	@mkdir -p $(BUILD)/bench
-	@$(PYTHON) scripts/bench_files.py --design design.json --out $(BUILD)/bench
+	@$(PYTHON) scripts/bench_files.py --design $(DESIGN_JSON) --out $(BUILD)/bench
 
 TEST ?= workload
 sim: bench-files
@@ -310,8 +321,17 @@ pin-table: release-1.0
 # if any of them did. SIGNOFF_FLAGS passes --release or --record to the
 # sign-off run.
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-level handoff-level
 
-signoff: final release-1.0
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "=== sign-off of $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: final $(if $(filter salida_agg,$(LEVEL)),release-1.0)
 	@status=0; \
 	scripts/clock_report.sh $(BUILD) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
@@ -328,7 +348,12 @@ HANDOFF_INPUTS = $(FINAL).odb $(FINAL).v $(FINAL).pg.v $(FINAL).gds $(FINAL).slo
                  $(FINAL).fast.spef $(FLOW_OUT)/floorplan.json
 .PHONY: handoff handoff-views
 
-handoff: final
+handoff:
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
+	done
+
+handoff-level: final
 	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF)
 
 handoff-views: $(HANDOFF_INPUTS)
@@ -342,14 +367,14 @@ PICTURE_RUN     = $(DESIGN_NAME) at $$(git rev-parse --short HEAD)$$(git diff --
 .PHONY: pictures
 
 pictures: $(FINAL).def $(FLOW_OUT)/7_global_route.odb $(FLOW_OUT)/floorplan.json
-	@mkdir -p $(dir $(CONGESTION_CSV))
+	@mkdir -p $(dir $(CONGESTION_CSV)) $(PICTURE_DIR)
 	$(PYTHON) scripts/placement_picture.py --def $(FINAL).def --plan $(FLOW_OUT)/floorplan.json \
 	  --regions $(FLOW_OUT)/regions.txt $(PICTURE_LEFS) --caption "$(PICTURE_RUN), final placement" \
-	  --out doc/placement.png
+	  --out $(PICTURE_DIR)/placement.png
 	env CONGESTION_DB=$(FLOW_OUT)/7_global_route.odb CONGESTION_CSV=$(CONGESTION_CSV) \
 	  $(PNR_RUN) scripts/congestion_map.tcl
 	$(PYTHON) scripts/congestion_picture.py --csv $(CONGESTION_CSV) --plan $(FLOW_OUT)/floorplan.json \
-	  --caption "$(PICTURE_RUN), global route" --out doc/congestion.png
+	  --caption "$(PICTURE_RUN), global route" --out $(PICTURE_DIR)/congestion.png
 
 # BALANCE CHECK CASE
 # The routed balance check must stop on a late end put 0.3 ns early

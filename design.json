@@ -30,6 +30,7 @@
     "files": ["tb/salida_codec_pkg.sv", "tb/salida_agg_tb.sv"],
     "inc": [],
     "data": ["tests/cases/pool_worst.json"],
+    "defines": ["SALIDA_AGG"],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [

@@ -39,6 +39,22 @@ proc repair_design_with_scan_controls {args} {
   set_case_analysis 0 $controls
 }
 
+# BLOCK PREFIX
+# salida_agg64 holds the whole block as u_agg, so the scripts name the
+# block's instances after the prefix under which the clk_fab gate stands.
+proc block_prefix {} {
+  if {[info exists ::block_prefix]} {
+    return $::block_prefix
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*)u_clocks\.u_gate_fab\.u_cell$} [$inst getName] -> prefix]} {
+      set ::block_prefix $prefix
+      return $prefix
+    }
+  }
+  error "no clk_fab gate u_clocks.u_gate_fab.u_cell in the design"
+}
+
 proc micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -1,5 +1,7 @@
 # DESIGN
 export DESIGN_NAME    = salida_agg
+export DESIGN_JSON    = design.json
+PICTURE_DIR           = doc
 export PLATFORM       = sky130hd
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM)
 export MACRO_NAME     = sky130_sram_2kbyte_1rw1r_32x512_8
