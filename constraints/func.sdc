@@ -6,15 +6,17 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # CLK_FAB
 # Created on the gate output, which passes one clk_core pulse in two, so the
-# clock rises with clk_core and falls half a clk_core period later.
-create_generated_clock -name clk_fab -source [get_ports clk_core] -edges {1 2 5} [get_pins u_clocks.u_gate_fab.u_cell/GCLK]
+# clock rises with clk_core and falls half a clk_core period later. The clock
+# cells are found by their names under any prefix, because salida_agg64 holds
+# the whole block as u_agg.
+create_generated_clock -name clk_fab -source [get_ports clk_core] -edges {1 2 5} [get_pins *u_clocks.u_gate_fab.u_cell/GCLK]
 set fab_period [expr {2 * $core_period}]
 set_clock_uncertainty -setup 0.80 [get_clocks clk_fab]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
 
 # CLK_SMP
 # As clk_fab, with one clk_core pulse in four.
-create_generated_clock -name clk_smp -source [get_ports clk_core] -edges {1 2 9} [get_pins u_clocks.u_gate_smp.u_cell/GCLK]
+create_generated_clock -name clk_smp -source [get_ports clk_core] -edges {1 2 9} [get_pins *u_clocks.u_gate_smp.u_cell/GCLK]
 set smp_period [expr {4 * $core_period}]
 set_clock_uncertainty -setup 1.60 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
@@ -36,7 +38,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # The timer still finds clk_core at the clk_ts registers through the scan clock
 # mux, although scan_mode holds it on clk_ts, so its scan input is cut here too.
-set_disable_timing -from A1 -to X [get_cells u_clocks.u_mux_ts.u_cell]
+set_disable_timing -from A1 -to X [get_cells *u_clocks.u_mux_ts.u_cell]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
