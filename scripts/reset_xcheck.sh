@@ -10,6 +10,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 work=${XCHECK_DIR:-build/reset_xcheck}
+design_json=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
 phases=${RESET_PHASES:-0 1 2 3}
 limit=${XCHECK_TIMEOUT:-1800}
 
@@ -26,7 +28,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 case $design in
   rtl)
     name=rtl
-    sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
     ;;
   *.f)
     name=$(basename "$design" .f)
@@ -64,6 +66,7 @@ filelist=$work/$name/files.f
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
+  [ "$top" = salida_agg64 ] && echo "-DSALIDA_AGG64"
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
   echo "$sram"

@@ -73,6 +73,7 @@ filelist=$work/files.f
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
+  grep -q '^module salida_agg64\b' "$netlist" && echo "-DSALIDA_AGG64"
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
   echo "$sram"
