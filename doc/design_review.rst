@@ -222,3 +222,42 @@ rows Y1 to Y4, from the candidate of run 028.
      - The earliest clk_core sinks were the field's SRAM clock leaves, 0.10 to 0.15 ns earlier routed than estimated; the tap-level delay that run 025 named was not tried.
      - The routed balance gives early branches their delay at the tap level, delay cells included, within the six levels. It also found that the ECO's clock sizing held clock gate inputs to the register bound, which had sized the record taps up four steps; they now take the tap bound. Skew 0.487 to 0.394 ns; the earliest sink is a west leaf at clkbuf_16 (2.657 ns).
      - clock report, release build (run 029) and every copy (run 030)
+
+The fifth revision added the derivative ``salida_agg64``: the same RTL at 64
+channels and six bank pairs, built and signed off beside ``salida_agg``. Its
+review added rows Z1 to Z5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - Z1
+     - serious, no change
+     - The specification fixes eight macros as four bank pairs and 128 blocks, and the repository holds one design, while the derivative has twelve macros and 192 blocks and is built beside ``salida_agg``.
+     - No change to the derivative. ``salida_agg`` keeps the specification's pool, function and release and is built and signed off on every run. The derivative is the same RTL, bench, flow and constraints at the 64 channels that the recorder needs and that four bank pairs cannot serve (revision 2). Its own name lets integration tell the views apart.
+     - equivalence of ``salida_agg`` with the release 1.3 RTL (``make equiv-1.3``, in CI); the sign-off of ``salida_agg``
+   * - Z2
+     - serious
+     - Lane-local block numbers in the free lists and queues would change the encoding of ``salida_agg``'s registers: the odd lane's blocks, 64 to 127 in release 1.3, would become 0 to 63, and a proof that matches registers fails at the first free-list entry after reset.
+     - The numbering of release 1.3 stays: pool block n = lane x 32 x (pairs a lane) + the lane's own number, pair n / 32, rows {n[4:0], word}. At four pairs every register keeps its width, encoding and name; at six, pool blocks are 0 to 191 in 8 bits and an assertion holds that no lane number from 96 to 127 is issued.
+     - ``make equiv-1.3`` in CI; the lane number assertion in every bench run of ``salida_agg64``
+   * - Z3
+     - serious
+     - With the read registers in the south-east corner, the unregistered output of a west-column macro in rows 2 and 3 travels 2.8 to 4.0 mm in the half cycle, about 2.4 to 3.4 ns against about 6.3 ns less the macro's access time, which has a typical view only.
+     - Each macro's read data is registered beside the macro, in the read channel that its pins face. Only the drain, the output FIFO and the block manager stand in the south-east corner.
+     - channel table of the derivative's floorplan; setup of the west macros' output paths in the first pass (run 032)
+   * - Z4
+     - minor
+     - The plan put the extra clock reach at 0.4 ns for registers and 0.8 ns for macro pins, where its own 0.6 ns a millimetre gives 0.18 and 0.46 ns. With 0.9 mm hops the farthest field leaves come at 3.1 to 3.3 ns on the estimate, over the 3.0 ns gate, and moving the field toward the pin saves at most about 0.17 ns.
+     - Figures corrected. The clock budget script compares 0.9 mm clkbuf_16 hops, longer hops on the double-width met3 and met4 rule and clkinv_16 stage pairs before the outline is frozen, and the reach budget and level table follow from the best.
+     - trunk comparison and reach budget in the specification; clock estimate per region in the first-pass run record (run 032)
+   * - Z5
+     - minor
+     - At 64 channels ``ing_group`` has no out-of-range value, so the out-of-range group logic cannot be reached, its coverage is unreachable and its mutants survive. The WEIGHT registers of channels 56 to 63 exist only at 64 channels.
+     - The out-of-range group logic exists only where CHANNELS/8 is below 8. At 64 channels the bench checks that group 7 is served and the out-of-range count stays 0. The interface notes give each level's register ranges.
+     - bench runs and coverage of ``salida_agg64``; the level table of the interface notes

@@ -47,15 +47,20 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -integer -index 0 $xs]
 set rows [lsort -unique -integer -index 0 $ys]
-if {[llength $columns] != 2 || [llength $rows] != 4} {
-  error "channel report: expected a field of 2 columns and 4 rows, found [llength $columns] and [llength $rows]"
+if {[llength $columns] < 2 || [llength $rows] != 4} {
+  error "channel report: expected a field of 2 or more columns and 4 rows, found [llength $columns] and [llength $rows]"
 }
 set core [$block getCoreArea]
-set edges [list \
-  field_west [lindex $columns 0 0] \
-  gap_west [lindex $columns 0 1] \
-  gap_east [lindex $columns 1 0] \
-  field_east [lindex $columns 1 1]]
+
+# The edges of a two-column field keep the names of release 1.3; with three
+# columns each gap is named by its number from the west.
+set edges [list field_west [lindex $columns 0 0]]
+set gap_count [expr {[llength $columns] - 1}]
+for {set gap 0} {$gap < $gap_count} {incr gap} {
+  set name [expr {$gap_count == 1 ? "gap" : "gap$gap"}]
+  lappend edges ${name}_west [lindex $columns $gap 1] ${name}_east [lindex $columns [expr {$gap + 1}] 0]
+}
+lappend edges field_east [lindex $columns end 1]
 set bounds [list [$core yMin]]
 foreach row $rows {
   lappend bounds {*}$row
