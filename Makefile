@@ -227,7 +227,8 @@ ci-flow: detail_place
 	@$(MAKE) --no-print-directory flow-checks
 
 early: global_place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_OUT)/4_global_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_OUT)/4_global_place.def --out $(BUILD)/signoff/early \
+	  -j $(NUM_CORES)
 
 flow-summary:
 	@cat $(LOGS)/*.time
@@ -389,3 +390,17 @@ balance-check-case: final
 	else \
 	  echo "balance-check-case: the case stopped without the check's message, see $(LOGS)/balance_case.log"; exit 1; \
 	fi
+
+# RELEASE 1.3 EQUIVALENCE
+# salida_agg must stay as released in 1.3. Its synthesized netlist is proved
+# equal to the RTL of that release, taken afresh from its commit on every
+# call, so that the reference cannot drift from the commit.
+RELEASE_13_COMMIT = 033c7dfc6f4e92d5ec9aaed9905a3bb4bd128438
+RELEASE_13        = $(BUILD)/release-1.3
+.PHONY: equiv-1.3
+
+equiv-1.3: synth
+	@test "$(DESIGN_NAME)" = salida_agg || { echo "equiv-1.3: release 1.3 holds salida_agg only"; exit 1; }
+	@rm -rf $(RELEASE_13)/src && mkdir -p $(RELEASE_13)/src
+	@git archive $(RELEASE_13_COMMIT) design.json rtl | tar -x -C $(RELEASE_13)/src
+	EQUIV_DIR=$(RELEASE_13)/equiv $(EQUIV_RUN) --ref-root $(RELEASE_13)/src $(SYNTH_NETLIST)
