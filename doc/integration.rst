@@ -1,32 +1,71 @@
 Salida-AGG integration notes
 ============================
 
-Salida-AGG is one hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
+Salida-AGG is a hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
 sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
-64 channels. These notes give what the chip team needs to place, clock,
-reset, power and time it. The ports and registers are specified in the
-interface specification. Release 1.3 keeps the outline, keep-out, ports,
-pins, pin order and power grid of release 1.0, and the RTL and function of
-release 1.2 (`Releases`_). The latencies in `Clocks`_ and `Port timing`_
-come from the release build of release 1.3 (runs 029 and 031). The IR
-drop figures come from the sign-off run named with them. ``make handoff``
-writes the views they describe into ``build/handoff``.
+64 channels. Its derivative ``salida_agg64``, a second hard block of the
+same design, serves all 64 (`Levels`_). These notes give what the chip
+team needs to place, clock, reset, power and time it. The ports and
+registers are specified in the interface specification. Release 1.3 keeps
+the outline, keep-out, ports, pins, pin order and power grid of release
+1.0, and the RTL and function of release 1.2 (`Releases`_). The latencies
+in `Clocks`_ and `Port timing`_ come from the release build of release
+1.3 (runs 029 and 031). The IR drop figures come from the sign-off run
+named with them. ``make handoff`` writes the views they describe into
+``build/handoff``.
 
 These notes describe release 1.3, the current release. Its floorplan is
 derived from a channel budget, and its clock tree is balanced again on the
 routed layout, so its latencies differ from those of release 1.2
 (clk_core 2.634 to 3.072 ns at the slow corner, run 023).
 
+Levels
+------
+
+Two blocks are built from one RTL with the same function, and the chip
+uses one of them. Both have the same ports, with the same names, widths,
+clocks and pin sides, the same registers and the same block format.
+
+=======================  ====================================  ====================================
+Item                     ``salida_agg``                        ``salida_agg64``
+=======================  ====================================  ====================================
+recorder channels        0 to 55 (groups 0 to 6)               all 64 (groups 0 to 7)
+SRAM macros              8                                     12
+outline and pins         those of release 1.0                  its own
+views                    ``salida_agg.v``, ``.lef``, ``.gds``  ``salida_agg64.v``, ``.lef``, ``.gds``
+Liberty                  ``salida_agg_slow``, ``_fast``        ``salida_agg64_slow``, ``_fast``
+``make handoff`` writes  ``build/handoff``                     ``build/salida_agg64/handoff``
+=======================  ====================================  ====================================
+
+Every view carries the name of its level (the netlist's module, the LEF
+macro, the Liberty cell and library and the GDS top cell), so that the
+chip's flow can tell the two blocks apart. Instance names in the netlist
+of ``salida_agg64`` start with ``u_agg.``, because its top holds
+``salida_agg`` at 64 channels as one instance. Firmware can tell the
+levels apart by the CHANNELS field of the ID register (interface
+specification, section Levels).
+
+``salida_agg64`` is larger than ``salida_agg``, so its outline, keep-out
+size and pin positions are its own and not those of release 1.0. Its pins
+stand on the same sides as those of ``salida_agg``, placed evenly along
+each side's range, and its outline is derived from its synthesized
+netlist and frozen at its RTL freeze. Its figures are in the floorplan
+notes and the first-pass run record (run 032). The figures in the rest of
+these notes, for the outline, pins, clocks, port timing, IR drop and
+scan, are those of ``salida_agg``.
+
 Channels
 --------
 
 The decimators send one word of eight samples per clk_smp cycle with a
 3-bit group index. Sample ``i`` of a word of group ``g`` is channel
-``8g+i``. Groups 0 to 6 carry channels 0 to 55, which the block codes and
-sends. A word of group 7 (recorder channels 56 to 63) is dropped and
-counted in DROP_WORDS, so those eight channels need another path on the
-chip. Even channels are coded in one lane and odd channels in the other,
-and the drain alternates between the lanes whenever both have a block.
+``8g+i``. Groups 0 to 6 carry channels 0 to 55, which ``salida_agg``
+codes and sends. At ``salida_agg`` a word of group 7 (recorder channels
+56 to 63) is dropped and counted in DROP_WORDS, so those eight channels
+need another path on the chip. ``salida_agg64`` codes group 7 as well,
+and its DROP_WORDS stays 0. Even channels are coded in one lane and odd
+channels in the other, and the drain alternates between the lanes
+whenever both have a block.
 
 Pins and floorplan
 ------------------

@@ -1,8 +1,29 @@
 Salida-AGG interface
 ====================
 
-All that is visible at the ports of ``salida_agg`` is given here, fully
-enough to verify the block from. Sizes are for ``CHANNELS = 56``.
+All that is visible at the ports of ``salida_agg`` and of its 64-channel
+derivative ``salida_agg64`` is given here, fully enough to verify either
+block from. Both levels have the same ports, registers, header and order
+rules. Where a value differs, the register table gives ``salida_agg``'s
+and the level table below gives both.
+
+Levels
+------
+
+===============================  ======================  ======================
+Figure                           ``salida_agg``          ``salida_agg64``
+===============================  ======================  ======================
+channels served                  0 to 55 (groups 0-6)    0 to 63 (groups 0-7)
+bank pairs, SRAM macros          4, 8                    6, 12
+blocks a lane                    64                      96
+``ing_group`` out of range       7, dropped and counted  none
+DROP_WORDS                       counts group 7 words    reads 0
+FREE_BLOCKS and MIN_FREE fields  0 to 64                 0 to 96
+FREE_BLOCKS, MIN_FREE at reset   0x00400040              0x00600060
+WEIGHT3                          channels 48 to 55,      channels 48 to 63
+                                 bits 31:16 reserved
+ID                               0x00380201              0x00400201
+===============================  ======================  ======================
 
 Ports
 -----
@@ -47,9 +68,10 @@ The decimators present one word per clk_smp cycle with no handshake. The
 block registers ``ing_sample``, ``ing_group`` and ``ing_valid`` at each
 clk_smp rising edge. Words are used only while ``STATUS.RUNNING`` is 1 at
 the clk_core edge that follows, and are otherwise ignored and not
-counted. A channel may get a sample in every clk_smp cycle. Groups 0 to
-6 carry channels 0 to 55. A word of group 7 is dropped and counted in
-DROP_WORDS.
+counted. A channel may get a sample in every clk_smp cycle. At
+``salida_agg`` groups 0 to 6 carry channels 0 to 55, and a word of group 7
+is dropped and counted in DROP_WORDS. At ``salida_agg64`` groups 0 to 7
+carry channels 0 to 63 and no word is dropped for its group.
 
 AXI4-Stream
 -----------
@@ -141,8 +163,9 @@ reads 0 and ignores writes) is the low-water mark of the pool:
 * A read returns the fields as they are one clk_fab cycle after its
   address phase, like every other register: a count reached in the last
   clk_core cycle before the read data are captured shows in the next read.
-* ``rst_n`` sets both fields to 64, the count of a lane after reset, so
-  MIN_FREE reads 0x00400040 after reset. ``ts_rst_n`` does not act on it.
+* ``rst_n`` sets both fields to the count of a lane after reset (64, or
+  96 at ``salida_agg64``), so MIN_FREE reads 0x00400040 (0x00600060) after
+  reset. ``ts_rst_n`` does not act on it.
 * ENABLE and FLUSH do not act on it: a field keeps its low across both.
   A flush returns blocks, so it only raises FREE_BLOCKS, and a field falls
   again only when a lane takes a block.
@@ -163,7 +186,7 @@ Where requests meet
 ==========================================  ==========================================================
 Requests                                    Outcome
 ==========================================  ==========================================================
-both lanes write the pool in one cycle      never the same bank pair: each lane owns two pairs
+both lanes write the pool in one cycle      never the same bank pair: each lane owns half the pairs
 lane write and drain read on one macro      different ports, never the same row (a block is open or sending)
 two closes and a take in one cycle          all three performed; closes are for channels of different parity
 close into an empty queue and a take        the block can be taken from the next cycle on

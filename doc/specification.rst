@@ -2,17 +2,63 @@ Salida-AGG specification
 ========================
 
 Salida-AGG is the stream aggregator of a continuous data recorder. It
-serves 56 of the recorder's 64 channels (`Rate and pool budget`_). It
 takes one word of eight decimated samples per clk_smp cycle, Rice-codes every sample in two coder lanes, packs the codes into
-per-channel blocks held in a pool of eight 512x32 SRAMs, and sends full
+per-channel blocks held in a pool of 512x32 SRAMs, and sends full
 blocks with a header on a 64-bit AXI4-Stream at 75 MHz. An AHB-Lite slave
-on clk_fab holds control and status. The kit is sky130hd and the block is
-implemented flat as one level, ``salida_agg``.
+on clk_fab holds control and status. The kit is sky130hd.
 
-The ports and registers are given in the interface specification
-(``doc/interface.rst``), chip-level notes in the integration notes
-(``doc/integration.rst``) and the review findings in the design review
-table (``doc/design_review.rst``).
+One RTL is built at two levels, each implemented flat (`Levels and parameters`_).
+``salida_agg`` serves 56 of the recorder's 64 channels with eight SRAMs
+and is the block of release 1.3. ``salida_agg64`` serves all 64 channels
+with twelve SRAMs (`Rate and pool budget`_).
+
+The ports and registers are given in the interface specification,
+chip-level notes in the integration notes and the review findings in the
+design review table.
+
+Levels and parameters
+---------------------
+
+``salida_agg`` has two parameters, ``CHANNELS`` and ``BANK_PAIRS``, and
+every unit derives its widths from them.
+
+=========================  ====================  ====================
+Figure                     ``salida_agg``        ``salida_agg64``
+=========================  ====================  ====================
+top module                 ``salida_agg``        ``salida_agg64``
+CHANNELS                   56                    64
+groups served              0 to 6                0 to 7
+channels a lane            28                    32
+BANK_PAIRS                 4                     6
+bank pairs a lane          2                     3
+SRAM macros                8                     12
+blocks a lane              64                    96
+pool blocks                128                   192
+lane block number          6 bits (0 to 63)      7 bits (0 to 95)
+pool block number          7 bits (0 to 127)     8 bits (0 to 191)
+=========================  ====================  ====================
+
+The pool bound of `Rate and pool budget`_ holds up to 56 channels with
+four bank pairs and at 64 channels with six, so the derivative has
+twelve macros.
+
+``salida_agg`` takes the defaults, 56 channels and four bank pairs, and
+is the block of release 1.3 without change. It synthesizes to the
+netlist of release 1.3 byte for byte, and ``make equiv-1.3`` proves it
+equal to the RTL of release 1.3, taken from commit 033c7df.
+
+``salida_agg64`` is a top of its own with the ports of ``salida_agg``
+(``ing_group`` stays 3 bits). It holds only ``salida_agg`` with
+``CHANNELS = 64`` and ``BANK_PAIRS = 6`` as instance ``u_agg``, so every
+instance name in its flat netlist starts with ``u_agg.`` (for example
+``u_agg.u_pool.g_pair[5].u_high.u_macro``). Scripts and constraints find
+their objects by query, with or without that prefix.
+
+The registers whose values differ between the levels are FREE_BLOCKS,
+MIN_FREE, ID, WEIGHT3 and DROP_WORDS, and their values at each level are
+given in the interface specification, section Levels. The header's
+``chan`` field reaches 63 at ``salida_agg64``. Every other register,
+the rest of the header and every order rule are the same at both levels.
 
 Units
 -----
@@ -23,11 +69,11 @@ Module                 Clock                           Job
 ``agg_clocks``         clk_core, clk_ts                divide counter, three clock gates, clk_ts scan mux, resets
 ``agg_ingest``         clk_smp into clk_core           port registers, copy into clk_core, sample slots
 ``agg_lane`` (x2)      clk_core                        four-stage coder loop, packing, block open and close
-``agg_chan_state``     clk_core                        28 channel records per lane, one clock gate per record
+``agg_chan_state``     clk_core                        one channel record per lane channel, one clock gate each
 ``agg_flush``          clk_core                        flush sequencer and effective enable
 ``agg_blocks``         clk_core                        free lists, descriptors, per-channel queues
 ``agg_min_free``       clk_core                        lowest free-block count per lane (release 1.1)
-``agg_pool``           clk_core                        eight ``agg_sram`` as four bank pairs, read registers
+``agg_pool``           clk_core                        two ``agg_sram`` per bank pair, read registers
 ``agg_drain``          clk_core                        weighted round robin, header, reads, output FIFO, AXI
 ``agg_timestamp``      clk_ts into clk_core            64-bit counter, Gray crossing
 ``agg_regs``           clk_fab                         AHB-Lite slave, control and status registers
@@ -36,9 +82,6 @@ Module                 Clock                           Job
 ``agg_clock_mux``                                      clock mux wrapper
 ``agg_sync``                                           two-stage synchronizer wrapper
 =====================  ==============================  ===========================================================
-
-The top has one parameter, ``CHANNELS``, fixed at 56. The pool bound in
-`Rate and pool budget`_ holds up to 56 channels only.
 
 Ingest
 ------
@@ -60,7 +103,10 @@ at the earliest.
 
 A word whose group is ``CHANNELS/8`` or more is dropped and counted in
 ``DROP_WORDS``. At 56 channels that is group 7, the one value of the
-3-bit group beyond the last group.
+3-bit group beyond the last group. The check exists only where the group
+count is not a power of two, which from 48 to 64 channels is wherever
+``CHANNELS/8`` is below 8. At 64 channels every value of ``ing_group`` is
+a group, group 7 carries channels 56 to 63, and ``DROP_WORDS`` reads 0.
 
 Coder lane
 ----------
@@ -93,7 +139,7 @@ Pipeline
 Each lane is a four-stage loop with no bypass.
 
 ====  ==================================================================
-L0    read the channel record through a 28-to-1 multiplexer
+L0    read the channel record through a 28-to-1 or 32-to-1 multiplexer
 L1    difference, zigzag value, k in force
 L2    code and length, free block taken when the record is not open
 L3    merge into the open word, one pool write, sum update, record write
@@ -101,7 +147,7 @@ L3    merge into the open word, one pool write, sum update, record write
 
 The record is written at the end of L3, which is the clock edge at which
 the same channel's next sample may enter L0. Each field is read through
-its own 28-to-1 multiplexer in the stage that first needs it: prev, sum,
+its own record multiplexer in the stage that first needs it: prev, sum,
 kmode, kinit and open in L0, word, fill and gap in L1, block and acc in
 L3. This is safe because a record changes only at the end of its own
 channel's L3, and it keeps wide fields out of the pipeline registers.
@@ -114,20 +160,20 @@ of a block comes at least two cycles after the close.
 Channel record
 ~~~~~~~~~~~~~~
 
-=========  =====  ==========================================================
-Field      Bits   Meaning
-=========  =====  ==========================================================
-prev       16     previous sample of the open block
-sum        21     running magnitude sum
-kmode      1      K_MODE copied at the block's open
-kinit      4      K_INIT copied at the block's open
-block      6      the open block, lane-local number (pool block lane*64+block)
-word       4      index of the open word, 1 to 15
-acc        64     open word, filled from bit 63 down
-fill       6      bits used in the open word
-open       1      a block is open
-gap        1      while open: this block's gap flag; while closed: a sample was dropped
-=========  =====  ==========================================================
+=========  ======  ==========================================================
+Field      Bits    Meaning
+=========  ======  ==========================================================
+prev       16      previous sample of the open block
+sum        21      running magnitude sum
+kmode      1       K_MODE copied at the block's open
+kinit      4       K_INIT copied at the block's open
+block      6 or 7  the open block, the lane's own number (`Pool`_)
+word       4       index of the open word, 1 to 15
+acc        64      open word, filled from bit 63 down
+fill       6       bits used in the open word
+open       1       a block is open
+gap        1       while open: this block's gap flag; while closed: a sample was dropped
+=========  ======  ==========================================================
 
 Only ``open`` and ``gap`` are reset. The other fields are loaded when a
 block opens.
@@ -135,9 +181,9 @@ block opens.
 Block format
 ------------
 
-The pool holds 128 blocks of sixteen 64-bit words. Word 0 is the
-timestamp. Words 1 to 15 hold the codes of the block's samples in order,
-from bit 63 of word 1 on, without gaps. A code never straddles two blocks.
+The pool holds 128 blocks (192 at ``salida_agg64``) of sixteen 64-bit
+words. Word 0 is the timestamp. Words 1 to 15 hold the codes of the
+block's samples in order, from bit 63 of word 1 on, without gaps. A code never straddles two blocks.
 
 * **Open.** A sample of a channel with no open block opens one: the lane
   takes a free block of its own, writes the timestamp to word 0, sets
@@ -189,10 +235,10 @@ A write of 1 to ENABLE therefore takes effect only when every queue is
 empty. ``STATUS.ENABLE_PENDING`` is 1 while ENABLE is 1 and the block is
 not yet running. Words that arrive meanwhile are ignored and not
 counted. Starting from an empty pool keeps the worst case at the
-lockstep bound of `Rate and pool budget`_. Without the rule, a flush
-right after a lockstep close and reopen leaves 56 blocks queued in each
-lane, and the 28 channels of a lane that reopen at once find 8 free
-blocks.
+lockstep bound of `Rate and pool budget`_. Without the rule, at 56
+channels a flush right after a lockstep close and reopen leaves 56 blocks
+queued in each lane, and the 28 channels of a lane that reopen at once
+find 8 free blocks.
 
 A write of 1 to ``FLUSH`` is accepted only while ``CTRL.ENABLE`` is 0 and
 no flush is in progress, and is otherwise ignored. The flush sequencer
@@ -200,10 +246,10 @@ then
 
 1. waits until the ingest has no slot left to offer and both lane
    pipelines are empty,
-2. sends one flush operation for each of the 28 channels of each lane,
-   one per cycle, through the lane pipeline,
-3. sends a second round of 28 operations, which write the all-ones word
-   where the first round left fewer than 25 bits,
+2. sends one flush operation for each channel of each lane (28 or 32 a
+   lane), one per cycle, through the lane pipeline,
+3. sends a second round of the same operations, which write the all-ones
+   word where the first round left fewer than 25 bits,
 4. waits for the pipelines to empty, and ends.
 
 ``STATUS.FLUSH_BUSY`` is 1 from the accepted write to the end. ENABLE
@@ -217,16 +263,16 @@ opens, so a write while running only affects blocks opened later.
 Block manager
 -------------
 
-Each lane owns 64 blocks: the even lane blocks 0 to 63 (bank pairs 0 and
-1) and the odd lane blocks 64 to 127 (pairs 2 and 3). A lane's free
-blocks are kept in a list. Which free block a lane takes is not visible
-at the ports and is left free.
+Each lane owns half the pool, 64 blocks at ``salida_agg`` and 96 at
+``salida_agg64``, numbered as in `Pool`_. A lane's free blocks are kept
+in a list. Which free block a lane takes is not visible at the ports and
+is left free.
 
 A closed block's descriptor (gap, flush, K_MODE and K_INIT at open) and
 its place in its channel's queue are held in flip-flops. Queues are
-linked lists through a 128-entry next-block table, with a head, a tail
-and an empty flag per channel, so each channel's blocks leave in the
-order in which they closed. Both lanes can close a block in the same
+linked lists through a next-block table with one entry for each pool
+block, with a head, a tail and an empty flag per channel, so each
+channel's blocks leave in the order in which they closed. Both lanes can close a block in the same
 cycle, always for channels of different parity, and the drain can take a
 channel's head in that cycle too. A close and a take on the same channel
 in one cycle are both performed: when the queue held one block, the
@@ -261,20 +307,44 @@ write against a lower count in the same cycle are given in the interface
 specification, section Registers.
 
 The cycle model's worst case at 56 channels leaves 5 of a lane's 64
-blocks free (`Rate and pool budget`_). A lower reading shows traffic
-beyond the cases that the model covers. A reading of 0 means that the
+blocks free, and at 64 channels 29 of 96 (`Rate and pool budget`_). A
+lower reading shows traffic beyond the cases that the model covers. A reading of 0 means that the
 lane ran out of blocks, and DROP_SAMPLES then tells whether a sample was
 lost.
 
 Pool
 ----
 
-Block ``b`` lives in bank pair ``b[6:5]`` at rows ``{b[4:0], word[3:0]}``.
 Bank pair ``p`` is macros ``2p`` (bits 31:0) and ``2p+1`` (bits 63:32) of
-sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 is used only for writes, from
-the lane that owns the pair. Port 1 is used only for reads, by the drain.
-Since a block is written only while open and read only while sending, a
-read and a write never meet on one row. From release 1.1 an assertion in
+sky130_sram_2kbyte_1rw1r_32x512_8, and holds 32 blocks. The even lane
+owns pairs 0 to ``BANK_PAIRS/2 - 1`` and the odd lane the rest. A lane
+numbers its own blocks from 0, and its block of own number ``m`` is pool
+block ::
+
+   n = lane x 32 x (pairs a lane) + m
+
+with lane 0 for the even lane and 1 for the odd. Block ``n`` lives in
+bank pair ``n / 32`` at rows ``{n[4:0], word[3:0]}``.
+
+=================  ==============================  ==============================
+Level              Even lane                       Odd lane
+=================  ==============================  ==============================
+``salida_agg``     blocks 0 to 63, pairs 0 and 1   blocks 64 to 127, pairs 2 and 3
+``salida_agg64``   blocks 0 to 95, pairs 0 to 2    blocks 96 to 191, pairs 3 to 5
+=================  ==============================  ==============================
+
+At four pairs the pool number is ``{lane, m}`` and the pair ``n[6:5]``,
+the numbering of release 1.3, so every register keeps its width and
+encoding. The equivalence proof against release 1.3 matches registers
+and needs this, which is why the numbering keeps the same form at six
+pairs rather than one of its own. At six pairs the pair is ``n[7:5]``, and the 7-bit own numbers 96 to 127
+have no block. The free list never issues one, which an assertion in
+``agg_blocks`` (``shown_in_lane``) checks in simulation.
+
+Port 0 is used only for writes, from the lane that owns the pair. Port 1
+is used only for reads, by the drain. Since a block is written only while
+open and read only while sending, a read and a write never meet on one
+row. From release 1.1 an assertion in
 ``agg_sram`` (``same_row``) checks this in simulation.
 
 A read address is sampled at a rising edge. The macro gives the data
@@ -294,7 +364,7 @@ a block queued, it takes from that lane. After reset the even lane goes
 first when both hold a block.
 
 Within a lane the drain takes blocks by weighted round robin over the
-lane's 28 channels, in lane channel order (channel ``2i`` or ``2i+1`` is
+lane's channels (28 or 32), in lane channel order (channel ``2i`` or ``2i+1`` is
 lane channel ``i``). Each lane keeps its own current channel and the
 number of blocks taken from it in the current visit, and they change
 only when a block is taken from that lane. The lane takes the current
@@ -383,6 +453,7 @@ Release 1.2, placed before the tree        13,469      41,419       release run 
 Release 1.2, placed and routed             13,469      49,706       release run 023
 Release 1.3 candidate, placed and routed   13,469      50,064       sign-off run 028
 Release 1.3, placed and routed             13,469      49,591       release run 031
+``salida_agg64``, flat synthesis           16,155      36,713       synthesis of commit 2565892
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -396,6 +467,12 @@ The 56-channel rows are release 1.0. Release 1.2 adds 15 flip-flops
 (the MIN_FREE register of release 1.1 and its write pulse), and its
 routed count includes the 672 record gate copies of the scripted clock
 tree (`Clock tree`_).
+
+The derivative's synthesis gives 36,713 cells with 16,155 flip-flops,
+within 4% of the plan's estimate of about 38,000. It has 3,005 cells
+more than the 64-channel RTL of the first pass at 128 blocks, where the
+plan allowed about 4,000 for the larger block manager. Its placed and
+routed counts follow in the first-pass run record (run 032).
 
 Clocks and resets
 -----------------
@@ -419,6 +496,7 @@ through ``rst_n``.
 Clock tree
 ~~~~~~~~~~
 
+This section and its figures describe the tree of ``salida_agg``.
 clk_core reaches its tree without a gate. From release 1.2 the tree is
 built by ``flow/clock_tree.tcl`` in the flow's tree stage, level by level,
 from points that the script derives from the floorplan and never from the
@@ -791,6 +869,13 @@ divided registers and the clk_ts registers behind the scan clock mux
 belong to the clk_core domain. The clock report measures skew in shift
 over every register.
 
+salida_agg64 floorplan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline of ``salida_agg64`` is derived from its synthesized netlist
+and frozen at its RTL freeze, and its figures are given in the floorplan
+notes and in the first-pass run record (run 032).
+
 Resets
 ~~~~~~
 
@@ -840,6 +925,10 @@ synchronizer.
 Rate and pool budget
 --------------------
 
+The figures below are those of ``salida_agg``. The rates do not depend
+on the level, and the pool of ``salida_agg64`` is budgeted in
+`Pool budget of salida_agg64`_.
+
 ================================  ==================================================
 Item                              Figure
 ================================  ==================================================
@@ -865,7 +954,8 @@ decimators may send one group alone. A lane then holds its open blocks,
 the blocks queued by the close and the blocks that the one group closes
 again before the drain has freed enough. At 64 channels that is 32 + 32 +
 4 against 64 blocks, and no drain or allocation order helps while TREADY
-is low. 56 is the largest multiple of 8 channels that rides it out.
+is low. With 64 blocks a lane, 56 is the largest multiple of 8 channels
+that rides it out.
 
 The project's cycle model (``model/pool_cycle.py``) follows the ingest
 slots, the lane pipeline, the queues, the drain's two-cycle search and
@@ -876,7 +966,7 @@ feeds the channels nearest to closing, 300 random group sequences and
 valid masks, skewed weights (WEIGHT 1 or 3 on one parity and 0 on the
 other), drain gaps of one to three cycles per block, and a flush or
 ``rst_n`` in the window. It repeats the bench's 64-channel ``uneven`` run
-exactly (57 samples dropped).
+exactly (57 samples dropped). With 64 blocks a lane it gives these peaks.
 
 ========  ==================  =================  ==============  ===========
 Channels  Lockstep and stall  One group alone    Worst, any      Drops
@@ -895,3 +985,77 @@ and a FLUSH right after a lockstep close followed by ENABLE drops 328 with
 TREADY high when ENABLE takes effect at once. The worst 56-channel
 pattern is replayed by the bench run ``worst``
 (``tests/cases/pool_worst.json``).
+
+Pool budget of salida_agg64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 64 channels each lane has 32 channels and 96 blocks.
+
+======================================  ==================================================
+Item                                    Figure
+======================================  ==================================================
+Pool per lane                           96 blocks, 32 open
+Peak need per lane (lockstep)           32 open plus 32 queued = 64
+Drain of one burst                      64 x 17 = 1,088 of the 1,216 cycles between bursts
+One group alone after a lockstep close  32 open plus at most 36 queued = 68, so 28 spare
+Worst case found                        67 of 96 blocks per lane, no drop
+======================================  ==================================================
+
+The one group alone is the case that 64 blocks a lane cannot serve.
+After a lockstep close and reopen a lane holds 32 open blocks and 32
+queued. If TREADY is then low for 2 us while one group alone feeds the
+lanes, each lane codes one sample a cycle and closes a block at most
+every 38 cycles. From the end of the stall the drain takes one of its
+blocks every 34 cycles, since the lanes alternate. In any window of
+``W`` cycles after the stall starts a lane's queue therefore holds at
+most ::
+
+   32 + W/38 - (W - 150)/34
+
+blocks, the last term counting from ``W = 150``. The bound peaks when
+TREADY returns, at about 36, so a lane needs 32 + 36 = 68 of its 96
+blocks.
+
+The cycle model repeats its whole search at 64 channels and 96 blocks a
+lane. This run gave the figures below and wrote the worst legal pattern
+to ``tests/cases/pool_worst64.json``, which the bench run ``worst`` of
+``salida_agg64`` replays. ::
+
+   $ python3 model/pool_cycle.py --search --channels 64 --lane-blocks 96 \
+       --bound 64 --processes 3 --case tests/cases/pool_worst64.json
+   search: 66178 runs in 286 s with 3 processes, 96 blocks a lane
+   search: worst legal pattern at 64 channels: single group {"group": 0, "rotations": 1, "stall": 1191}, peak [66, 67], 0 dropped
+
+=============================================  ===================  =====
+Family                                         Peak, even and odd   Drops
+=============================================  ===================  =====
+lockstep and stall at every cycle              64, 64               0
+open blocks prefilled                          64, 64               0
+one group alone after a lockstep close         66, 67               0
+greedy group order                             66, 66               0
+random group sequences and valid masks         58, 59               0
+mixed code lengths                             60, 60               0
+skewed weights (1 and 3, 15 as margin)         66, 67               0
+drain gap of one or two cycles per block       66, 67               0
+drain gap of three cycles per block            69, 70               0
+flush in the window                            64, 64               0
+flush after the reopen                         62, 63               0
+``rst_n`` in the window                        64, 64               0
+=============================================  ===================  =====
+
+Peaks are in blocks of a lane's 96. The worst legal pattern is group 0
+alone for one rotation after a lockstep close, with TREADY low for 150
+cycles from cycle 1,191. It peaks at 66 and 67 blocks, one under the
+bound of 68, and drops nothing. The bench's ``uneven`` run, which drops
+57 samples with 64 blocks a lane, drops none with 96 and peaks at 66 and
+67 in the model's own check (``model/pool_cycle.py --validate``). With
+three idle cycles per block the drain is slower than full-rate escapes
+at 64 channels too (20 x 64 = 1,280 cycles for a burst that comes every
+1,216), so the figure of that row holds only for the length of the
+search's runs.
+
+Without the drain and ENABLE rules of `Control`_ and `Drain`_ nothing
+drops at 96 blocks either, but the peaks rise. One round robin over all
+channels with WEIGHT 3 on the odd channels reaches 80, and a flush
+right after a lockstep close with ENABLE taking effect at once reaches
+88. The rules therefore stay at both levels.
