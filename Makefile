@@ -59,21 +59,24 @@ synth: views
 
 # FLOORPLAN
 export FLOORPLAN_DATA = $(FLOW_OUT)/floorplan.tcl
+FLOORPLAN_ENV  = DIE_WIDTH DIE_HEIGHT CLOCK_REACH_LIMIT CELL_REACH FIELD_KEEPOUT_GAP CHANNEL_TARGET READ_REGISTERS \
+                 MACRO_EAST_MIRROR PIN_PLACEMENT
 
 floorplan: synth
 	@mkdir -p $(FLOW_OUT) $(FLOW_REPORTS) $(LOGS)
 	@$(STAGE) --name outline --stamp $(FLOW_OUT)/outline.sha256 --log $(LOGS)/2_outline.log \
-	  --inputs flow/floorplan.py flow/channels.py flow/config.mk $(SYNTH_NETLIST) $(LIB_SLOW) $(SRAM_LIB) \
-	    $(SRAM_LEF) \
+	  --inputs flow/floorplan.py flow/channels.py flow/config.mk $(LEVEL_CONFIG) $(SYNTH_NETLIST) $(LIB_SLOW) \
+	    $(SRAM_LIB) $(SRAM_LEF) \
+	  --env $(FLOORPLAN_ENV) \
 	  --outputs $(FLOW_OUT)/floorplan.json $(FLOORPLAN_DATA) $(FLOW_OUT)/sides.txt -- \
 	  $(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --liberty $(LIB_SLOW) \
 	    --liberty $(SRAM_LIB) --macro-lef $(SRAM_LEF) --macro $(MACRO_NAME) \
 	    --json $(FLOW_OUT)/floorplan.json --tcl $(FLOORPLAN_DATA)
 	@cat $(LOGS)/2_outline.log
 	@$(STAGE) --name floorplan --stamp $(FLOW_OUT)/2_floorplan.sha256 --log $(LOGS)/2_floorplan.log \
-	  --inputs flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/regions.tcl $(FLOW_OUT)/sides.txt $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
+	  --inputs flow/floorplan.tcl flow/pins.tcl flow/pin_sides.tcl flow/scan_swap.tcl flow/regions.tcl $(FLOW_OUT)/sides.txt $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
 	    $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
-	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER \
+	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER READ_REGISTERS PIN_PLACEMENT \
 	  --outputs $(FLOW_OUT)/2_floorplan.odb -- \
 	  $(PNR_RUN) flow/floorplan.tcl
 
@@ -220,7 +223,7 @@ clock-report: final
 flow-checks:
 	$(LOG_CHECK) $(LOGS)/2_floorplan.log $(LOGS)/4_global_place.log
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/5_detail_place.def \
-	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk $(if $(LEVEL_CONFIG),--config $(LEVEL_CONFIG)) --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
 
 ci-flow: detail_place
@@ -276,7 +279,7 @@ scan-shift:
 
 final-checks: channel-report
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL).def \
-	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk $(if $(LEVEL_CONFIG),--config $(LEVEL_CONFIG)) --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
 
 # CHANNEL CROSSINGS

@@ -12,6 +12,7 @@ CHANNELS = ["margin_south", "read_south", "write", "read_north", "margin_north"]
 CHANNEL_LABELS = ["bottom margin", "read 0-1", "write 1-2", "read 2-3", "top margin"]
 ROW_ORIENTATION = ["R0", "MX", "R0", "MX"]
 PLAN_LIMIT = 0.70
+HALVES = ["low", "high"]
 
 # UNIT SIDES
 SIDES = {
@@ -33,8 +34,11 @@ SIDES = {
 # The read registers stand with the drain. In the read channels their 128
 # outputs a channel ran to the drain beside the read data, and the channels
 # overflowed; east of the field only the 64 read nets of the west column
-# cross the east column.
-READ_REGISTER_SIDE = "east"
+# cross the east column. Across three columns the unregistered read data of
+# the west column would run 2.8 to 4 mm in the half cycle, so there each
+# pair's read registers stand in the read channel that its read pins face
+# (READ_REGISTERS=channel), and only their outputs run to the drain.
+READ_REGISTER_SIDE = os.environ.get("READ_REGISTERS", "east")
 PORT_SIDES = [("ing_", "west"), ("ahb_", "west"), ("axis_", "east"), ("", "west")]
 
 # ROUTER CAPACITY
@@ -67,6 +71,13 @@ STRAP_TRACKS_PER_UM = 0.0
 # where the router jogs onto the met3 and met4 pins.
 PIN_ACCESS_BAND = 2.72
 
+# Vertical tracks per um of column gap on met2 and met4, the gap's only
+# vertical signal layers, at their 0.46 and 0.92 um pitches. Each met4
+# strap pair of the power grid takes two strap widths and two tracks.
+MET2_TRACKS_PER_UM = 1 / 0.46
+MET4_TRACKS_PER_UM = 1 / 0.92
+MET4_PITCH = 0.92
+
 SCAN_CHAINS = 8
 WEIGHT_BUS = "u_regs.weights"
 
@@ -79,6 +90,25 @@ def layer_adjustments(config_path):
         sys.exit("channels: no ROUTE_LAYER_ADJUSTMENTS in %s" % config_path)
     words = match.group(1).split()
     return {words[index]: float(words[index + 1]) for index in range(0, len(words) - 1, 2)}
+
+
+def config_value(config_path, name):
+    with open(config_path) as source:
+        text = source.read()
+    match = re.search(r"^(?:export\s+)?%s\s*[:?]?=\s*(\S+)" % name, text, re.M)
+    if not match:
+        sys.exit("channels: no %s in %s" % (name, config_path))
+    return float(match.group(1))
+
+
+def gap_tracks_per_um(adjustments, strap_width, strap_pitch):
+    for layer in ("met2", "met4"):
+        if layer not in adjustments:
+            sys.exit("channels: no layer adjustment for %s" % layer)
+    strap_share = 2 * (strap_width + MET4_PITCH) / strap_pitch
+    met2 = MET2_TRACKS_PER_UM * (1 - adjustments["met2"])
+    met4 = MET4_TRACKS_PER_UM * (1 - adjustments["met4"]) * (1 - strap_share)
+    return met2 + met4
 
 
 def tracks_per_um(adjustments):
@@ -199,7 +229,8 @@ def macro_pin_faces(lef_path, master):
     if not match:
         sys.exit("channels: macro %s not found in %s" % (master, lef_path))
     body = match.group(1)
-    height = float(re.search(r"SIZE\s+[\d.]+\s+BY\s+([\d.]+)", body).group(1))
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    width, height = float(size.group(1)), float(size.group(2))
     pins = {}
     for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1(?=\s)", body, re.S):
         name, pin_body = pin.groups()
@@ -207,9 +238,10 @@ def macro_pin_faces(lef_path, master):
         rect = re.search(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin_body)
         if not direction or not rect or re.search(r"USE\s+(POWER|GROUND)", pin_body):
             continue
-        y = (float(rect.group(2)) + float(rect.group(4))) / 2
-        pins[name] = {"direction": direction.group(1).lower(), "y": y}
-    return height, pins
+        x0, y0, x1, y1 = (float(value) for value in rect.groups())
+        pins[name] = {"direction": direction.group(1).lower(), "x": (x0 + x1) / 2, "y": (y0 + y1) / 2,
+                      "side": "left" if x0 <= 0.0 else "right" if x1 >= width else None}
+    return width, height, pins
 
 
 def pin_channel(pin, height, row, orientation):
@@ -220,12 +252,96 @@ def pin_channel(pin, height, row, orientation):
     return CHANNELS[row] if y < height / 2 else CHANNELS[row + 1]
 
 
+def pin_gap(pin, column, columns, orientation):
+    # Pins on a side edge face the column gap beside it, or the field edge.
+    side = pin["side"]
+    if side is None:
+        return None
+    if orientation in ("MY", "R180"):
+        side = "left" if side == "right" else "right"
+    gap = column - 1 if side == "left" else column
+    return gap if 0 <= gap < columns - 1 else None
+
+
 def macro_place(name):
     match = re.match(r"u_pool\.g_pair\[(\d+)\]\.u_(low|high)\.u_macro$", name)
     return (int(match.group(1)), match.group(2)) if match else None
 
 
+# BANK PAIRS
+# Where each half of each bank pair stands, as (row, column). With two
+# columns a row holds one pair, bits 31:0 in the west column. With three,
+# the even lane's pairs take rows 0 and 1 and the odd lane's rows 2 and 3,
+# and the budget takes the arrangement whose macro nets make the fewest
+# channel and gap crossings.
+def arrangements(columns):
+    if columns == 2:
+        return [("one pair a row", {(pair, half): (pair, column)
+                                    for pair in range(len(ROW_ORIENTATION)) for column, half in enumerate(HALVES)})]
+    if columns != 3:
+        sys.exit("channels: no arrangement of bank pairs in %d columns" % columns)
+    stacked_south = {}
+    stacked_north = {}
+    side_by_side = {}
+    for lane in range(2):
+        south = 2 * lane
+        north = south + 1
+        for column in range(3):
+            pair = 3 * lane + column
+            stacked_south[(pair, "low")] = (south, column)
+            stacked_south[(pair, "high")] = (north, column)
+            stacked_north[(pair, "low")] = (north, column)
+            stacked_north[(pair, "high")] = (south, column)
+        side_by_side[(3 * lane, "low")] = (south, 0)
+        side_by_side[(3 * lane, "high")] = (south, 1)
+        side_by_side[(3 * lane + 1, "low")] = (north, 0)
+        side_by_side[(3 * lane + 1, "high")] = (north, 1)
+        side_by_side[(3 * lane + 2, "low")] = (south, 2)
+        side_by_side[(3 * lane + 2, "high")] = (north, 2)
+    return [("pairs stacked in a column, bits 31:0 south", stacked_south),
+            ("pairs stacked in a column, bits 31:0 north", stacked_north),
+            ("pairs side by side in a row", side_by_side)]
+
+
+def mirrored(orientation):
+    return {"R0": "MY", "MX": "R180", "MY": "R0", "R180": "MX"}[orientation]
+
+
+def oriented_point(point, width, height, orientation):
+    x, y = point
+    if orientation in ("MX", "R180"):
+        y = height - y
+    if orientation in ("MY", "R180"):
+        x = width - x
+    return x, y
+
+
+def slot_orientations(positions, columns, width, height, clock_pins, mirror_east):
+    # Rows alternate R0 and MX. With mirror_east, a macro of the east column
+    # is mirrored in x where that brings its farther clock pin nearer the
+    # clk_core pin, which lies south-west of the whole field, so the sum of
+    # a pin's offsets measures its distance.
+    def farther_pin(orientation):
+        return max(sum(oriented_point(point, width, height, orientation)) for point in clock_pins)
+
+    slots = {}
+    for key, (row, column) in positions.items():
+        orientation = ROW_ORIENTATION[row]
+        if mirror_east and column == columns - 1 and farther_pin(mirrored(orientation)) < farther_pin(orientation):
+            orientation = mirrored(orientation)
+        slots[key] = (row, column, orientation)
+    return slots
+
+
 # UNITS
+def block_prefix(names):
+    for name in names:
+        match = re.match(r"^(.*)u_clocks\.u_gate_fab\.u_cell$", name)
+        if match:
+            return match.group(1)
+    sys.exit("channels: no clk_fab gate u_clocks.u_gate_fab.u_cell in the netlist")
+
+
 def register_unit(name):
     if name.startswith("u_pool."):
         read = re.match(r"u_pool\.read_q\[(\d+)\]", name)
@@ -239,19 +355,50 @@ def register_unit(name):
 
 
 class Design:
-    def __init__(self, netlist, liberty, macro_lef, macro, orientations=ROW_ORIENTATION):
+    # slots maps (pair, half) to (row, column, orientation); without it the
+    # budget chooses among the arrangements of the netlist's macro count.
+    def __init__(self, netlist, liberty, macro_lef, macro, slots=None, mirror_east=False):
         self.ports, self.instances = read_netlist(netlist)
         masters = {master for master, _ in self.instances.values()}
         self.cells = read_liberty(liberty, masters)
         self.macro = macro
-        self.macro_height, self.macro_pins = macro_pin_faces(macro_lef, macro)
-        self.orientations = orientations
-        self.read_channels = [pin_channel(self.macro_pins["dout1[0]"], self.macro_height, pair, orientation)
-                              for pair, orientation in enumerate(orientations)]
+        self.macro_width, self.macro_height, self.macro_pins = macro_pin_faces(macro_lef, macro)
         missing = sorted(master for master in masters if master != macro and master not in self.cells)
         if missing:
             sys.exit("channels: no Liberty for %s" % ", ".join(missing))
+        self.prefix = block_prefix(self.instances)
+        self.local = {name: name[len(self.prefix):] if name.startswith(self.prefix) else name
+                      for name in self.instances}
+        self.macros = {}
+        for name, (master, _) in self.instances.items():
+            if master == macro:
+                place = macro_place(self.local[name])
+                if place is None:
+                    sys.exit("channels: macro %s is not a bank pair half" % name)
+                self.macros[name] = place
+        if len(self.macros) % len(ROW_ORIENTATION):
+            sys.exit("channels: %d macros do not fill %d rows" % (len(self.macros), len(ROW_ORIENTATION)))
+        self.columns = len(self.macros) // len(ROW_ORIENTATION)
+        clock_pins = [(self.macro_pins[pin]["x"], self.macro_pins[pin]["y"]) for pin in CLOCK_PINS]
+        if slots is None:
+            self.candidates = [(name, slot_orientations(positions, self.columns, self.macro_width,
+                                                        self.macro_height, clock_pins, mirror_east))
+                               for name, positions in arrangements(self.columns)]
+        else:
+            self.candidates = [("as planned", slots)]
+        self.use_slots(*self.candidates[0])
         self.connect()
+
+    def use_slots(self, name, slots):
+        if set(slots) != set(self.macros.values()):
+            sys.exit("channels: the arrangement does not place exactly the netlist's %d macros" % len(self.macros))
+        self.arrangement = name
+        self.slots = slots
+        self.read_channels = {}
+        for (pair, half), (row, column, orientation) in sorted(slots.items()):
+            channel = pin_channel(self.macro_pins["dout1[0]"], self.macro_height, row, orientation)
+            if self.read_channels.setdefault(pair, channel) != channel:
+                sys.exit("channels: the two halves of pair %d read into different channels" % pair)
 
     def pin_direction(self, master, pin):
         if master == self.macro:
@@ -286,9 +433,16 @@ class Design:
         master = self.instances[name][0]
         return master != self.macro and self.cells[master]["sequential"]
 
+    def macro_slot(self, name):
+        return self.slots[self.macros[name]]
+
     def macro_channel(self, name, pin):
-        pair, _ = macro_place(name)
-        return pin_channel(self.macro_pins[pin], self.macro_height, pair, self.orientations[pair])
+        row, _, orientation = self.macro_slot(name)
+        return pin_channel(self.macro_pins[pin], self.macro_height, row, orientation)
+
+    def macro_gap(self, name, pin):
+        _, column, orientation = self.macro_slot(name)
+        return pin_gap(self.macro_pins[pin], column, self.columns, orientation)
 
     def port_side(self, port):
         for prefix, side in PORT_SIDES:
@@ -302,7 +456,7 @@ class Design:
             return "port." + self.port_side(name[5:])
         if self.is_macro(name):
             return "macro." + self.macro_channel(name, pin)
-        return register_unit(name)
+        return register_unit(self.local[name])
 
     def assign_units(self):
         fixed = {}
@@ -310,8 +464,8 @@ class Design:
         for name, (master, _) in self.instances.items():
             if master == self.macro:
                 continue
-            if self.is_register(name) or name.startswith("u_"):
-                fixed[name] = register_unit(name)
+            if self.is_register(name) or self.local[name].startswith("u_"):
+                fixed[name] = register_unit(self.local[name])
             else:
                 combinational.append(name)
         self.units = dict(fixed)
@@ -429,7 +583,12 @@ def unit_side(unit, blocks_side, read_channels):
         return unit[6:]
     if unit.startswith("port."):
         return unit[5:]
-    if re.match(r"u_pool\.read_q\[(\d+)\]$", unit):
+    read = re.match(r"u_pool\.read_q\[(\d+)\]$", unit)
+    if read:
+        if READ_REGISTER_SIDE == "channel":
+            return read_channels[int(read.group(1))]
+        if READ_REGISTER_SIDE != "east":
+            sys.exit("channels: READ_REGISTERS is %s, not east or channel" % READ_REGISTER_SIDE)
         return READ_REGISTER_SIDE
     if unit == "u_blocks":
         return blocks_side
@@ -443,10 +602,13 @@ WRITE_PINS = ("din0", "wmask0", "addr0", "csb0", "web0")
 READ_CONTROL_PINS = ("addr1", "csb1")
 CLOCK_PINS = ("clk0", "clk1")
 FIXED_KINDS = ["write", "read", "read_control", "clock", "unit_east", "unit_west", "unit_cross"]
+GAP_KINDS = ["pins", "clock", "across", "trunk", "scan"]
 
 
 def count_crossings(design, sides):
     fixed = {channel: {kind: 0 for kind in FIXED_KINDS} for channel in CHANNELS}
+    gaps = [{kind: 0 for kind in GAP_KINDS} for _ in range(design.columns - 1)]
+    sink_channels = set()
     between = {"data": 0, "reset": 0, "clock": 0}
     weights = 0
     for net in set(design.loads) | set(design.drivers):
@@ -457,25 +619,36 @@ def count_crossings(design, sides):
         # Macro pins by kind, in the channel each pin faces
         counted = set()
         net_sides = set()
+        pin_channels = set()
+        faced_gaps = set()
         for name, pin in members:
             if not design.is_macro(name):
                 continue
             base = re.sub(r"\[\d+\]$", "", pin)
-            _, half = macro_place(name)
+            _, column, _ = design.macro_slot(name)
             channel = design.macro_channel(name, pin)
+            gap = design.macro_gap(name, pin)
             if base in CLOCK_PINS:
-                # Every clock pin of the east column gets a leaf of its own
-                # from the tree, so each pin is one net in its channel.
-                if half == "high":
+                # Every clock pin east of the west column gets a leaf of its
+                # own from the tree, so each pin is one net in its channel,
+                # or in the column gap that it faces.
+                if column > 0:
                     fixed[channel]["clock"] += 1
+                if gap is not None:
+                    gaps[gap]["clock"] += 1
+                sink_channels.add(channel)
                 continue
+            pin_channels.add(channel)
+            if gap is not None:
+                faced_gaps.add(gap)
             # Write pins of the west column are reached from the field's west
             # edge without passing a column, so they are left out. Read pins
-            # of both columns run past the east column to the read registers
-            # when these stand east of the field.
-            if base in WRITE_PINS and half == "high":
+            # run past the columns east of them to the read registers when
+            # these stand east of the field. Read registers in the channel
+            # stand beside their own macro's read pins.
+            if base in WRITE_PINS and column > 0:
                 kind = "write"
-            elif base == "dout1" and (half == "low" or READ_REGISTER_SIDE == "east"):
+            elif base == "dout1" and READ_REGISTER_SIDE == "east":
                 kind = "read"
             elif base in READ_CONTROL_PINS:
                 kind = "read_control"
@@ -485,6 +658,8 @@ def count_crossings(design, sides):
             if channel not in counted:
                 fixed[channel][kind] += 1
                 counted.add(channel)
+        for gap in faced_gaps:
+            gaps[gap]["pins"] += 1
 
         # Cell and port sides
         reset = clock = False
@@ -500,6 +675,15 @@ def count_crossings(design, sides):
                 reset = True
             if pin in design.cells[master]["clocks"]:
                 clock = True
+                if sides[name] in CHANNELS:
+                    sink_channels.add(sides[name])
+
+        # A net that joins two channels from within the field, with no cell
+        # or port outside it, crosses a macro row in a column gap.
+        field = pin_channels | net_sides
+        if len(field) > 1 and field <= set(CHANNELS):
+            for gap in gaps:
+                gap["across"] += 1
         if len(net_sides) < 2:
             continue
 
@@ -524,9 +708,16 @@ def count_crossings(design, sides):
 
         kind = "clock" if clock else "reset" if reset else "data"
         between[kind] += 1
-        if net.startswith(WEIGHT_BUS):
+        if net.startswith(design.prefix + WEIGHT_BUS):
             weights += 1
-    return fixed, between, weights
+
+    # The tree reaches the sinks of each field channel up a column gap, and
+    # a scan chain that collects flip-flops of two channels climbs a gap and
+    # comes back down one.
+    for gap in gaps:
+        gap["trunk"] = len(sink_channels)
+        gap["scan"] = 2
+    return fixed, between, weights, gaps
 
 
 def cell_sides(design, blocks_side):
@@ -541,11 +732,23 @@ def channel_tracks(heights, per_um, pin_edges):
 
 def pin_edge_count(design):
     edges = {channel: 0 for channel in CHANNELS}
-    for pair, orientation in enumerate(design.orientations):
-        faces = {pin_channel(pin, design.macro_height, pair, orientation) for name, pin in design.macro_pins.items()}
+    rows = {row: orientation for row, column, orientation in design.slots.values() if column == 0}
+    for row, orientation in sorted(rows.items()):
+        faces = {pin_channel(pin, design.macro_height, row, orientation) for name, pin in design.macro_pins.items()}
         for channel in faces:
             edges[channel] += 1
     return {channel: min(count, 2) for channel, count in edges.items()}
+
+
+def gap_pin_edges(design):
+    # Side edges with pins that face each gap, from the macros of one row pair.
+    edges = [set() for _ in range(design.columns - 1)]
+    for (row, column, orientation) in design.slots.values():
+        for pin in design.macro_pins.values():
+            gap = pin_gap(pin, column, design.columns, orientation)
+            if gap is not None:
+                edges[gap].add(column)
+    return [len(columns) for columns in edges]
 
 
 def shared_split(total, tracks, fixed):
@@ -621,19 +824,73 @@ def format_table(rows):
     return "\n".join(lines)
 
 
+GAP_COLUMNS = [("pins", "pins"), ("clock", "clock"), ("across", "across"), ("trunk", "trunk"), ("scan", "scan")]
+
+
+def gap_table(budget, width, per_um):
+    rows = []
+    for index, kinds in enumerate(budget["gaps"]):
+        tracks = max(0, int(math.floor((width - PIN_ACCESS_BAND * budget["gap_edges"][index]) * per_um)))
+        total = sum(kinds.values())
+        percent = 100.0 * total / tracks if tracks else float("inf")
+        rows.append({"gap": index, "width_um": round(width, 3), "tracks": tracks, "nets": dict(kinds),
+                     "total": total, "percent": round(percent, 1), "over": percent > 100 * PLAN_LIMIT})
+    return rows
+
+
+def gap_width_needed(budget, per_um):
+    needed = 0.0
+    for kinds, edges in zip(budget["gaps"], budget["gap_edges"]):
+        needed = max(needed, PIN_ACCESS_BAND * edges + math.ceil(sum(kinds.values()) / PLAN_LIMIT) / per_um)
+    return needed
+
+
+def format_gap_table(rows):
+    lines = ["%-13s %8s %6s " % ("column gap", "width", "tracks")
+             + " ".join("%7s" % title for _, title in GAP_COLUMNS) + " %6s %6s" % ("total", "plan")]
+    for row in rows:
+        lines.append("%-13s %8.2f %6d " % ("gap %d-%d" % (row["gap"], row["gap"] + 1), row["width_um"], row["tracks"])
+                     + " ".join("%7d" % row["nets"][kind] for kind, _ in GAP_COLUMNS)
+                     + " %6d %5.1f%%%s" % (row["total"], row["percent"], "  over" if row["over"] else ""))
+    return "\n".join(lines)
+
+
 # BUDGET
 def budget(design, log=print):
+    # Every arrangement of the bank pairs is counted, and the one whose macro
+    # nets make the fewest crossings is kept, the first of equals.
+    results = []
+    for name, slots in design.candidates:
+        design.use_slots(name, slots)
+        lines = []
+        result = arrangement_budget(design, lines.append)
+        crossings = sum(sum(kinds.values()) for kinds in result["fixed"].values())
+        crossings += sum(sum(kinds.values()) for kinds in result["gaps"])
+        results.append((crossings, len(results), name, slots, result, lines))
+        if len(design.candidates) > 1:
+            log("arrangement %s: %d channel and gap crossings" % (name, crossings))
+    _, _, name, slots, result, lines = min(results, key=lambda entry: entry[:2])
+    design.use_slots(name, slots)
+    design.units = result.pop("cell_units")
+    if len(design.candidates) > 1:
+        log("arrangement kept: %s" % name)
+    for line in lines:
+        log(line)
+    return result
+
+
+def arrangement_budget(design, log):
     rules = design.assign_units()
     log("units: %s" % ", ".join("%d by %s" % (count, rule) for rule, count in rules.items()))
     results = {}
     for side in ("west", "east"):
         sides = cell_sides(design, side)
-        fixed, between, weights = count_crossings(design, sides)
-        results[side] = (sum(between.values()), sides, fixed, between, weights)
+        fixed, between, weights, gaps = count_crossings(design, sides)
+        results[side] = (sum(between.values()), sides, fixed, between, weights, gaps)
         log("u_blocks %s: %d nets between the west units and the drain" % (side, results[side][0]))
     blocks_side = min(results, key=lambda side: results[side][0])
     log("u_blocks placed %s" % blocks_side)
-    _, sides, fixed, between, weights = results[blocks_side]
+    _, sides, fixed, between, weights, gaps = results[blocks_side]
     shared = dict(between)
     shared["scan"] = SCAN_CHAINS
     log("between the west units and the drain: %d data (WEIGHT bus %d), %d reset, %d clock, %d scan hops"
@@ -648,7 +905,9 @@ def budget(design, log=print):
         units.setdefault(unit, 0)
         units[unit] += 1
     return {"fixed": fixed, "shared": shared, "weights": weights, "blocks_side": blocks_side,
-            "rules": rules, "sides": sides, "pin_edges": pin_edge_count(design), "units": units}
+            "rules": rules, "sides": sides, "pin_edges": pin_edge_count(design), "units": units,
+            "gaps": gaps, "gap_edges": gap_pin_edges(design), "arrangement": design.arrangement,
+            "slots": dict(design.slots), "cell_units": design.units}
 
 
 def write_sides(sides, path, units=None):
@@ -660,12 +919,15 @@ def write_sides(sides, path, units=None):
 def read_plan(path):
     with open(path) as source:
         plan = json.load(source)
-    orientations = list(ROW_ORIENTATION)
+    slots = None
     if "macros" in plan:
-        rows = sorted({(macro["y"], macro["pair"], macro["orientation"]) for macro in plan["macros"]})
-        if [pair for _, pair, _ in rows] != list(range(len(ROW_ORIENTATION))):
-            sys.exit("channels: %s does not stack pairs 0 to %d from the south" % (path, len(ROW_ORIENTATION) - 1))
-        orientations = [orientation for _, _, orientation in rows]
+        rows = sorted({macro["y"] for macro in plan["macros"]})
+        columns = sorted({macro["x"] for macro in plan["macros"]})
+        if len(rows) != len(ROW_ORIENTATION):
+            sys.exit("channels: %s has %d macro rows, not %d" % (path, len(rows), len(ROW_ORIENTATION)))
+        slots = {(macro["pair"], macro["half"]): (rows.index(macro["y"]), columns.index(macro["x"]),
+                                                  macro["orientation"]) for macro in plan["macros"]}
+    gap = plan.get("column_gap", plan.get("macro_field", {}).get("column_gap"))
     channels = plan["channels"] if "channels" in plan else plan
     if isinstance(channels, dict):
         heights = {channel: float(channels[channel]) for channel in CHANNELS if channel in channels}
@@ -674,7 +936,7 @@ def read_plan(path):
     missing = [channel for channel in CHANNELS if channel not in heights]
     if missing:
         sys.exit("channels: no height for %s in %s" % (", ".join(missing), path))
-    return heights, orientations
+    return heights, slots, gap
 
 
 def main():
@@ -688,26 +950,38 @@ def main():
     parser.add_argument("--config", default=os.path.join(here, "config.mk"))
     parser.add_argument("--json")
     parser.add_argument("--sides")
+    parser.add_argument("--mirror-east", action="store_true", default=os.environ.get("MACRO_EAST_MIRROR") == "1",
+                        help="mirror east-column macros where it brings their clock pins nearer (MACRO_EAST_MIRROR=1)")
     args = parser.parse_args()
 
-    heights, orientations = read_plan(args.plan)
-    design = Design(args.netlist, args.liberty, args.macro_lef, args.macro, orientations)
+    heights, slots, gap = read_plan(args.plan)
+    design = Design(args.netlist, args.liberty, args.macro_lef, args.macro, slots, args.mirror_east)
     plan = budget(design)
-    per_um = tracks_per_um(layer_adjustments(args.config))
+    adjustments = layer_adjustments(args.config)
+    per_um = tracks_per_um(adjustments)
     print("router capacity %.3f horizontal tracks per um of channel, less %.2f um at each pin edge"
           % (per_um, PIN_ACCESS_BAND))
     rows = table(plan, heights, per_um)
+    print("bank pairs: %s" % plan["arrangement"])
     print(format_table(rows))
+    over = [row["channel"] for row in rows if row["over"]]
+    gap_rows = []
+    if gap is not None and design.columns > 1:
+        gap_per_um = gap_tracks_per_um(adjustments, config_value(args.config, "PDN_MET4_WIDTH"),
+                                       config_value(args.config, "PDN_MET4_PITCH"))
+        gap_rows = gap_table(plan, float(gap), gap_per_um)
+        print(format_gap_table(gap_rows))
+        over += ["column gap %d-%d" % (row["gap"], row["gap"] + 1) for row in gap_rows if row["over"]]
     if args.json:
         with open(args.json, "w") as target:
             json.dump({"tracks_per_um": round(per_um, 4), "limit": PLAN_LIMIT, "blocks_side": plan["blocks_side"],
                        "weight_bus": plan["weights"], "units": plan["units"], "rules": plan["rules"],
-                       "channels": rows}, target, indent=2)
+                       "channels": rows, "gaps": gap_rows}, target, indent=2)
     if args.sides:
         write_sides(plan["sides"], args.sides)
-    over = [row["channel"] for row in rows if row["over"]]
     for channel in over:
-        print("error: channel %s is planned over %d%% of its tracks" % (channel, round(100 * PLAN_LIMIT)))
+        print("error: %s is planned over %d%% of its tracks"
+              % (channel if channel.startswith("column") else "channel " + channel, round(100 * PLAN_LIMIT)))
     return 1 if over else 0
 
 

@@ -52,9 +52,13 @@ foreach row [$block getRows] {
 # so the north-east corner holds no standard cells and no clock sinks. Rows
 # in the macro channels run on to the field's east edge, under a blockage
 # that global placement sees and that is lifted after it, so that only
-# repair buffers stand there, beside the pins of the north-east macro.
+# repair buffers stand there, beside the pins of the north-east macro. Where
+# the read registers stand in the read channels, those channels get no
+# blockage: the registers stand beside their own macros' clock pins, which
+# the clock reach limit holds.
 lassign $fp_clock_pin clock_x clock_y
 set field_east_edge [micron [lindex $fp_macro_field 1]]
+set read_registers [expr {[info exists ::env(READ_REGISTERS)] ? $::env(READ_REGISTERS) : "east"}]
 set beyond_reach {}
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
@@ -66,7 +70,9 @@ foreach row [$block getRows] {
     lassign $channel channel_name channel_y channel_height
     if {$row_y >= [micron $channel_y] && $row_top <= [micron [expr {$channel_y + $channel_height}]]
         && $limit < $field_east_edge} {
-      lappend beyond_reach [list $limit $row_y $field_east_edge $row_top]
+      if {$read_registers ne "channel" || ![string match "read *" $channel_name]} {
+        lappend beyond_reach [list $limit $row_y $field_east_edge $row_top]
+      }
       set limit $field_east_edge
     }
   }
@@ -99,14 +105,17 @@ foreach layer [$tech getLayers] {
 
 # MACROS
 # Rows 0 and 2 face their read pins north and rows 1 and 3 south, so each
-# read channel collects the read data of two bank pairs.
+# read channel collects the read data of two rows.
 set placed_macros 0
+set prefix [block_prefix]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $fp_macro_master} {
     continue
   }
   set name [$inst getName]
-  if {![regexp {g_pair\\?\[(\d+)\\?\]\.u_(low|high)} $name -> pair half]} {
+  set local [string map {\\ ""} [string range $name [string length $prefix] end]]
+  if {[string range $name 0 [expr {[string length $prefix] - 1}]] ne $prefix
+      || ![regexp {^u_pool\.g_pair\[(\d+)\]\.u_(low|high)\.u_macro$} $local -> pair half]} {
     error "macro $name is not a bank pair half"
   }
   foreach slot $fp_macros {
@@ -118,8 +127,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$placed_macros != 8} {
-  error "placed $placed_macros of 8 macros"
+if {$placed_macros != [llength $fp_macros]} {
+  error "placed $placed_macros of [llength $fp_macros] macros"
 }
 
 # ROWS AND TAPS
@@ -143,25 +152,30 @@ set pin_width [expr {[$pin_layer getWidth] / double([$block getDbUnitsPerMicron]
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VER) -location [list $clock_x $clock_y] \
   -pin_size [list $pin_width [expr {2 * $pin_width}]]
 
-# The other pins keep the boxes of release 1.0 from flow/pins.tcl, so that
-# the block stays a drop-in replacement. Every port must have its box there.
-source $::env(FLOW_DIR)/pins.tcl
-set boxed {}
-foreach entry $fp_pin_boxes {
-  lassign $entry name layer_name left bottom right top
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "pin table names $name, which is no port"
+# salida_agg keeps the boxes of release 1.0 from flow/pins.tcl, so that the
+# block stays a drop-in replacement, and every port must have its box there.
+# A level without such a table places its pins by side (PIN_PLACEMENT=sides).
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) eq "sides"} {
+  source $::env(FLOW_DIR)/pin_sides.tcl
+} else {
+  source $::env(FLOW_DIR)/pins.tcl
+  set boxed {}
+  foreach entry $fp_pin_boxes {
+    lassign $entry name layer_name left bottom right top
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table names $name, which is no port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $left $bottom $right $top
+    $bpin setPlacementStatus PLACED
+    lappend boxed $name
   }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer_name] $left $bottom $right $top
-  $bpin setPlacementStatus PLACED
-  lappend boxed $name
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name ne "clk_core" && [$bterm getSigType] ni {POWER GROUND} && $name ni $boxed} {
-    error "port $name has no box in the pin table"
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name ne "clk_core" && [$bterm getSigType] ni {POWER GROUND} && $name ni $boxed} {
+      error "port $name has no box in the pin table"
+    }
   }
 }
 

@@ -23,8 +23,23 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # MACRO GRID
-# Each SRAM has its own met4 ring, which the met5 straps cross and join by via4.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
+# The macros are found by query, and every one must be the SRAM of the
+# settings. Each SRAM has its own met4 ring, which the met5 straps cross and
+# join by via4.
+set macro_count 0
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_masters [lsort -unique $macro_masters]
+if {$macro_masters ne [list $::env(MACRO_NAME)]} {
+  error "power grid: macros of [join $macro_masters {, }], not only $::env(MACRO_NAME)"
+}
+puts "power grid: $macro_count macros of $macro_masters"
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 

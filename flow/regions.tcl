@@ -28,9 +28,39 @@ set region_boxes(east) [list [list $east_edge $fp_core_y $core_right $core_top]]
 set channel_ids {margin_south read_south write read_north margin_north}
 foreach channel $fp_channels id $channel_ids {
   lassign $channel channel_name channel_y channel_height
-  set region_boxes($id) [list [list $west_edge [expr {$channel_y + ($id eq "margin_south" ? 0 : $halo)}] \
-    $east_edge [expr {$channel_y + $channel_height - ($id eq "margin_north" ? 0 : $halo)}]]]
-  set channel_centre($id) [expr {$channel_y + $channel_height / 2.0}]
+  set channel_bottom($id) [expr {$channel_y + ($id eq "margin_south" ? 0 : $halo)}]
+  set channel_top($id) [expr {$channel_y + $channel_height - ($id eq "margin_north" ? 0 : $halo)}]
+  set region_boxes($id) [list [list $west_edge $channel_bottom($id) $east_edge $channel_top($id)]]
+}
+
+# READ REGISTERS
+# With READ_REGISTERS=channel each pair's read registers stand in the read
+# channel that its read pins face, over the span of the two macros' dout1
+# pins, so that the half-cycle path from the macro stays short.
+set read_registers [expr {[info exists ::env(READ_REGISTERS)] ? $::env(READ_REGISTERS) : "east"}]
+set prefix [block_prefix]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set local [string map {\\ ""} [string range [$inst getName] [string length $prefix] end]]
+  if {![regexp {^u_pool\.g_pair\[(\d+)\]\.u_(low|high)\.u_macro$} $local -> pair half]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match {dout1\[*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set left [expr {[$box xMin] / double($dbu) - $halo}]
+    set right [expr {[$box xMax] / double($dbu) + $halo}]
+    if {[info exists pair_span($pair)]} {
+      lassign $pair_span($pair) other_left other_right
+      set left [expr {min($left, $other_left)}]
+      set right [expr {max($right, $other_right)}]
+    }
+    set pair_span($pair) [list $left $right]
+  }
 }
 
 # RECORD GROUPS
@@ -73,7 +103,20 @@ set region_boxes(registers) [list [list [expr {$west_edge - 270.0}] [expr {$writ
 set sides_file [open $::env(FLOW_OUT)/sides.txt]
 while {[gets $sides_file line] >= 0} {
   lassign $line name side unit
-  set side_of($name) [expr {$unit eq "u_regs" ? "registers" : $side}]
+  if {$unit eq "u_regs"} {
+    set side "registers"
+  } elseif {$read_registers eq "channel" && [regexp {^u_pool\.read_q\[(\d+)\]$} $unit -> pair]} {
+    if {![string match read_* $side] || ![info exists pair_span($pair)]} {
+      error "regions: read register $name of pair $pair has side $side, not a read channel"
+    }
+    set side read_pair_$pair
+    if {![info exists region_boxes($side)]} {
+      lassign $pair_span($pair) left right
+      set channel [lindex $line 1]
+      set region_boxes($side) [list [list $left $channel_bottom($channel) $right $channel_top($channel)]]
+    }
+  }
+  set side_of($name) $side
 }
 close $sides_file
 array set members {}
@@ -83,7 +126,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
-  if {$::env(RECORD_GROUPS) && [regexp {^(u_lane_\w+)\.u_state\.g_record\[(\d+)\]} $name -> lane index]} {
+  set local [string range $name [string length [block_prefix]] end]
+  if {$::env(RECORD_GROUPS) && [regexp {^(u_lane_\w+)\.u_state\.g_record\[(\d+)\]} $local -> lane index]} {
     lappend members(${lane}_record_$index) $inst
   } elseif {[info exists side_of($name)]} {
     lappend members($side_of($name)) $inst

@@ -2,21 +2,30 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
 from collections import defaultdict
 
 UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 1.0
-REACH_LIMIT = 4100.0
+ASPECT = 1.5
+KEEPOUT_WIDTH_SHARE = 0.20
+KEEPOUT_HEIGHT_SHARE = 0.25
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
 # Registers, latches and clock gates: every standard cell with a clock pin.
 CLOCKED = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+|dl\w+|sdlclkp\w+)$")
 MACRO_CLOCK_PINS = ("clk0", "clk1")
 SCAN_CHAINS = 8
 ROW_ORIENTATIONS = ["N", "FS", "N", "FS"]    # R0 and MX in DEF names
+MIRRORED = {"N": "FN", "FS": "S"}             # MY and R180, in the east column only
+DEF_ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
 COLUMN_GAP = 80.0
+MACRO_NAME = re.compile(r"u_pool\.g_pair\\?\[(\d+)\\?\]\.u_(low|high)\.u_macro$")
+READ_REGISTER = re.compile(r"u_pool\.read_q\\?\[(\d+)\\?\]")
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
@@ -84,7 +93,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings, the level's own after the common ones")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
@@ -101,14 +111,19 @@ def main():
         return float(value) / dbu
 
     # SETTINGS
-    with open(args.config) as source:
-        config = source.read()
-    layers = re.search(r"^export SIGNAL_LAYERS\s*=\s*(\S+)", config, re.M)
-    if not layers or layers.group(1) != "met1-met4":
-        failures.append("signal layers are %s, not met1-met4" % (layers.group(1) if layers else "unset"))
-    chains = re.search(r"^export SCAN_CHAINS\s*=\s*(\d+)", config, re.M)
-    if not chains or int(chains.group(1)) != SCAN_CHAINS:
-        failures.append("the flow stitches %s scan chains, not %d" % (chains.group(1) if chains else "no", SCAN_CHAINS))
+    # A level's own settings file comes after the common one and wins.
+    config = {}
+    for path in args.config:
+        with open(path) as source:
+            for name, value in re.findall(r"^export\s+(\w+)\s*[:?]?=\s*(\S*)", source.read(), re.M):
+                config[name] = value
+    layers = config.get("SIGNAL_LAYERS")
+    if layers != "met1-met4":
+        failures.append("signal layers are %s, not met1-met4" % (layers or "unset"))
+    chains = config.get("SCAN_CHAINS")
+    if not chains or not chains.isdigit() or int(chains) != SCAN_CHAINS:
+        failures.append("the flow stitches %s scan chains, not %d" % (chains or "no", SCAN_CHAINS))
+    read_registers = os.environ.get("READ_REGISTERS") or config.get("READ_REGISTERS") or "east"
 
     core = plan["core"]
     core_box = (core["x"], core["y"], core["x"] + core["width"], core["y"] + core["height"])
@@ -117,12 +132,32 @@ def main():
     die_width = plan["die"]["width"]
     die_height = plan["die"]["height"]
 
+    # OUTLINE
+    # The die of the layout is the plan's, a 3:2 rectangle whose keep-out is a
+    # fifth of its width by a quarter of its height, rounded up to the site
+    # and row grid.
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", header)
+    die_box = tuple(um(value) for value in die.groups())
+    if abs(die_box[2] - die_box[0] - die_width) > 1e-3 or abs(die_box[3] - die_box[1] - die_height) > 1e-3:
+        failures.append("die %.2f x %.2f um is not the plan's %.2f x %.2f"
+                        % (die_box[2] - die_box[0], die_box[3] - die_box[1], die_width, die_height))
+    if abs(die_width / die_height - ASPECT) > 1e-3:
+        failures.append("die %.2f x %.2f um is not 3:2" % (die_width, die_height))
+    keepout_right = keepout_box[2]
+    keepout_top = keepout_box[3]
+    if not (KEEPOUT_WIDTH_SHARE * die_width - 1e-6 <= keepout_right < KEEPOUT_WIDTH_SHARE * die_width + SITE_WIDTH
+            and KEEPOUT_HEIGHT_SHARE * die_height - 1e-6 <= keepout_top
+            < KEEPOUT_HEIGHT_SHARE * die_height + ROW_HEIGHT):
+        failures.append("keep-out %.2f x %.2f um is not a fifth by a quarter of the die" % (keepout_right, keepout_top))
+    figures["die_um"] = "%.2f x %.2f" % (die_width, die_height)
+
     # COMPONENTS
     cells = {}
     clock_points = []
     std_area = 0.0
     macro_area = 0.0
     macros = []
+    registers = []
     for item in statements(found["COMPONENTS"]):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
         if not match:
@@ -136,6 +171,7 @@ def main():
         cells[name] = master
         if CLOCKED.match(master):
             clock_points.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            registers.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         elif cell_class == "BLOCK":
             for pin in MACRO_CLOCK_PINS:
                 px, py = macro_pins[master][pin]
@@ -161,27 +197,53 @@ def main():
         failures.append("utilization %.1f%% is outside %.0f%% +- %.0f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
 
     # MACROS
-    if len(macros) != 8:
-        failures.append("%d macros, not 8" % len(macros))
+    # Rows alternate R0 and MX. A macro of the east column may be mirrored
+    # in x as well, and every macro has the orientation that the plan gives
+    # its pair half.
+    planned_columns = len({macro["x"] for macro in plan["macros"]})
+    if len(macros) != len(plan["macros"]):
+        failures.append("%d macros, not the plan's %d" % (len(macros), len(plan["macros"])))
     rows = sorted({round(box[1], 3) for _, box, _ in macros})
     columns = sorted({round(box[0], 3) for _, box, _ in macros})
+    planned_orientation = {(macro["pair"], macro["half"]): DEF_ORIENTATION[macro["orientation"]]
+                           for macro in plan["macros"]}
     for name, box, orientation in macros:
         row = rows.index(round(box[1], 3))
-        if row < len(ROW_ORIENTATIONS) and orientation != ROW_ORIENTATIONS[row]:
-            failures.append("macro %s in row %d is %s, not %s" % (name, row, orientation, ROW_ORIENTATIONS[row]))
+        column = columns.index(round(box[0], 3))
+        allowed = {ROW_ORIENTATIONS[row]} if row < len(ROW_ORIENTATIONS) else set()
+        if row < len(ROW_ORIENTATIONS) and column == len(columns) - 1 and len(columns) > 2:
+            allowed.add(MIRRORED[ROW_ORIENTATIONS[row]])
+        if row < len(ROW_ORIENTATIONS) and orientation not in allowed:
+            failures.append("macro %s in row %d is %s, not %s" % (name, row, orientation, " or ".join(sorted(allowed))))
+        place = MACRO_NAME.search(name)
+        if not place:
+            failures.append("macro %s is not a bank pair half" % name)
+        elif planned_orientation.get((int(place.group(1)), place.group(2))) != orientation:
+            failures.append("macro %s is %s, not %s as planned"
+                            % (name, orientation, planned_orientation.get((int(place.group(1)), place.group(2)))))
         if box[0] < core_box[0] or box[1] < core_box[1] or box[2] > core_box[2] + 1e-6 or box[3] > core_box[3]:
             failures.append("macro %s leaves the core" % name)
         offset = (box[3] - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
         if min(offset, TOP_EDGE_PITCH - offset) > 0.05:
             failures.append("macro %s top edge %.2f um is off the %.1f um grid" % (name, box[3], TOP_EDGE_PITCH))
-    if len(rows) != 4 or len(columns) != 2:
-        failures.append("macros stand in %d rows and %d columns, not 4 by 2" % (len(rows), len(columns)))
-    elif abs(columns[1] - columns[0] - (macros[0][1][2] - macros[0][1][0]) - COLUMN_GAP) > 0.5:
-        failures.append("columns are not %.0f um apart" % COLUMN_GAP)
-    planned = {(round(macro["x"], 2), round(macro["y"], 2)) for macro in plan["macros"]}
+    column_gap = plan["macro_field"]["column_gap"]
+    if len(rows) != 4 or len(columns) != planned_columns:
+        failures.append("macros stand in %d rows and %d columns, not 4 by %d" % (len(rows), len(columns), planned_columns))
+    elif column_gap < COLUMN_GAP:
+        failures.append("the plan's column gap %.1f um is under %.0f um" % (column_gap, COLUMN_GAP))
+    else:
+        for west, east in zip(columns, columns[1:]):
+            if abs(east - west - (macros[0][1][2] - macros[0][1][0]) - column_gap) > 0.5:
+                failures.append("columns at %.2f and %.2f um are not %.0f um apart" % (west, east, column_gap))
+    planned = {(round(macro["x"], 2), round(macro["y"], 2)): (macro["pair"], macro["half"]) for macro in plan["macros"]}
     for name, box, orientation in macros:
-        if (round(box[0], 2), round(box[1], 2)) not in planned:
+        place = MACRO_NAME.search(name)
+        slot = planned.get((round(box[0], 2), round(box[1], 2)))
+        if slot is None:
             failures.append("macro %s at (%.2f, %.2f) is not where the plan puts it" % (name, box[0], box[1]))
+        elif place and slot != (int(place.group(1)), place.group(2)):
+            failures.append("macro %s stands where the plan puts pair %d %s" % (name, slot[0], slot[1]))
+    figures["macros"] = "%d in %d rows and %d columns" % (len(macros), len(rows), len(columns))
     for channel in plan["channels"]:
         figures["channel_%s_um" % channel["name"].replace(" ", "_").replace("-", "_")] = channel["height"]
 
@@ -248,6 +310,15 @@ def main():
             failures.append("pin %s lies on the keep-out edge" % name)
         distances = {"left": x, "right": die_width - x, "bottom": y, "top": die_height - y}
         side = min(distances, key=distances.get)
+        for range_name, pin_range in plan["pins"].items():
+            if any(fnmatch.fnmatch(name, pattern) for pattern in pin_range["patterns"]):
+                along = y if pin_range["edge"] in ("left", "right") else x
+                if not pin_range["from"] - 1.0 <= along <= pin_range["to"] + 1.0:
+                    failures.append("pin %s at %.2f um lies outside the %s range, %.2f to %.2f um"
+                                    % (name, along, range_name, pin_range["from"], pin_range["to"]))
+                break
+        else:
+            failures.append("pin %s is in no pin range of the plan" % name)
         for pattern, wanted in PIN_SIDES:
             if fnmatch.fnmatch(name, pattern):
                 if side != wanted:
@@ -272,8 +343,67 @@ def main():
         figures["clock_reach_um"] = round(reach, 1)
         figures["clock_reach_sink"] = farthest
         figures["clock_sinks"] = len(clock_points)
-        if reach > REACH_LIMIT:
-            failures.append("clock sink %s lies %.0f um from clk_core, over %.0f" % (farthest, reach, REACH_LIMIT))
+        limit = plan["reach"]["limit_um"]
+        if reach > limit:
+            failures.append("clock sink %s lies %.0f um from clk_core, over %.0f" % (farthest, reach, limit))
+
+        # Registers outside the field, against the cell reach at which the
+        # rows end. Legalization can put a register into the channel rows
+        # beyond it, so this is a figure, and every sink is held to the clock
+        # reach limit above.
+        outside = [(abs(x - clock_x) + abs(y - clock_y), name) for name, x, y in registers
+                   if not (read_registers == "channel" and READ_REGISTER.search(name))]
+        if outside:
+            cell_reach, farthest = max(outside)
+            figures["register_reach_um"] = round(cell_reach, 1)
+            figures["register_reach_cell"] = farthest
+            figures["registers_beyond_cell_reach"] = sum(1 for reach, _ in outside
+                                                         if reach > plan["reach"]["cell_reach_um"])
+
+    # READ REGISTERS
+    # With READ_REGISTERS=channel each pair's read registers must stand in the
+    # read channel that the pair's read pins face, between its own macros'
+    # west and east edges. Otherwise they stand with the drain, and those
+    # that legalization left in the field are counted.
+    field_east = plan["macro_field"]["east"]
+    halo = plan["macro"]["halo"]
+    macro_height = plan["macro"]["height"]
+    macro_width = plan["macro"]["width"]
+    boxes = {}
+    for macro in plan["macros"]:
+        faces_north = macro["orientation"] in ("R0", "MY")
+        edge = macro["y"] + macro_height if faces_north else macro["y"]
+        channel = min(plan["channels"], key=lambda channel: abs((channel["y"] if faces_north
+                                                                 else channel["y"] + channel["height"]) - edge))
+        box = (macro["x"] - halo, channel["y"], macro["x"] + macro_width + halo, channel["y"] + channel["height"])
+        if macro["pair"] in boxes:
+            other = boxes[macro["pair"]]
+            if other[1] != box[1]:
+                failures.append("the two halves of pair %d read into different channels" % macro["pair"])
+            box = (min(box[0], other[0]), box[1], max(box[2], other[2]), box[3])
+        boxes[macro["pair"]] = box
+    read_count = 0
+    misplaced = []
+    for name, x, y in registers:
+        read = READ_REGISTER.search(name)
+        if not read:
+            continue
+        read_count += 1
+        if read_registers == "channel":
+            box = boxes.get(int(read.group(1)))
+            if box is None or not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+                misplaced.append(name)
+        elif x < field_east + halo:
+            misplaced.append(name)
+    if read_count == 0:
+        failures.append("no read registers u_pool.read_q found")
+    if read_registers == "channel":
+        figures["read_registers"] = "%d, %d outside the read channel of their pair" % (read_count, len(misplaced))
+        if misplaced:
+            failures.append("%d read registers stand outside the read channel of their pair, such as %s"
+                            % (len(misplaced), misplaced[0]))
+    else:
+        figures["read_registers"] = "%d, %d west of the field's east edge" % (read_count, len(misplaced))
 
     # SCAN CHAINS
     net_sinks = defaultdict(list)

@@ -184,14 +184,25 @@ def read_units(path):
     return units
 
 
+def block_prefix(names):
+    # salida_agg64 holds the block as u_agg, so its instance names carry that
+    # prefix ahead of the units.
+    for name in names:
+        match = re.match(r"^(.*)u_clocks\.u_gate_fab\.u_cell$", name)
+        if match:
+            return match.group(1)
+    return ""
+
+
 def assign_units(cells, nets, given):
     assigned = {}
+    prefix = block_prefix(cells)
     for name in cells:
         if name in given:
             label = given[name]
             assigned[name] = unit_of(label + ".") or unit_of(label) or label
         else:
-            assigned[name] = unit_of(name)
+            assigned[name] = unit_of(name[len(prefix):] if name.startswith(prefix) else name)
 
     # Combinational cells and buffers have no unit in their names. Each takes
     # the unit that most of its neighbours on narrow nets have, spreading
