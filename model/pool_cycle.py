@@ -140,6 +140,7 @@ def simulate(scenario, keep_words=False):
     channels = scenario["channels"]
     groups = channels // 8
     lane_chans = channels // 2
+    lane_blocks = scenario.get("lane_blocks", LANE_BLOCKS)
     weights = list(scenario["weights"])
     gap = scenario.get("gap", 0)
     new_drain = scenario["drain"] == "new"
@@ -171,7 +172,7 @@ def simulate(scenario, keep_words=False):
 
     def cleared():
         return {
-            "free": [LANE_BLOCKS, LANE_BLOCKS],
+            "free": [lane_blocks, lane_blocks],
             "open": [[False] * lane_chans for _ in range(2)],
             "bits": [[0] * lane_chans for _ in range(2)],
             "queues": [[deque() for _ in range(lane_chans)] for _ in range(2)],
@@ -267,8 +268,8 @@ def simulate(scenario, keep_words=False):
                 free[lane] -= 1
                 opened[chan] = True
                 bits[chan] = length
-                if LANE_BLOCKS - free[lane] > peak[lane]:
-                    peak[lane] = LANE_BLOCKS - free[lane]
+                if lane_blocks - free[lane] > peak[lane]:
+                    peak[lane] = lane_blocks - free[lane]
                     peak_cycle[lane] = t
             else:
                 drops[lane] += 1
@@ -639,33 +640,35 @@ def legal(scenario):
 
 # SEARCH
 def run_chunk(task):
-    channels, family, chunk, chunks = task
+    channels, lane_blocks, family, chunk, chunks = task
     rows = []
     for index, (params, scenario) in enumerate(plan(channels)[family][2]()):
         if index % chunks == chunk:
+            scenario["lane_blocks"] = lane_blocks
             result = simulate(scenario)
             rows.append({
-                "channels": channels, "family": family, "index": index, "params": params,
+                "channels": channels, "lane_blocks": lane_blocks, "family": family, "index": index, "params": params,
                 "peak": result["peak"], "drops": result["drops"], "first_drop": result["first_drop"],
                 "legal": legal(scenario),
             })
     return rows
 
 
-def scenario_at(channels, family, index):
+def scenario_at(channels, lane_blocks, family, index):
     for position, (params, scenario) in enumerate(plan(channels)[family][2]()):
         if position == index:
+            scenario["lane_blocks"] = lane_blocks
             return params, scenario
     raise IndexError(index)
 
 
-def search(channel_list, processes):
+def search(channel_list, lane_blocks, processes):
     tasks = []
     for channels in channel_list:
         for family, (_, _, factory) in enumerate(plan(channels)):
             count = sum(1 for _ in factory())
             chunks = max(1, count // 150)
-            tasks += [(count // chunks, (channels, family, chunk, chunks)) for chunk in range(chunks)]
+            tasks += [(count // chunks, (channels, lane_blocks, family, chunk, chunks)) for chunk in range(chunks)]
     tasks.sort(key=lambda entry: -entry[0])
 
     rows = []
@@ -686,7 +689,8 @@ def summarize(rows, channel_list):
             mine = [row for row in rows if row["channels"] == channels and row["family"] == family]
             drops = [sum(row["drops"]) for row in mine]
             table.append({
-                "channels": channels, "family": name, "rules": rules_name(rules), "runs": len(mine),
+                "channels": channels, "lane_blocks": mine[0]["lane_blocks"], "family": name,
+                "rules": rules_name(rules), "runs": len(mine),
                 "peak_even": max(row["peak"][0] for row in mine), "peak_odd": max(row["peak"][1] for row in mine),
                 "worst_drops": max(drops), "runs_dropping": sum(1 for value in drops if value),
             })
@@ -717,9 +721,10 @@ def bench_uneven():
     return base(64, OLD_RULES, horizon=4000, traffic=traffic, stalls=[(1000, 378)])
 
 
-def sweep(generator):
+def sweep(generator, lane_blocks=LANE_BLOCKS):
     rows = []
     for params, scenario in generator:
+        scenario["lane_blocks"] = lane_blocks
         result = simulate(scenario)
         rows.append((sum(result["drops"]), result["peak"], params))
     return rows
@@ -782,6 +787,20 @@ def validate():
             else:
                 ok &= max(row[0] for row in rows) == 0
 
+    # (c) 64 channels with 96 blocks a lane
+    for rules in (OLD_RULES, NEW_RULES):
+        scenario = bench_uneven()
+        scenario.update(drain=rules[0], enable=rules[1], lane_blocks=96)
+        result = simulate(scenario)
+        lines.append("(c) bench run uneven, 64 channels, 96 blocks a lane, %s rules: %d dropped, peak %s" % (
+            rules[1], sum(result["drops"]), result["peak"]))
+        ok &= sum(result["drops"]) == 0
+    rows = sweep(single_group_family(64, NEW_RULES, [0] * 64, 0, 1, alone=[0], rotations=(1,)), 96)
+    lines.append("(c) lockstep, reopen, group 0 alone, 2 us stall, 64 channels, 96 blocks a lane: "
+                 "%d of %d stall starts drop, peak %d" % (
+                     sum(1 for row in rows if row[0]), len(rows), max(max(row[1]) for row in rows)))
+    ok &= max(row[0] for row in rows) == 0
+
     for line in lines:
         print("validate: " + line)
     print("validate: " + ("pass" if ok else "FAIL"))
@@ -800,19 +819,25 @@ def weight_registers(weights):
     return registers
 
 
-def make_case(row, command):
+def make_case(row, name, command):
     channels = row["channels"]
-    params, scenario = scenario_at(channels, row["family"], row["index"])
+    lane_blocks = row["lane_blocks"]
+    params, scenario = scenario_at(channels, lane_blocks, row["family"], row["index"])
     result = simulate(scenario, keep_words=True)
     words = [[0, 0] for _ in range(result["sent"][-1][0] + 1)]
     for word, group, mask in result["sent"]:
         words[word] = [group, mask]
     prefill = params.get("prefill", 0)
     ramp = params.get("ramp", 0)
-    return {
-        "name": "pool_worst",
+    case = {
+        "name": name,
         "generator": command,
         "channels": channels,
+    }
+    # The field is left out at the default so that the 56-channel case stays as released.
+    if lane_blocks != LANE_BLOCKS:
+        case["lane_blocks"] = lane_blocks
+    case.update({
         "family": plan(channels)[row["family"]][0],
         "parameters": params,
         "drain": "the lanes alternate when both hold a block, with weighted round robin within each lane",
@@ -837,7 +862,8 @@ def make_case(row, command):
             "blocks_sent": result["blocks_sent"],
         },
         "words": words,
-    }
+    })
+    return case
 
 
 def write_case(path, case):
@@ -859,14 +885,28 @@ def replay(path):
         case = json.load(handle)
     words = [(group, mask) if mask else None for group, mask in case["words"]]
     controls = [(0, "enable", 1)] + [tuple(entry) for entry in case["controls"]]
+    lane_blocks = case.get("lane_blocks", LANE_BLOCKS)
     scenario = base(case["channels"], NEW_RULES, weights=case["weights"], horizon=case["cycles"],
                     traffic=[{"kind": "list", "list": words, "words": len(words)}], controls=controls,
-                    stalls=[(entry["from_cycle"], entry["cycles"]) for entry in case["tready_low"]])
+                    stalls=[(entry["from_cycle"], entry["cycles"]) for entry in case["tready_low"]],
+                    lane_blocks=lane_blocks)
     result = simulate(scenario)
-    expected = [case["expected"]["peak_blocks"]["even"], case["expected"]["peak_blocks"]["odd"]]
-    ok = result["peak"] == expected and sum(result["drops"]) == case["expected"]["drops"]
-    print("replay: %s: peak %s, expected %s, %d dropped, expected %d: %s" % (
-        path, result["peak"], expected, sum(result["drops"]), case["expected"]["drops"], "pass" if ok else "FAIL"))
+    expected = case["expected"]
+    figures = [
+        ("peak", result["peak"], [expected["peak_blocks"]["even"], expected["peak_blocks"]["odd"]]),
+        ("peak cycle", result["peak_cycle"], [expected["peak_cycle"]["even"], expected["peak_cycle"]["odd"]]),
+        ("dropped", sum(result["drops"]), expected["drops"]),
+        ("samples", result["samples"], expected["samples"]),
+        ("blocks sent", result["blocks_sent"], expected["blocks_sent"]),
+    ]
+    ok = True
+    for name, got, wanted in figures:
+        if got != wanted:
+            print("replay: %s: %s %s, expected %s" % (path, name, got, wanted))
+            ok = False
+    print("replay: %s: %d channels, %d blocks a lane, peak %s, %d dropped, %d samples, %d blocks sent: %s" % (
+        path, case["channels"], lane_blocks, result["peak"], sum(result["drops"]), result["samples"],
+        result["blocks_sent"], "pass" if ok else "FAIL"))
     return ok
 
 
@@ -876,15 +916,18 @@ def main():
     parser.add_argument("--validate", action="store_true", help="check the model against the known cases")
     parser.add_argument("--search", action="store_true", help="search the worst case")
     parser.add_argument("--channels", type=int, nargs="+", default=[48, 56, 64])
+    parser.add_argument("--lane-blocks", type=int, default=LANE_BLOCKS, help="blocks in each lane's free list")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--bound", type=int, default=56, help="largest channel count that must not drop")
     parser.add_argument("--out", help="folder for the result of every run")
-    parser.add_argument("--case", help="write the worst legal pattern at 56 channels to this file")
-    parser.add_argument("--replay", help="run a pattern file and compare with its expected figures")
+    parser.add_argument("--case", help="write the worst legal pattern at the bound to this file")
+    parser.add_argument("--replay", nargs="+", help="run pattern files and compare with their expected figures")
     arguments = parser.parse_args()
     if not (arguments.validate or arguments.search or arguments.replay):
         parser.print_help()
         return 2
+    if arguments.case and not (arguments.search and arguments.bound in arguments.channels):
+        parser.error("--case needs --search with the bound among the channel counts")
 
     status = 0
     if arguments.validate:
@@ -895,11 +938,12 @@ def main():
 
     if arguments.search:
         started = time.time()
-        rows = search(arguments.channels, arguments.processes)
+        rows = search(arguments.channels, arguments.lane_blocks, arguments.processes)
         elapsed = time.time() - started
         table = summarize(rows, arguments.channels)
         print_table(table)
-        print("search: %d runs in %.0f s with %d processes" % (len(rows), elapsed, arguments.processes))
+        print("search: %d runs in %.0f s with %d processes, %d blocks a lane" % (
+            len(rows), elapsed, arguments.processes, arguments.lane_blocks))
         for channels in arguments.channels:
             worst = worst_legal(rows, channels)
             print("search: worst legal pattern at %d channels: %s %s, peak %s, %d dropped" % (
@@ -915,17 +959,24 @@ def main():
                     handle.write(json.dumps(row) + "\n")
             with open(os.path.join(arguments.out, "table.json"), "w") as handle:
                 json.dump(table, handle, indent=1)
-        if arguments.case and 56 in arguments.channels:
-            command = "python3 model/pool_cycle.py --search --channels %s --processes %d --case %s" % (
-                " ".join(str(channels) for channels in arguments.channels), arguments.processes, arguments.case)
-            case = make_case(worst_legal(rows, 56), command)
+        if arguments.case:
+            command = "python3 model/pool_cycle.py --search --channels %s" % " ".join(
+                str(channels) for channels in arguments.channels)
+            if arguments.lane_blocks != LANE_BLOCKS:
+                command += " --lane-blocks %d" % arguments.lane_blocks
+            if arguments.bound != 56:
+                command += " --bound %d" % arguments.bound
+            command += " --processes %d --case %s" % (arguments.processes, arguments.case)
+            name = os.path.splitext(os.path.basename(arguments.case))[0]
+            case = make_case(worst_legal(rows, arguments.bound), name, command)
             write_case(arguments.case, case)
             print("case: %s: %s %s, TREADY low %s, peak %s" % (
                 arguments.case, case["family"], json.dumps(case["parameters"]), case["tready_low"],
                 case["expected"]["peak_blocks"]))
 
-    if arguments.replay and not replay(arguments.replay):
-        status = 1
+    for path in arguments.replay or []:
+        if not replay(path):
+            status = 1
     return status
 
 

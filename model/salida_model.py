@@ -384,9 +384,9 @@ class ChannelRecord:
         self.seq = 0
 
 
-def cross_check(path):
+def cross_check(path, channel_count=CHANNELS):
     """Check every block of a bench log (+dump) against this model's own encoding."""
-    channels = [ChannelRecord() for _ in range(CHANNELS)]
+    channels = [ChannelRecord() for _ in range(channel_count)]
     drops_allowed = False
     beats = []
     blocks = 0
@@ -399,8 +399,8 @@ def cross_check(path):
     def check(cycle, beats):
         nonlocal blocks, dropped
         header = unpack_header(beats[0])
-        if header["chan"] >= CHANNELS:
-            fail(cycle, "header names channel %d of %d" % (header["chan"], CHANNELS))
+        if header["chan"] >= channel_count:
+            fail(cycle, "header names channel %d of %d" % (header["chan"], channel_count))
             return
         record = channels[header["chan"]]
         if header["marker"] != MARKER or header["reserved"]:
@@ -444,7 +444,7 @@ def cross_check(path):
             if kind == "WORD":
                 group, valid, status = int(fields[3]), int(fields[4], 16), fields[5]
                 # A group beyond the last is dropped and counted, not coded.
-                if group >= CHANNELS // 8:
+                if group >= channel_count // 8:
                     continue
                 for lane_index in range(8):
                     if valid >> lane_index & 1 and status in "co":
@@ -462,7 +462,7 @@ def cross_check(path):
                 beats = []
             elif kind == "RESET":
                 beats = []
-                channels = [ChannelRecord() for _ in range(CHANNELS)]
+                channels = [ChannelRecord() for _ in range(channel_count)]
             elif kind == "DROPS":
                 drops_allowed = bool(int(fields[3]))
             elif kind == "END":
@@ -482,11 +482,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--streams", type=int, default=300)
     parser.add_argument("--check", metavar="LOG", help="check the blocks of a bench log written with +dump")
+    parser.add_argument("--channels", type=int, choices=(56, 64), default=CHANNELS,
+                        help="channels of the level that wrote the log")
     arguments = parser.parse_args()
     if arguments.self_test:
         return 0 if self_test(arguments.seed, arguments.streams) else 1
     if arguments.check:
-        return 0 if cross_check(arguments.check) else 1
+        return 0 if cross_check(arguments.check, arguments.channels) else 1
     parser.print_help()
     return 2
 
