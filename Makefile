@@ -114,7 +114,8 @@ place: detail_place
 # CLOCK TREE AND REPAIR
 CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_ROUTED_TARGET CTS_FIRST_PASS \
             CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
-            CTS_WEAK_LEAF_SLEW
+            CTS_WEAK_LEAF_SLEW CTS_DRAIN_HEIGHT CTS_DRAIN_POINTS CTS_DRAIN_MARGIN CTS_DRAIN_LEAVES_PER_TAP \
+            CTS_ROOT_SETTLE CTS_FIELD_TAPS_PER_DRIVER CTS_BALANCE_FIELD_DRIVERS CTS_RECORD_HOP_DRIVERS
 ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CTS_SINK_REACH \
             CTS_LEAF_SINKS_MAX
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
@@ -213,8 +214,19 @@ picture: final
 	  $(PYTHON) flow/picture.py --gds $(FINAL).gds --layers $(KLAYOUT_LAYERS) --out $(PICTURE_DIR)/layout.png
 
 # CLOCK MEASUREMENT
+# The estimate targets run the same report on a layout that is not yet
+# extracted, with its wires as the router estimates them: the tree stage's
+# last layout on the placement estimate, which judges the tree before
+# detailed routing, and the global routes.
+.PHONY: clock-estimate clock-estimate-route
 clock-report: final
 	scripts/clock_report.sh $(BUILD)
+
+clock-estimate: cts
+	CLOCK_STAGE=6_shift CLOCK_ESTIMATE=placement PNR_RUN="$(PNR_RUN)" scripts/clock_report.sh $(BUILD)
+
+clock-estimate-route: global_route
+	CLOCK_STAGE=7_global_route CLOCK_ESTIMATE=global_routing PNR_RUN="$(PNR_RUN)" scripts/clock_report.sh $(BUILD)
 
 # CHECKS
 # The floorplan check reads the legalized placement. Global placement can

@@ -1,6 +1,16 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# LEVEL SETTINGS
+# A level's settings file can change these. Without them the tree is that
+# of salida_agg.
+proc tree_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 proc clock_master {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
@@ -175,10 +185,22 @@ proc channel_centre {name} {
 }
 
 # FLOORPLAN POINTS
+# The field's branches stand in its column gaps, each point half the gap
+# east of the column's east edge in whole um. The points of the first gap
+# take the plain names, those of a further gap its number.
 lassign $fp_macro_field field_west field_east
-lassign [lindex $fp_macros 0] - - low_x - -
-set gap_x [expr {$low_x + [[clock_master $fp_macro_master] getWidth] / double([$block getDbUnitsPerMicron]) \
-  + 40.0}]
+set macro_width [expr {[[clock_master $fp_macro_master] getWidth] / double([$block getDbUnitsPerMicron])}]
+set columns [lsort -real -unique [lmap macro $fp_macros {lindex $macro 2}]]
+set gaps {}
+foreach column_x [lrange $columns 0 end-1] next_x [lrange $columns 1 end] {
+  lappend gaps [expr {$column_x + $macro_width + floor(($next_x - $column_x - $macro_width) / 2)}]
+}
+if {[llength $gaps] == 0} {
+  error "clock tree: the macro field has no column gap"
+}
+proc gap_suffix {index} {
+  return [expr {$index == 0 ? "" : "_$index"}]
+}
 set corridor_x [expr {($fp_keepout_x + $fp_keepout_width + $field_west) / 2}]
 set read_south_y [channel_centre "read 0-1"]
 set write_y [channel_centre "write 1-2"]
@@ -200,23 +222,155 @@ set west_middle_x [expr {($west_left + $west_right) / 2}]
 set west_middle_y [expr {($west_low + $west_high) / 2}]
 
 # The junction stands on the south read channel, where the branches to the
-# drain, the macro field and the west region part. Each hop is at most about
-# 0.9 mm of wire.
+# drain, the macro field and the west region part, 185 um east of the pin or
+# further east, so that the drain point is at most two hops beyond it. Each
+# hop drives at most hop_length of wire, the 1.3 mm clkbuf_16 hop of the
+# 2W rule that the clock budget takes (within the 0.5 ns transition limit).
+set hop_length 1300.0
+set drain_x [expr {$field_east + 150.0}]
+set drain_y [expr {$write_y - 186.0}]
+
+# With CTS_DRAIN_HEIGHT=reach the drain point stands at the mean height of
+# the rows east of the field that lie within the cell reach, where the
+# drain, its FIFO and the block manager are placed when the reach cuts the
+# east region short. CTS_DRAIN_POINTS cuts those rows by height into parts
+# of equal area, and each part gets a point at its own mean height.
+set drain_points [tree_setting CTS_DRAIN_POINTS 1]
+set drain_heights [list $drain_y]
+if {[tree_setting CTS_DRAIN_HEIGHT write] eq "reach"} {
+  set east_left [expr {$field_east + $fp_macro_halo}]
+  set east_right [expr {$fp_core_x + $fp_core_width}]
+  set tops {}
+  for {set x $east_left} {$x < $east_right} {set x [expr {$x + 1.0}]} {
+    set top [expr {min($core_top, $pin_x + $fp_cell_reach - $x)}]
+    if {$top > $fp_core_y} {
+      lappend tops $top
+    }
+  }
+  if {[llength $tops] == 0} {
+    error "clock tree: no row east of the field lies within the cell reach"
+  }
+  # Area and first moment of the rows between two heights
+  proc east_rows {tops low high} {
+    set area 0.0
+    set moment 0.0
+    foreach top $tops {
+      set upper [expr {min($top, $high)}]
+      if {$upper > $low} {
+        set area [expr {$area + $upper - $low}]
+        set moment [expr {$moment + ($upper * $upper - $low * $low) / 2}]
+      }
+    }
+    return [list $area $moment]
+  }
+  lassign [east_rows $tops $fp_core_y $core_top] total moment
+  set drain_y [expr {$moment / $total}]
+  set drain_heights {}
+  set low $fp_core_y
+  for {set part 1} {$part <= $drain_points} {incr part} {
+    set high $core_top
+    if {$part < $drain_points} {
+      set bottom $low
+      for {set step 0} {$step < 40} {incr step} {
+        set middle [expr {($bottom + $high) / 2}]
+        if {[lindex [east_rows $tops $fp_core_y $middle] 0] < $total * $part / $drain_points} {
+          set bottom $middle
+        } else {
+          set high $middle
+        }
+      }
+    }
+    lassign [east_rows $tops $low $high] area moment
+    lappend drain_heights [expr {$moment / $area}]
+    set low $high
+  }
+} elseif {$drain_points != 1} {
+  error "clock tree: CTS_DRAIN_POINTS needs CTS_DRAIN_HEIGHT=reach"
+}
+
+# With CTS_DRAIN_MARGIN=1 the drain takes a branch of its own from a second
+# root at the pin, along the south margin under the field's first row, with
+# its hops at a third and two thirds of the way. With the drain points south
+# of the south read channel, the way through the junction ran 400 um longer
+# and put the latest drain register 0.13 ns later.
+set drain_margin [tree_setting CTS_DRAIN_MARGIN 0]
+if {$drain_margin} {
+  set junction_x [expr {$pin_x + 185.0}]
+} else {
+  set junction_x [expr {max($pin_x + 185.0, $drain_x + abs($drain_y - $read_south_y) - 2 * $hop_length)}]
+}
 array set point [list \
   root         [list $pin_x [expr {$fp_core_y + 10.0}]] \
-  junction     [list [expr {$pin_x + 185.0}] $read_south_y] \
-  east         [list [expr {$pin_x + 185.0 + ($field_east + 150.0 - $pin_x - 185.0 + $write_y - 186.0 - $read_south_y) / 2.0}] $read_south_y] \
-  drain        [list [expr {$field_east + 150.0}] [expr {$write_y - 186.0}]] \
-  field_hop    [list $gap_x [expr {($read_south_y + $write_y) / 2 + 10.0}]] \
-  field_south  [list $gap_x $read_south_y] \
-  field_middle [list $gap_x $write_y] \
-  field_north  [list $gap_x $read_north_y] \
+  junction     [list $junction_x $read_south_y] \
+  east         [list [expr {$junction_x + ($drain_x - $junction_x + abs($drain_y - $read_south_y)) / 2.0}] \
+                  $read_south_y] \
   west_hop     [list $corridor_x $west_middle_y] \
   west_0       [list $west_left $west_low] \
   west_1       [list $west_right $west_low] \
   west_2       [list $west_left $west_high] \
   west_3       [list $west_right $west_high] \
 ]
+
+if {$drain_points == 1} {
+  set point(drain) [list $drain_x $drain_y]
+} else {
+  for {set part 0} {$part < $drain_points} {incr part} {
+    set point(drain_$part) [list $drain_x [lindex $drain_heights $part]]
+  }
+}
+
+# DRAIN ALONG THE SOUTH MARGIN
+if {$drain_margin} {
+  lassign [lindex $fp_channels 0] - margin_bottom margin_height
+  set margin_y [expr {$margin_bottom + $margin_height / 2}]
+  set root_y [expr {$fp_core_y + 10.0}]
+  set drain_trunk [expr {$drain_x - $pin_x + abs($drain_y - $margin_y) + abs($margin_y - $root_y)}]
+  set point(margin_hop) [list [expr {$pin_x + $drain_trunk / 3}] $margin_y]
+  set point(margin_drain) [list [expr {min($drain_x, $pin_x + 2 * $drain_trunk / 3)}] $margin_y]
+
+  # The east point then serves only the rows of the far gaps, so it stands
+  # where the junction's segment to it and its own to the last gap's north
+  # row are of equal length.
+  set point(east) [list [expr {($junction_x + [lindex $gaps end] + $read_north_y - $read_south_y) / 2}] \
+    $read_south_y]
+}
+
+proc manhattan {from to} {
+  lassign $::point($from) from_x from_y
+  lassign $::point($to) to_x to_y
+  return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+
+# A gap's row hops stand at its field hop point, which the junction feeds,
+# or at the east point, whichever leaves the shorter longest segment from
+# the junction to the gap's row points. A gap far east of the junction is
+# then fed through the east hop.
+set row_names {field_south field_middle field_north}
+for {set index 0} {$index < [llength $gaps]} {incr index} {
+  set gap_x [lindex $gaps $index]
+  set suffix [gap_suffix $index]
+  array set point [list \
+    field_south$suffix  [list $gap_x $read_south_y] \
+    field_middle$suffix [list $gap_x $write_y] \
+    field_north$suffix  [list $gap_x $read_north_y] \
+  ]
+  set point(field_hop$suffix) [list $gap_x [expr {($read_south_y + $write_y) / 2 + 10.0}]]
+  set longest {}
+  foreach feed [list field_hop$suffix east] {
+    set segment [manhattan junction $feed]
+    foreach row $row_names {
+      set segment [expr {max($segment, [manhattan $feed $row$suffix])}]
+    }
+    lappend longest $segment
+  }
+  set row_feed($index) field_hop$suffix
+  if {[lindex $longest 1] < [lindex $longest 0]} {
+    set row_feed($index) east
+    unset point(field_hop$suffix)
+    puts [format "clock tree: the rows of gap %d hang on the east hop, %.0f um longest segment against %.0f um" \
+      $index {*}$longest]
+  }
+}
 foreach name [lsort [array names point]] {
   puts [format "clock tree point %-12s %8.1f %8.1f" $name {*}$point($name)]
 }
@@ -232,7 +386,11 @@ set divided_leaf_sinks 12
 set leaves_per_tap 8
 set drain_drivers 12
 set taps_per_driver 6
+set drain_taps_per_driver 6
+set drivers_per_drain_hop 6
 set record_drivers 12
+set record_taps_per_driver 12
+set drivers_per_record_hop [tree_setting CTS_RECORD_HOP_DRIVERS 12]
 set tap_span 600.0
 set leaf_master sky130_fd_sc_hd__clkbuf_8
 set tap_master sky130_fd_sc_hd__clkbuf_16
@@ -243,9 +401,15 @@ set ::clock_cells {}
 set clock_net [$block findNet clk_core]
 set sinks {}
 set record_gates {}
-set fab_gate [$block findInst u_clocks.u_gate_fab.u_cell]
-set smp_gate [$block findInst u_clocks.u_gate_smp.u_cell]
-set scan_mux [$block findInst u_clocks.u_mux_ts.u_cell]
+set prefix [block_prefix]
+set fab_gate [$block findInst ${prefix}u_clocks.u_gate_fab.u_cell]
+set smp_gate [$block findInst ${prefix}u_clocks.u_gate_smp.u_cell]
+set scan_mux [$block findInst ${prefix}u_clocks.u_mux_ts.u_cell]
+foreach cell [list $fab_gate $smp_gate $scan_mux] {
+  if {$cell eq "NULL"} {
+    error "clock tree: no divider gate or scan clock mux under ${prefix}u_clocks"
+  }
+}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -327,7 +491,7 @@ foreach gate $record_gates {
   set gate_sinks_list [sinks_of $gate_net]
   set xs [lsort -real [lmap load $gate_sinks_list {lindex $load 1}]]
   set ys [lsort -real [lmap load $gate_sinks_list {lindex $load 2}]]
-  set gate_name [string map {. _ \\ "" [ "" ] ""} [$gate getName]]
+  set gate_name [string map {. _ \\ "" [ "" ] ""} [string range [$gate getName] [string length $prefix] end]]
   if {[lindex $xs end] - [lindex $xs 0] <= $record_span && [lindex $ys end] - [lindex $ys 0] <= $record_span} {
     set per_leaf [expr {int(ceil([llength $gate_sinks_list] / double($record_leaves)))}]
     lassign [gate_leaves $gate GCLK clock_leaf_record_${gate_name}_0 $gate_sinks_list $per_leaf] x y
@@ -385,8 +549,15 @@ foreach {cell output input name} [list $fab_gate GCLK CLK fab $smp_gate GCLK CLK
 }
 
 # TAPS
+# CTS_DRAIN_LEAVES_PER_TAP gives the drain's taps fewer leaves where its
+# sinks stand far from the pin, so that each tap is quicker.
+set plain_leaves_per_tap $leaves_per_tap
 foreach region [lsort [array names leaf_loads]] {
+  if {$region eq "drain"} {
+    set leaves_per_tap [tree_setting CTS_DRAIN_LEAVES_PER_TAP $plain_leaves_per_tap]
+  }
   lappend tap_loads($region) {*}[add_taps clock_tap_$region $leaf_loads($region)]
+  set leaves_per_tap $plain_leaves_per_tap
 }
 foreach region [lsort [array names tap_loads]] {
   puts "clock tree: region $region, [llength $tap_loads($region)] taps"
@@ -410,32 +581,77 @@ foreach region {west_0 west_1 west_2 west_3} {
     incr west_index
   }
 }
+# A field tap goes to the nearest column gap, and there to one of two
+# drivers, for the taps west and east of the gap. With
+# CTS_FIELD_TAPS_PER_DRIVER each side gets a driver for every so many of its
+# taps, all at the gap's point.
+set field_taps_per_driver [tree_setting CTS_FIELD_TAPS_PER_DRIVER 0]
+set extra_driver [expr {2 * [llength $gaps]}]
 foreach region {field_south field_middle field_north} {
-  set halves [list {} {}]
+  set parts [lrepeat [expr {2 * [llength $gaps]}] {}]
   foreach load $tap_loads($region) {
-    set half [expr {[lindex $load 1] >= $gap_x}]
-    lset halves $half [concat [lindex $halves $half] [list $load]]
+    set x [lindex $load 1]
+    set nearest 0
+    for {set index 1} {$index < [llength $gaps]} {incr index} {
+      if {abs($x - [lindex $gaps $index]) < abs($x - [lindex $gaps $nearest])} {
+        set nearest $index
+      }
+    }
+    set part [expr {2 * $nearest + ($x >= [lindex $gaps $nearest])}]
+    lset parts $part [concat [lindex $parts $part] [list $load]]
   }
-  foreach half {0 1} {
-    if {[llength [lindex $halves $half]] > 0} {
-      lappend driver_loads($region) [add_clock_buffer clock_region_${region}_$half $hop_master \
-        {*}$point($region) [lindex $halves $half]]
+  for {set part 0} {$part < [llength $parts]} {incr part} {
+    set name $region[gap_suffix [expr {$part / 2}]]
+    set taps [lindex $parts $part]
+    if {[llength $taps] == 0} {
+      continue
+    }
+    set count 1
+    if {$field_taps_per_driver > 0} {
+      set count [expr {int(ceil([llength $taps] / double($field_taps_per_driver)))}]
+    }
+    set driver $part
+    foreach group [split_groups $taps $count] {
+      lappend driver_loads($name) [add_clock_buffer clock_region_${region}_$driver $hop_master \
+        {*}$point($name) $group]
+      set driver $extra_driver
+      incr extra_driver
     }
   }
 }
-set record_groups [split_groups [concat $tap_loads(records_0) $tap_loads(records_1) $tap_loads(records_2) \
-  $tap_loads(records_3)] $record_drivers]
+set record_taps [concat $tap_loads(records_0) $tap_loads(records_1) $tap_loads(records_2) $tap_loads(records_3)]
+set record_drivers [expr {max($record_drivers, int(ceil([llength $record_taps] / double($record_taps_per_driver))))}]
+set record_groups [split_groups $record_taps $record_drivers]
 set index 0
 foreach group $record_groups {
   lappend driver_loads(records) [add_clock_buffer clock_region_records_$index $hop_master \
     {*}$point(west_hop) $group]
   incr index
 }
+# With several drain points a tap goes to the point nearest in height.
+if {$drain_points == 1} {
+  set drain_parts(drain) $tap_loads(drain)
+} else {
+  foreach load $tap_loads(drain) {
+    set nearest 0
+    for {set part 1} {$part < $drain_points} {incr part} {
+      if {abs([lindex $load 2] - [lindex $drain_heights $part])
+          < abs([lindex $load 2] - [lindex $drain_heights $nearest])} {
+        set nearest $part
+      }
+    }
+    lappend drain_parts(drain_$nearest) $load
+  }
+}
 set index 0
-foreach group [split_groups $tap_loads(drain) $drain_drivers] {
-  lappend driver_loads(drain) [add_clock_buffer clock_region_drain_$index $hop_master {*}$point(drain) \
-    $group]
-  incr index
+foreach name [lsort [array names drain_parts]] {
+  set count [expr {max(int(ceil($drain_drivers / double($drain_points))),
+    int(ceil([llength $drain_parts($name)] / double($drain_taps_per_driver))))}]
+  foreach group [split_groups $drain_parts($name) $count] {
+    lappend driver_loads($name) [add_clock_buffer clock_region_drain_$index $hop_master {*}$point($name) \
+      $group]
+    incr index
+  }
 }
 set driver_loads(registers) [list [add_clock_buffer clock_region_registers $hop_master \
   {*}$point(west_hop) [list $divider_load(fab)]]]
@@ -450,9 +666,15 @@ set driver_loads(ts) [list [add_clock_buffer clock_region_ts $hop_master \
 proc add_hop {name from loads} {
   return [add_clock_buffer $name $::hop_master {*}$::point($from) $loads]
 }
-set field_loads {}
-foreach region {field_south field_middle field_north} {
-  lappend field_loads [add_hop clock_hop_$region field_hop $driver_loads($region)]
+for {set index 0} {$index < [llength $gaps]} {incr index} {
+  set suffix [gap_suffix $index]
+  set field_loads($index) {}
+  foreach region $row_names {
+    if {[info exists driver_loads($region$suffix)]} {
+      lappend field_loads($index) [add_hop clock_hop_$region$suffix $row_feed($index) \
+        $driver_loads($region$suffix)]
+    }
+  }
 }
 # Two hops run side by side from the junction to the west hop, one for the
 # record drivers and one for the rest, since all 19 inputs on one segment
@@ -461,21 +683,54 @@ set west_loads [concat $driver_loads(registers) $driver_loads(ingest) $driver_lo
 foreach region {west_0 west_1 west_2 west_3} {
   lappend west_loads [add_hop clock_hop_$region west_hop $driver_loads($region)]
 }
-# The drain drivers take two hops side by side from the east point, each for
-# half of them, since one hop for all eight came to 0.44 ns of slew.
+# The drain drivers take hops side by side from the east point, or from the
+# margin's second point, each for at most drivers_per_drain_hop of them,
+# since one hop for all eight came to 0.44 ns of slew.
 set drain_hops {}
 set index 0
-foreach half [split_groups $driver_loads(drain) 2] {
-  lappend drain_hops [add_hop clock_hop_drain_$index east $half]
-  incr index
+set drain_feed [expr {$drain_margin ? "margin_drain" : "east"}]
+set least_hops [expr {$drain_points == 1 ? 2 : 1}]
+foreach name [lsort [array names drain_parts]] {
+  set drain_hop_count [expr {max($least_hops, int(ceil([llength $driver_loads($name)] / double($drivers_per_drain_hop))))}]
+  foreach part [split_groups $driver_loads($name) $drain_hop_count] {
+    lappend drain_hops [add_hop clock_hop_drain_$index $drain_feed $part]
+    incr index
+  }
 }
-set junction_loads [list \
-  [add_hop clock_hop_east junction $drain_hops] \
-  [add_hop clock_hop_field junction $field_loads] \
-  [add_hop clock_hop_west junction $west_loads] \
-  [add_hop clock_hop_records junction $driver_loads(records)]]
+set east_loads [expr {$drain_margin ? {} : $drain_hops}]
+for {set index 0} {$index < [llength $gaps]} {incr index} {
+  if {$row_feed($index) eq "east"} {
+    lappend east_loads {*}$field_loads($index)
+  }
+}
+set junction_loads {}
+if {[llength $east_loads] > 0} {
+  lappend junction_loads [add_hop clock_hop_east junction $east_loads]
+}
+for {set index 0} {$index < [llength $gaps]} {incr index} {
+  if {$row_feed($index) ne "east" && [llength $field_loads($index)] > 0} {
+    set suffix [gap_suffix $index]
+    lappend junction_loads [add_hop clock_hop_field$suffix junction $field_loads($index)]
+  }
+}
+lappend junction_loads [add_hop clock_hop_west junction $west_loads]
+set record_hop_count [expr {int(ceil([llength $driver_loads(records)] / double($drivers_per_record_hop)))}]
+if {$record_hop_count <= 1} {
+  lappend junction_loads [add_hop clock_hop_records junction $driver_loads(records)]
+} else {
+  set index 0
+  foreach part [split_groups $driver_loads(records) $record_hop_count] {
+    lappend junction_loads [add_hop clock_hop_records_$index junction $part]
+    incr index
+  }
+}
 set root_load [add_hop clock_root root $junction_loads]
 [lindex $root_load 0] connect $clock_net
+if {$drain_margin} {
+  set margin_load [add_hop clock_hop_margin margin_hop $drain_hops]
+  set root_load [add_hop clock_root_drain root [list $margin_load]]
+  [lindex $root_load 0] connect $clock_net
+}
 
 # CLK_TS FEED
 # The scan clock mux now stands among the clk_ts registers, so the clk_ts
@@ -492,6 +747,22 @@ set ts_load [add_clock_buffer clock_ts_hop_0 $leaf_master $ts_x [expr {$mux_y / 
 
 puts "clock tree: [llength $::clock_cells] cells added"
 
+
+# ROOTS
+# With CTS_ROOT_SETTLE=1 the roots go back to their point once the tree
+# cells are first legalized, and are legalized again on their own. Among
+# the 2,600 cells of the derivative's tree the first legalization pushed
+# both roots 40 to 110 um off the pin, which put 0.07 ns of pin wire before
+# every branch.
+proc settle_roots {} {
+  if {![tree_setting CTS_ROOT_SETTLE 0]} {
+    return 0
+  }
+  foreach name [lsearch -all -inline -glob $::clock_cells clock_root*] {
+    place_clock_cell [$::block findInst $name] {*}$::point(root)
+  }
+  return 1
+}
 
 # BALANCE
 # Once the cells are legal and the wires estimated, the cells of one level
@@ -541,7 +812,7 @@ proc latest_of {pins {through_mux 0}} {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $correction)}]
   }
   if {$through_mux} {
-    set mux u_clocks.u_mux_ts.u_cell
+    set mux [block_prefix]u_clocks.u_mux_ts.u_cell
     set latest [expr {$latest + [get_property [get_pins $mux/A1] arrival_max_rise] \
       - [get_property [get_pins $mux/A0] arrival_max_rise]}]
   }
@@ -632,8 +903,18 @@ proc write_leaf_estimates {path} {
   close $target
 }
 
+# With CTS_BALANCE_FIELD_DRIVERS=1 the drivers of the field's rows are sized
+# ahead of the taps. The field's read registers near the pin hang on leaves
+# of 12 to 24 registers, which no slower step keeps within the leaf bound,
+# so their delay can come only from above the taps.
 proc balance_tree {target tree_slew leaf_slew} {
-  foreach pattern {clock_tap_* clock_leaf_*} bound [list $tree_slew $leaf_slew] {
+  set patterns {clock_tap_* clock_leaf_*}
+  set bounds [list $tree_slew $leaf_slew]
+  if {[tree_setting CTS_BALANCE_FIELD_DRIVERS 0]} {
+    set patterns [linsert $patterns 0 clock_region_field_*]
+    set bounds [linsert $bounds 0 $tree_slew]
+  }
+  foreach pattern $patterns bound $bounds {
     balance_level [lsearch -all -inline -glob $::clock_cells $pattern] $target $bound
   }
 }

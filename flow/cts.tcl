@@ -14,7 +14,7 @@ global_connect
 # met3 and met4, which halves their resistance.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach name $::clock_cells {
-  if {[string match clock_hop_* $name] || [string match clock_root $name]} {
+  if {[string match clock_hop_* $name] || [string match clock_root* $name]} {
     assign_ndr -ndr clock_trunk -net ${name}_net
   }
 }
@@ -24,6 +24,9 @@ foreach name $::clock_cells {
 # after it has sized them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+if {[settle_roots]} {
+  detailed_placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set leaf_target $::env(CTS_LEAF_TARGET)

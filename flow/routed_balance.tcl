@@ -90,8 +90,9 @@ proc rb_window {pins} {
 }
 
 proc rb_ts_window {pins} {
-  set offset [expr {[get_property [get_pins u_clocks.u_mux_ts.u_cell/A1] arrival_max_rise]
-    - [get_property [get_pins u_clocks.u_mux_ts.u_cell/A0] arrival_max_rise]}]
+  set mux [block_prefix]u_clocks.u_mux_ts.u_cell
+  set offset [expr {[get_property [get_pins $mux/A1] arrival_max_rise]
+    - [get_property [get_pins $mux/A0] arrival_max_rise]}]
   return [lmap time [rb_window $pins] {expr {$time + $offset}}]
 }
 
@@ -222,7 +223,12 @@ proc rb_speed_up {inst late} {
 proc routed_balance {aim guard} {
   set ::rb_changed {}
   array unset ::rb_first
-  set sinks_all [rb_sinks_below [[ord::get_db_block] findInst clock_root]]
+  set sinks_all {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_root* [$inst getName]]} {
+      lappend sinks_all {*}[rb_sinks_below $inst]
+    }
+  }
   lassign [rb_window $sinks_all] first_early first_late
 
   # LATE END
@@ -261,7 +267,7 @@ proc routed_balance {aim guard} {
   # the slower A1 edge later than that difference says (0.037 ns on the
   # release build in the shift clock report), so this branch keeps
   # rb_ts_guard more before the late end.
-  set mux [[ord::get_db_block] findInst u_clocks.u_mux_ts.u_cell]
+  set mux [[ord::get_db_block] findInst [block_prefix]u_clocks.u_mux_ts.u_cell]
   set ts_driver [[ord::get_db_block] findInst clock_region_ts]
   if {$mux ne "NULL" && $ts_driver ne "NULL" && [rb_step $ts_driver] >= 0} {
     set ts_sinks [rb_sinks_below $mux]

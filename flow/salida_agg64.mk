@@ -28,3 +28,23 @@ export CELL_REACH         = 3400
 
 # PLACEMENT
 export SCAN_GROUP_CLOCK_PIN = u_agg.u_clocks.u_mux_ts.u_cell/X
+
+# CLOCK TREE
+# The drain stands in the south-east corner, cut short by the cell reach.
+# Its drivers stand at two points, at the mean heights of the south and
+# north halves of those rows, and take a branch of their own along the south
+# margin. Its taps take six leaves, not eight.
+export CTS_DRAIN_HEIGHT         = reach
+export CTS_DRAIN_POINTS         = 2
+export CTS_DRAIN_MARGIN         = 1
+export CTS_DRAIN_LEAVES_PER_TAP = 6
+export CTS_ROOT_SETTLE          = 1
+# The field's far east taps, read registers of pair 5 up to 4.1 mm from the
+# pin, get a driver for every two taps: four over 1,070 um came at 3.08 ns.
+export CTS_FIELD_TAPS_PER_DRIVER = 2
+# The field's read registers near the pin came 0.45 ns before the latest
+# sink, on leaves that no slower step keeps within the leaf bound, so the
+# balance sizes the field's drivers too.
+export CTS_BALANCE_FIELD_DRIVERS = 1
+# 176 record taps take 15 drivers, which one hop drove with 0.44 ns of slew.
+export CTS_RECORD_HOP_DRIVERS   = 8

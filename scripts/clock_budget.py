@@ -68,6 +68,9 @@ class Arc:
     def rise(self, slew, load):
         return self.tables["cell_rise"](slew, load), self.tables["rise_transition"](slew, load)
 
+    def fall(self, slew, load):
+        return self.tables["cell_fall"](slew, load), self.tables["fall_transition"](slew, load)
+
 
 def input_capacitance(liberty, cell, pin):
     text = cell_text(liberty, cell)
@@ -75,17 +78,18 @@ def input_capacitance(liberty, cell, pin):
     return float(match.group(1))
 
 
-def wire(length, width_factor):
-    resistance = WIRE_RESISTANCE * length / width_factor
-    capacitance = WIRE_CAPACITANCE * length
+def wire(length, width_factor, figures=None):
+    unit_resistance, unit_capacitance = figures or (WIRE_RESISTANCE, WIRE_CAPACITANCE)
+    resistance = unit_resistance * length / width_factor
+    capacitance = unit_capacitance * length
     return resistance, capacitance
 
 
-def stage(arc, slew, length, load_pins, width_factor):
+def stage(arc, slew, length, load_pins, width_factor, figures=None, edge="rise"):
     # The driver sees the whole wire and its loads as one capacitance; the
     # wire adds its Elmore delay and degrades the slew at the far end.
-    resistance, capacitance = wire(length, width_factor)
-    delay, out_slew = arc.rise(slew, capacitance + load_pins)
+    resistance, capacitance = wire(length, width_factor, figures)
+    delay, out_slew = getattr(arc, edge)(slew, capacitance + load_pins)
     elmore = resistance * (capacitance / 2 + load_pins)
     far_slew = math.sqrt(out_slew ** 2 + (2.2 * elmore) ** 2)
     return delay + elmore, far_slew
@@ -167,6 +171,190 @@ def path_budget(name, segments, driver_net, gated, cells, pin_delay, pin_slew):
     return trunk_length, hops, arrival
 
 
+# TRUNKS
+# Wire figures a um of each trunk rule. The present figures take the clock
+# layer of the placement estimate (met3) at half the resistance. The 2W
+# met3/met4 rule also halves the resistance, and its hops run both ways, on
+# met3 across and met4 up, so it takes the mean capacitance of the two
+# layers. Release 1.3's seven extracted trunk nets, which carry the rule,
+# came to 1.38 to 2.04e-4 pF/um, 1.79e-4 on average.
+MET4_CAPACITANCE = 1.48128e-4   # pF per um
+PRESENT_WIRE = (WIRE_RESISTANCE / TRUNK_WIDTH_FACTOR, WIRE_CAPACITANCE)
+RULE_WIRE = (WIRE_RESISTANCE / TRUNK_WIDTH_FACTOR, (WIRE_CAPACITANCE + MET4_CAPACITANCE) / 2)
+LATE_DERATE = 1.05              # late cell and net derate of the constraints
+SLEW_LIMIT = 0.5                # ns, clock transition limit of the constraints
+TARGET = 3.0                    # ns, latest clk_core sink on the estimate
+
+
+class Trunk:
+    """Repeaters of one kind over a wire rule. A hop is one clkbuf_16, or two
+    clkinv_16 that each drive half of it, so that the polarity holds."""
+
+    def __init__(self, name, arc, pin, figures, stages):
+        self.name, self.arc, self.pin, self.figures, self.stages = name, arc, pin, figures, stages
+
+    def hop(self, slew, length, end_load):
+        # Returns the delay and the slew at the far end of one hop, whose
+        # last stage drives end_load.
+        delay = 0.0
+        for index in range(self.stages):
+            load = end_load if index == self.stages - 1 else self.pin
+            edge = "fall" if self.stages == 2 and index == 0 else "rise"
+            step, slew = stage(self.arc, slew, length / self.stages, load, 1.0, self.figures, edge)
+            delay += step
+        return LATE_DERATE * delay, slew
+
+    def chained(self, length):
+        slew = 0.3
+        for _ in range(30):
+            delay, next_slew = self.hop(slew, length, self.pin)
+            if abs(next_slew - slew) < 1e-5:
+                break
+            slew = next_slew
+        return delay, slew
+
+
+def pin_arrival(port, root_pin):
+    # The timer counts a clock from its pin, and adds only the part of the
+    # port driver's delay that its load causes.
+    loaded, slew = stage(port, 0.01, 40.0, root_pin, 1.0)
+    unloaded, _ = port.rise(0.01, 0.0)
+    return LATE_DERATE * (loaded - unloaded), slew
+
+
+class Reach:
+    """A kind of sink: its distance from the pin, how far short of it the
+    region drivers stand, the driver and two levels below it, each an (arc,
+    wire um, load pF) from the driver input on, and how far the budget stood
+    above the placement estimate of release 1.3 for such sinks."""
+
+    def __init__(self, name, distance, below, levels, excess):
+        self.name, self.distance, self.below, self.levels = name, distance, below, levels
+        self.excess = excess
+
+
+def sink_arrival(trunk, start, reach, distance, hop_length, drivers, driver_pin):
+    # The trunk runs from the pin to the region drivers in as few equal hops
+    # as hop_length allows. The last hop ends at the inputs of the clkbuf_16
+    # drivers that stand side by side there.
+    arrival, slew = start
+    length = max(distance - reach.below, 1.0)
+    hops = max(1, math.ceil(length / hop_length - 1e-9))
+    worst_slew = 0.0
+    for index in range(hops):
+        end_load = drivers * driver_pin if index == hops - 1 else trunk.pin
+        delay, slew = trunk.hop(slew, length / hops, end_load)
+        arrival += delay
+        worst_slew = max(worst_slew, slew)
+    for arc, wire_length, load in reach.levels:
+        delay, slew = stage(arc, slew, wire_length, load, 1.0)
+        arrival += LATE_DERATE * delay
+    return arrival, hops * trunk.stages + len(reach.levels), worst_slew
+
+
+def reach_at(trunk, start, reach, hops, hop_length, drivers, driver_pin, target):
+    # The longest distance at which the latest sink is at the target over
+    # this many hops of at most hop_length, or None if none is.
+    low, high = reach.below + 1.0, reach.below + hops * hop_length
+    if sink_arrival(trunk, start, reach, low, hop_length, drivers, driver_pin)[0] > target:
+        return None
+    for _ in range(50):
+        middle = (low + high) / 2
+        arrival = sink_arrival(trunk, start, reach, middle, (middle - reach.below) / hops + 1e-6, drivers,
+                               driver_pin)[0]
+        if arrival <= target:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def compare_trunks(args, liberty, cells):
+    trunk, leaf, trunk_pin, leaf_pin, flop_pin, port = cells
+    inverter = Arc(liberty, "sky130_fd_sc_hd__clkinv_16", "Y", "A")
+    inverter_pin = input_capacitance(liberty, "sky130_fd_sc_hd__clkinv_16", "A")
+    trunks = [
+        Trunk("clkbuf_16 hops, present wire figures", trunk, trunk_pin, PRESENT_WIRE, 1),
+        Trunk("clkbuf_16 hops, 2W met3/met4 rule", trunk, trunk_pin, RULE_WIRE, 1),
+        Trunk("clkinv_16 pairs, 2W met3/met4 rule", inverter, inverter_pin, RULE_WIRE, 2),
+    ]
+
+    # The levels below the drivers are those of release 1.3's placement. Its
+    # drain drivers drove 2 or 3 taps over 340 to 1,185 um and stood about
+    # 270 um from their farthest register, its taps drove about 5 leaves over
+    # 190 um and its leaves 24 flip-flops over 100 um. Its field drivers
+    # drove 2 taps over about 1,150 um and stood up to 750 um from their
+    # farthest macro clock pin, and its field leaves drove 1 or 2 macro pins.
+    # On that placement the budget came 0.07 ns after the estimate's latest
+    # drain register (3.092 against 3.024 ns) and at least 0.13 ns after the
+    # field's macro pins, whose taps the balance had slowed (2.911 against
+    # 2.78 to 2.87 ns).
+    reaches = [
+        Reach("registers", args.registers, 300.0, [(trunk, 1000.0, 3 * trunk_pin), (trunk, 200.0, 5 * leaf_pin),
+                                                   (leaf, 100.0, 24 * flop_pin)], 0.07),
+        Reach("macro pins", args.macros, 750.0, [(trunk, 1150.0, 2 * trunk_pin), (trunk, 50.0, 2 * leaf_pin),
+                                                 (leaf, 90.0, 2 * MACRO_CLOCK_PIN)], 0.13),
+    ]
+    print("Trunks at the slow corner with chained slews and the %.2f late derate, counted from the clk_core pin."
+          % LATE_DERATE)
+    print("%d region drivers stand side by side at the end of the trunk, %.0f um short of the farthest register"
+          % (args.drivers, reaches[0].below))
+    print("and %.0f um short of the farthest macro clock pin. Each arrival gives the cells from the pin."
+          % reaches[1].below)
+    best = None
+    fastest = None
+    for candidate in trunks:
+        start = pin_arrival(port, candidate.pin)
+        print()
+        print(candidate.name)
+        header = "%8s %9s %8s %9s" % ("hop um", "hop ns", "slew ns", "ns a mm")
+        for reach in reaches:
+            header += " %20s" % ("%s %.1f mm" % (reach.name, reach.distance / 1000))
+        print(header)
+        for hop_length in args.hops:
+            delay, slew = candidate.chained(hop_length)
+            row = "%8.0f %9.3f %8.3f %9.3f" % (hop_length, delay, slew, 1000 * delay / hop_length)
+            results = [sink_arrival(candidate, start, reach, reach.distance, hop_length, args.drivers, trunk_pin)
+                       for reach in reaches]
+            for arrival, count, _ in results:
+                row += " %11.3f ns, %2d" % (arrival, count)
+            within = max([slew] + [worst for _, _, worst in results]) <= SLEW_LIMIT
+            fits = all(count == args.cells for _, count, _ in results)
+            notes = ([] if within else ["over the slew limit"]) + ([] if fits else ["not %d cells" % args.cells])
+            print(row + ("  " + ", ".join(notes) if notes else ""))
+            latest = max(arrival for arrival, _, _ in results)
+            if within and fits and (best is None or latest < best[0] - 1e-6):
+                best = (latest, candidate, hop_length)
+            if within and (fastest is None or latest < fastest[0] - 1e-6):
+                fastest = (latest, candidate, hop_length, max(count for _, count, _ in results))
+    print()
+    if best is None:
+        print("no trunk gives %d cells to every sink within the %.2f ns slew limit" % (args.cells, SLEW_LIMIT))
+        return 1
+    latest, chosen, chosen_hop = best
+    print("fastest within the %.2f ns slew limit: %s, hops of %.0f um, latest sink %.3f ns with %d cells"
+          % (SLEW_LIMIT, fastest[1].name, fastest[2], fastest[0], fastest[3]))
+    print("best with %d cells within the %.2f ns slew limit: %s, hops of %.0f um, latest sink %.3f ns"
+          % (args.cells, SLEW_LIMIT, chosen.name, chosen_hop, latest))
+
+    # REACH BUDGET
+    # The root and two hops, then the driver, a tap and a leaf: the distances
+    # at which the latest sink comes at the target, on the budget and on the
+    # estimate that release 1.3 gives it.
+    start = pin_arrival(port, chosen.pin)
+    hops = (args.cells - len(reaches[0].levels)) // chosen.stages
+    print()
+    print("reach at which the latest sink comes at %.1f ns over %d hops of at most %.0f um:"
+          % (TARGET, hops, chosen_hop))
+    print("  %-12s %10s %22s" % ("sinks", "budget", "estimate of release 1.3"))
+    for reach in reaches:
+        figures = []
+        for target in (TARGET, TARGET + reach.excess):
+            distance = reach_at(chosen, start, reach, hops, chosen_hop, args.drivers, trunk_pin, target)
+            figures.append("none" if distance is None else "%.0f um" % distance)
+        print("  %-12s %10s %22s" % (reach.name, figures[0], "%s (%.2f ns less)" % (figures[1], reach.excess)))
+    return 0
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
@@ -181,6 +369,13 @@ def main():
     parser.add_argument("--gated", action="append", default=[],
                         help="NAME of a path with a clock gate between its taps and its leaves (records, "
                              "divided and scan clocks)")
+    parser.add_argument("--trunks", action="store_true",
+                        help="compare the trunks over the reach of --registers and --macros")
+    parser.add_argument("--registers", type=float, default=3400.0, help="um from the pin to the farthest register")
+    parser.add_argument("--macros", type=float, default=4200.0, help="um from the pin to the farthest macro clock pin")
+    parser.add_argument("--hops", type=float, nargs="+", default=[700.0, 900.0, 1100.0, 1300.0, 1500.0])
+    parser.add_argument("--drivers", type=int, default=4, help="region drivers at the end of the trunk")
+    parser.add_argument("--cells", type=int, default=6, help="cells from the pin to every sink")
     args = parser.parse_args()
     with open(args.liberty) as source:
         liberty = source.read()
@@ -194,6 +389,10 @@ def main():
     macro_pin = MACRO_CLOCK_PIN
     gate_delay, _ = stage(gate, 0.3, 20.0, trunk_pin, 1.0)
     pin_delay, pin_slew = stage(Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A"), 0.3, 40.0, trunk_pin, 1.0)
+
+    if args.trunks:
+        port = Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A")
+        return compare_trunks(args, liberty, (trunk, leaf, trunk_pin, leaf_pin, flop_pin, port))
 
     # PATHS
     if args.path:

@@ -5,10 +5,33 @@ build=${1:?usage: clock_report.sh BUILD_DIR [LIMITS] [REPORT_DIR] [FINAL_DIR]}
 limits=${2:-scripts/clock_limits.tcl}
 levels=${CLOCK_LEVELS:-scripts/clock_levels.tcl}
 top=${DESIGN_NAME:-salida_agg}
+stage=${CLOCK_STAGE:-}
 final=${4:-$build/flow/final}
-reports=${3:-$build/flow/reports/clock}
+reports=${3:-$build/flow/reports/clock${stage:+_$stage}}
 mkdir -p "$reports"
-rm -f "$reports"/*
+rm -rf "${reports:?}"/*
+
+# ESTIMATE
+# With CLOCK_STAGE (6_cts, 7_global_route), the report reads that stage's
+# layout with its wires as the router estimates them (CLOCK_ESTIMATE,
+# placement or global_routing), written next to the report by the layout
+# tool that PNR_RUN names. The estimate is the same at both corners.
+if [ -n "$stage" ]; then
+  estimate=${CLOCK_ESTIMATE:-placement}
+  database=$build/flow/$stage.odb
+  final=$reports/estimate
+  if [ ! -f "$database" ] || [ -z "${PNR_RUN:-}" ]; then
+    echo "clock_report: no layout $database, or PNR_RUN names no layout tool" >&2
+    exit 2
+  fi
+  mkdir -p "$final"
+  if ! CLOCK_DB=$database CLOCK_ESTIMATE=$estimate CLOCK_SPEF=$final/$top.slow.spef \
+       CLOCK_NETLIST=$final/$top.v $PNR_RUN scripts/clock_estimate.tcl > "$reports/estimate.log" 2>&1; then
+    echo "clock_report: the $estimate estimate of $database failed, see $reports/estimate.log" >&2
+    exit 2
+  fi
+  ln -sf "$top.slow.spef" "$final/$top.fast.spef"
+fi
 
 for input in "$final/$top.v" "$final/$top.slow.spef" "$final/$top.fast.spef" \
              "$LIB_SLOW" "$LIB_FAST" "$SRAM_LIB" "$SDC_FUNC" "$SDC_SHIFT" "$limits" "$levels"; do
@@ -96,6 +119,23 @@ fi
       status=2
     fi
     grep -h "^sink " "$reports/$run.log" 2>/dev/null | awk '{printf "  %-5s %-4s %-8s %-8s %s  %s  leaf %s (%s)\n", $2, $3, $4, $6, $5, $7, $8, $9}'
+  done
+} >> "$table"
+
+# REGIONS
+{
+  echo
+  echo "Earliest and latest sinks by region"
+  echo "-----------------------------------"
+  echo
+  echo "::"
+  echo
+  for run in func.slow func.fast shift.slow shift.fast; do
+    if ! grep -q "^region " "$reports/$run.log" 2>/dev/null; then
+      echo "clock_report: $run names no region's sinks, see $reports/$run.log" >&2
+      status=2
+    fi
+    grep -h "^region " "$reports/$run.log" 2>/dev/null | awk '{printf "  %-5s %-4s %-14s %-8s %s  %s  leaf %s (%s)\n", $2, $3, $4, $6, $5, $7, $8, $9}'
   done
 } >> "$table"
 cat "$table"

@@ -56,6 +56,14 @@ if {[catch {
   fail_read "design" $message
 }
 
+# The block's instances carry the prefix under which the clk_fab gate
+# stands, u_agg. in salida_agg64 and none in salida_agg.
+set fab_gates [get_cells -quiet *u_clocks.u_gate_fab.u_cell]
+if {[llength $fab_gates] != 1} {
+  fail_read "design" "[llength $fab_gates] clk_fab gates u_clocks.u_gate_fab.u_cell, not one"
+}
+set prefix [string range [get_full_name $fab_gates] 0 end-[string length u_clocks.u_gate_fab.u_cell]]
+
 proc finish {} {
   global results failures
   close $results
@@ -83,132 +91,138 @@ proc tally {figure clock value limit_value} {
 # The walk follows clk_core through buffers, inverters, clock gates (entered
 # at CLK) and the scan clock mux (entered at A1) to every register and macro
 # clock pin. This is the path of every sink in shift, where the gates are open
-# and the mux selects clk_core. The walk depends on the netlist alone, so it
-# runs once a corner, in func. A run with CLOCK_LEVELS_ONLY=1 reads neither
-# parasitics nor constraints and stops after the walk.
+# and the mux selects clk_core. The walk depends on the netlist alone, so its
+# figures are tallied once a corner, in func; in shift it only gives each sink
+# its region. A run with CLOCK_LEVELS_ONLY=1 reads neither parasitics nor
+# constraints and stops after the walk.
 set levels_only [expr {[info exists ::env(CLOCK_LEVELS_ONLY)] && $::env(CLOCK_LEVELS_ONLY) eq "1"}]
-if {$mode eq "func" || $levels_only} {
-  set scan_mux u_clocks.u_mux_ts.u_cell
-  set root_port [get_ports -quiet clk_core]
-  set root_net [get_nets -quiet clk_core]
-  if {$root_port eq "" || $root_net eq ""} {
-    fail_read "levels" "no clk_core port and net"
+set walk_figures [expr {$mode eq "func" || $levels_only}]
+set sink_driver [dict create]
+set driver_region [dict create]
+set scan_mux ${prefix}u_clocks.u_mux_ts.u_cell
+set root_port [get_ports -quiet clk_core]
+set root_net [get_nets -quiet clk_core]
+if {$root_port eq "" || $root_net eq ""} {
+  fail_read "levels" "no clk_core port and net"
+}
+set tree_cells [dict create]
+set master_count [dict create]
+set master_kind [dict create]
+set master_area [dict create]
+set walked [dict create]
+set driver_depths [dict create]
+set pending [list [list $root_net 0 ""]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending end] net depth driver
+  set pending [lrange $pending 0 end-1]
+  if {$net ne $root_net && [get_ports -quiet -of_objects $net] ne ""} {
+    fail_read "levels" "the clock tree net [get_full_name $net] reaches a port"
   }
-  set tree_cells [dict create]
-  set master_count [dict create]
-  set master_kind [dict create]
-  set master_area [dict create]
-  set walked [dict create]
-  set driver_depths [dict create]
-  set pending [list [list $root_net 0 ""]]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending end] net depth driver
-    set pending [lrange $pending 0 end-1]
-    if {$net ne $root_net && [get_ports -quiet -of_objects $net] ne ""} {
-      fail_read "levels" "the clock tree net [get_full_name $net] reaches a port"
-    }
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      set master [get_property $cell ref_name]
-      set input [get_property $pin lib_pin_name]
-      set liberty [get_property $cell liberty_cell]
-      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
-      if {[string match "*dlclkp*" $master]} {
-        set kind gate
-        set entry CLK
-      } elseif {[get_property $pin is_register_clock]} {
-        dict set walked [get_full_name $pin] 1
-        dict incr driver_depths [list $driver $depth]
-        if {$driver eq "" && ![info exists first_without_driver]} {
-          set first_without_driver [get_full_name $pin]
-        }
-        continue
-      } elseif {$name eq $scan_mux} {
-        set kind mux
-        set entry A1
-      } elseif {$liberty ne "" && [get_property $liberty is_buffer]} {
-        set kind buffer
-        set entry $input
-      } elseif {$liberty ne "" && [get_property $liberty is_inverter]} {
-        set kind inverter
-        set entry $input
-      } elseif {$liberty ne "" && $outputs eq ""} {
-        # Antenna diodes on clock nets drive nothing.
-        continue
-      } else {
-        fail_read "levels" "the clock tree reaches $name ($master) at $input"
-      }
-      if {$input ne $entry} {
-        fail_read "levels" "the clock tree reaches $name ($master) at $input, not $entry"
-      }
-      if {[dict exists $tree_cells $name]} {
-        fail_read "levels" "the clock tree comes back to $name, a loop"
-      }
-      dict set tree_cells $name $kind
-      dict incr master_count $master
-      dict set master_kind $master $kind
-      dict set master_area $master [get_property $liberty area]
-      set below $driver
-      if {[string match "clock_region_*" $name]} {
-        set below $name
-      }
-      foreach output $outputs {
-        set next [get_nets -quiet -of_objects $output]
-        if {$next ne ""} {
-          lappend pending [list $next [expr {$depth + 1}] $below]
-        }
-      }
-    }
-  }
-
-  set missed {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]] &&
-        ![dict exists $walked [get_full_name $pin]]} {
-      lappend missed [get_full_name $pin]
-    }
-  }
-  if {[llength $missed] > 0} {
-    fail_read "levels" "the walk from clk_core misses [llength $missed] register clock pins, first [lindex $missed 0]"
-  }
-  puts "$mode $corner: clk_core reaches [dict size $walked] clock pins through [dict size $tree_cells] tree cells"
-
-  # A driver named clock_region_REGION or clock_region_REGION_<digits> starts
-  # REGION. The nearest driver above a sink gives its region.
-  set region_depths [dict create]
-  set no_driver 0
-  set no_driver_depths {}
-  set no_region [dict create]
-  dict for {key sinks} $driver_depths {
-    lassign $key driver depth
-    if {$driver eq ""} {
-      incr no_driver $sinks
-      lappend no_driver_depths "$depth ($sinks sinks)"
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
-    set suffix [string range $driver [string length clock_region_] end]
-    set region ""
-    foreach name [array names levels] {
-      if {$suffix eq $name} {
-        set region $name
-        break
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set input [get_property $pin lib_pin_name]
+    set liberty [get_property $cell liberty_cell]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if {[string match "*dlclkp*" $master]} {
+      set kind gate
+      set entry CLK
+    } elseif {[get_property $pin is_register_clock]} {
+      dict set walked [get_full_name $pin] 1
+      dict set sink_driver $pin $driver
+      dict incr driver_depths [list $driver $depth]
+      if {$driver eq "" && ![info exists first_without_driver]} {
+        set first_without_driver [get_full_name $pin]
       }
-      if {[regexp "^[set name]_\\d+\$" $suffix]} {
-        set region $name
-      }
-    }
-    if {$region eq ""} {
-      dict incr no_region $driver $sinks
       continue
+    } elseif {$name eq $scan_mux} {
+      set kind mux
+      set entry A1
+    } elseif {$liberty ne "" && [get_property $liberty is_buffer]} {
+      set kind buffer
+      set entry $input
+    } elseif {$liberty ne "" && [get_property $liberty is_inverter]} {
+      set kind inverter
+      set entry $input
+    } elseif {$liberty ne "" && $outputs eq ""} {
+      # Antenna diodes on clock nets drive nothing.
+      continue
+    } else {
+      fail_read "levels" "the clock tree reaches $name ($master) at $input"
     }
-    dict set region_depths $region $depth \
-      [expr {$sinks + ([dict exists $region_depths $region $depth] ? [dict get $region_depths $region $depth] : 0)}]
+    if {$input ne $entry} {
+      fail_read "levels" "the clock tree reaches $name ($master) at $input, not $entry"
+    }
+    if {[dict exists $tree_cells $name]} {
+      fail_read "levels" "the clock tree comes back to $name, a loop"
+    }
+    dict set tree_cells $name $kind
+    dict incr master_count $master
+    dict set master_kind $master $kind
+    dict set master_area $master [get_property $liberty area]
+    set below $driver
+    if {[string match "clock_region_*" $name]} {
+      set below $name
+    }
+    foreach output $outputs {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        lappend pending [list $next [expr {$depth + 1}] $below]
+      }
+    }
   }
+}
 
+set missed {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]] &&
+      ![dict exists $walked [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
+  }
+}
+if {[llength $missed] > 0} {
+  fail_read "levels" "the walk from clk_core misses [llength $missed] register clock pins, first [lindex $missed 0]"
+}
+puts "$mode $corner: clk_core reaches [dict size $walked] clock pins through [dict size $tree_cells] tree cells"
+
+# A driver named clock_region_REGION or clock_region_REGION_<digits> starts
+# REGION. The nearest driver above a sink gives its region.
+set region_depths [dict create]
+set no_driver 0
+set no_driver_depths {}
+set no_region [dict create]
+dict for {key sinks} $driver_depths {
+  lassign $key driver depth
+  if {$driver eq ""} {
+    incr no_driver $sinks
+    lappend no_driver_depths "$depth ($sinks sinks)"
+    continue
+  }
+  set suffix [string range $driver [string length clock_region_] end]
+  set region ""
+  foreach name [array names levels] {
+    if {$suffix eq $name} {
+      set region $name
+      break
+    }
+    if {[regexp "^[set name]_\\d+\$" $suffix]} {
+      set region $name
+    }
+  }
+  if {$region eq ""} {
+    dict incr no_region $driver $sinks
+    continue
+  }
+  dict set driver_region $driver $region
+  dict set region_depths $region $depth \
+    [expr {$sinks + ([dict exists $region_depths $region $depth] ? [dict get $region_depths $region $depth] : 0)}]
+}
+
+if {$walk_figures} {
   # A region shows its count only where every sink has the same one. The
   # sinks at each count are listed below it.
   foreach region [lsort [array names levels]] {
@@ -293,8 +307,8 @@ if {[catch {
 # record without a gate, or a net without pins or extracted wire, stops the
 # report rather than pass as a light load.
 if {[info exists ::env(CLOCK_GATE_TABLE)] && $::env(CLOCK_GATE_TABLE) ne ""} {
-  set record_pattern {^(u_lane_(?:even|odd)\.u_state\.g_record\[\d+\])\.}
-  set gate_pattern {^(u_lane_(?:even|odd)\.u_state\.g_record\[\d+\])\.u_gate\.u_cell(_copy_\d+)?$}
+  set record_pattern "^([string map {. \\.} $prefix]u_lane_(?:even|odd)\\.u_state\\.g_record\\\[\\d+\\\])\\."
+  set gate_pattern "[string range $record_pattern 0 end-2]\\.u_gate\\.u_cell(_copy_\\d+)?\$"
   set records [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[regexp $record_pattern [get_full_name $pin] -> record]} {
@@ -510,6 +524,27 @@ foreach clock [lsort [dict keys $sinks]] {
     check insertion $clock $latest -
   }
   check earliest $clock $earliest -
+}
+
+# REGIONS
+# The earliest and latest sink of every region of the level table, by the
+# clock that reaches it in this mode, go to the log with their leaf and its
+# cell, as lines that begin with "region".
+set region_pins [dict create]
+dict for {pin driver} $sink_driver {
+  if {[dict exists $driver_region $driver]} {
+    dict lappend region_pins [dict get $driver_region $driver] $pin
+  }
+}
+foreach region [lsort [dict keys $region_pins]] {
+  lassign [spread [dict get $region_pins $region]] earliest earliest_pin latest latest_pin
+  foreach end {earliest latest} time [list $earliest $latest] pin [list $earliest_pin $latest_pin] {
+    lassign [leaf_of $pin] leaf leaf_cell
+    puts [format "region %s %s %s %.3f %s %s %s" $mode $corner $region $time $end [get_full_name $pin] \
+      "$leaf $leaf_cell"]
+  }
+  check region-earliest $region $earliest -
+  check region-latest $region $latest -
 }
 
 # PORT REGISTERS

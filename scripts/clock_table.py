@@ -12,6 +12,8 @@ UNITS = {
     "skew": "ns",
     "insertion": "ns",
     "earliest": "ns",
+    "region-earliest": "ns",
+    "region-latest": "ns",
     "port-earliest": "ns",
     "port-mean": "ns",
     "port-latest": "ns",
@@ -44,7 +46,7 @@ def clock_name(figure, clock):
     if figure.startswith("port-"):
         interface, name = clock.split(":", 1)
         return "%s ports, %s" % (interface, name)
-    if figure == "levels":
+    if figure in ("levels", "region-earliest", "region-latest"):
         return "%s region" % clock
     if figure == "level-sinks":
         region, levels = clock.split(":", 1)
