@@ -872,9 +872,176 @@ over every register.
 salida_agg64 floorplan and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline of ``salida_agg64`` is derived from its synthesized netlist
-and frozen at its RTL freeze, and its figures are given in the floorplan
-notes and in the first-pass run record (run 032).
+The outline of ``salida_agg64`` is derived from its synthesized netlist by
+the floorplan script, by the rules of ``salida_agg``: a 3:2 die, the PLL
+keep-out a fifth of the width by a quarter of the height, and 45% of the
+core less the keep-out filled by the placed cells (synthesized cells, scan,
+a 15% repair share and taps) and the twelve macros. It is frozen at the
+derivative's RTL freeze. The floorplan notes of ``salida_agg64`` give the
+figures, the macro arrangement and the channel table.
+
+* Each bank pair stands in one column, its low half in an R0 row and its
+  high half in the MX row above, so the read data of both halves meets in
+  one read channel and is registered there. Pairs 0 to 2 (the even lane)
+  fill rows 0 and 1 and pairs 3 to 5 rows 2 and 3, one pair a column. Of
+  the three arrangements that the channel budget counted, stacked pairs
+  and pairs side by side in a row both need 700 crossings and a pair split
+  over two columns 784.
+* The R0 macros of the east column are mirrored (MY), which brings their
+  far clock pin 346 um nearer the clk_core pin. The MX rows stay MX, since
+  R180 would put clk0 400 um further away.
+* The read and write channels are sized to 65% of their tracks and the top
+  margin takes the rest of the core height, so that the field stays near
+  the clk_core pin. The field stands 150 um east of the keep-out: at the
+  plan's 300 um, the east rows within the 3.4 mm cell reach held 373,000 um2
+  for 319,000 um2 of drain, block manager and repair.
+* The drain, its output FIFO and the block manager stand in the south-east
+  corner by the AXI pins. The lanes, ingest, records, registers and
+  dividers stand west of the field. The pins are placed by side from the
+  port names, with ``clk_core`` first.
+
+Clock tree of salida_agg64
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's clk_core tree is the scripted tree of salida_agg, built by
+``flow/clock_tree.tcl`` with six cells from the pin to every sink, on points
+derived from its own floorplan. What is new is the reach: the farthest macro
+clock pin stands about 4.1 mm from the clk_core pin and the south-east
+registers up to 3.4 mm, against 3.44 and 3.1 mm in salida_agg. The targets
+are those of salida_agg, and the tree is judged first on the placement
+estimate at the slow corner: the latest clk_core sink at 3.0 ns or less, the
+divided clocks within 3.7 ns, skew within 0.45 ns and the level count of the
+table below.
+
+Trunk
+"""""
+
+We compared three trunks with the clock budget script, from the slow Liberty
+with chained slews and the 1.05 late derate of the constraints, counted from
+the clk_core pin as the timer counts it::
+
+   $ python3 scripts/clock_budget.py --liberty $LIB_SLOW --trunks
+
+================================  ======  =======  =======  ========  ==================  ==================
+Trunk                             Hop     Delay    Slew     Per mm    Registers, 3.4 mm   Macro pins, 4.2 mm
+================================  ======  =======  =======  ========  ==================  ==================
+clkbuf_16, present wire figures   0.9 mm  0.571    0.323    0.635     3.513 ns, 7 cells   3.551 ns, 7 cells
+clkbuf_16, present wire figures   1.3 mm  0.727    0.448    0.559     3.290 ns, 6 cells   3.329 ns, 6 cells
+clkbuf_16, 2W met3/met4 rule      0.9 mm  0.518    0.280    0.576     3.328 ns, 7 cells   3.347 ns, 7 cells
+clkbuf_16, 2W met3/met4 rule      1.3 mm  0.650    0.385    0.500     3.108 ns, 6 cells   3.126 ns, 6 cells
+clkinv_16 pairs, 2W rule          1.3 mm  0.478    0.171    0.368     2.780 ns, 9 cells   2.764 ns, 9 cells
+================================  ======  =======  =======  ========  ==================  ==================
+
+Delays and slews are in ns. The present wire figures are those of the
+placement estimate's clock layer (met3) at half the resistance. The 2W rule
+also halves the resistance and takes the mean of the met3 and met4
+capacitance, since a hop runs on both: the seven extracted trunk nets of
+release 1.3, which carry that rule, came to 1.79e-4 pF/um on average,
+within 2% of that mean. Below the region driver each path has the levels of
+release 1.3's placement (drain drivers of 2 or 3 taps over about 1 mm, taps
+of 5 leaves, leaves of 24 flip-flops; field drivers of 2 taps over about
+1.15 mm and leaves of one or two macro pins).
+
+* The 2W rule with 1.3 mm clkbuf_16 hops is the trunk: the fastest with six
+  cells to every sink, 0.50 ns a millimetre against 0.58 for 0.9 mm hops,
+  with 0.385 ns of slew within the 0.5 ns transition limit. 0.9 mm hops need
+  a seventh cell to reach 3.4 mm.
+* Pairs of clkinv_16 are 0.35 ns faster at 4.2 mm, but a pair is two cells:
+  the far regions would take nine cells and the near ones six or seven, so
+  the regions would be balanced by delay cells rather than by the table, and
+  the table of release 1.3 would no longer hold. We keep them as the fallback
+  if the estimate misses 3.0 ns.
+
+The placement estimate does not see the rule's width, so the estimate of a
+hop is that of a plain wire on the layers it takes. On release 1.3's
+placement the budget stood 0.03 to 0.10 ns above the estimate at the driver
+inputs, 0.07 ns above it at the latest drain register (3.092 against
+3.024 ns) and at least 0.13 ns above it at the field's macro pins.
+
+Reach budget
+""""""""""""
+
+The reach is the Manhattan distance from the clk_core pin to the farthest
+sink. With the root and two 1.3 mm hops, the latest sink comes at 3.0 ns at
+these reaches:
+
+==================  ============  ==============================================
+Sinks               Budget        On the estimate (budget less its excess above)
+==================  ============  ==============================================
+Registers           3.07 mm       3.28 mm
+Macro clock pins    3.82 mm       4.21 mm
+==================  ============  ==============================================
+
+The floorplan check holds macro clock pins and the read registers of the
+field's channels within 4.2 mm, the plan's figure and inside the budget's
+4.21 mm, since those registers hang on the field drivers like the pins.
+Registers east of the field are held within 3.4 mm, the plan's figure and
+0.12 mm beyond the budget's 3.28 mm. Within 3.28 mm the south-east corner
+cannot hold the drain, the block manager and their repair at a density that
+placement reaches, and with the drain on a branch of its own the first pass
+put the latest sink at 2.982 ns on the estimate at 3.4 mm. This stays listed
+as open until a floorplan meets the budget.
+Moving the field toward the pin saves about 0.5 ns a millimetre, at most
+0.15 mm here, where the field stands 150 um east of the keep-out.
+
+Points
+""""""
+
+The points come from the floorplan data by the rules of salida_agg, which
+give its own points unchanged, with eight settings of the derivative
+(``flow/salida_agg64.mk``, section CLOCK TREE):
+
+* The field's rows have a point in each column gap, half the gap east of the
+  west column. A gap whose rows are nearer along the drain's way than through
+  a field hop of its own hangs on the east hop, which then stands where its
+  segment from the junction and its own to the gap's north row are equal
+  (gap 1: 1,286 um each, against 1,697 um through its own field hop).
+* The drain stands in the south-east corner, cut short by the cell reach. Its
+  drivers stand 150 um east of the field at two points, at the mean heights
+  of the south and north halves of the east rows within the cell reach
+  (``CTS_DRAIN_HEIGHT``, ``CTS_DRAIN_POINTS``). Each tap takes the point
+  nearest in height.
+* The drain takes a branch of its own from a second root at the pin, along
+  the south margin under the first macro row, with its two hops at a third
+  and two thirds of the way (``CTS_DRAIN_MARGIN``). Through the junction on
+  the south read channel the way to a drain point south of it ran 400 um
+  longer, and the latest drain sink came at 3.22 ns against 3.09 ns.
+* The roots go back to the pin after the first legalization
+  (``CTS_ROOT_SETTLE``), which had pushed them 40 to 110 um toward the field
+  and put 0.07 ns of pin wire before every branch.
+* The drain's taps take six leaves (``CTS_DRAIN_LEAVES_PER_TAP``), the
+  field's sides a driver for every two taps (``CTS_FIELD_TAPS_PER_DRIVER``;
+  four taps over 1,070 um put the read registers of pair 5, 4.1 mm from the
+  pin, at 3.08 ns), and the 15 record drivers two hops of eight and seven
+  (``CTS_RECORD_HOP_DRIVERS``; one hop for all came to 0.44 ns of slew).
+* The balance sizes the field's drivers ahead of the taps
+  (``CTS_BALANCE_FIELD_DRIVERS``). The field's rows now hold the read
+  registers, and those of pair 0 near the pin came 0.45 ns before the latest
+  sink, on leaves of 12 to 24 registers that no slower step keeps within the
+  0.20 ns leaf bound.
+
+The trunk nets carry the 2W rule on met3 and met4. Global routing accepted
+the rule on every hop without error, so the rule stays on through routing.
+
+Levels
+""""""
+
+=====================  ======  ===================================================================
+Region                 Cells   From the clk_core pin to the sink
+=====================  ======  ===================================================================
+drain                  6       drain root, margin hop, one of 3 drain hops, one of 13 drivers,
+                               tap, leaf
+field, gap 0           6       root, field hop, row hop, driver, tap, leaf
+field, gap 1           6       root, east hop, row hop, driver, tap, leaf
+west                   6       root, west hop, part hop, part driver, tap, leaf
+records                6       root, one of 2 record hops, one of 15 record drivers, tap,
+                               record gate or copy, leaf
+registers, ingest      6       root, west hop, driver, clk_fab or clk_smp gate, tap, leaf
+ts                     6       root, west hop, ts driver, scan clock mux, tap, leaf
+=====================  ======  ===================================================================
+
+The clock report counts these on every layout (``scripts/clock_levels.tcl``,
+six in every region) and fails where a region differs.
 
 Resets
 ~~~~~~
