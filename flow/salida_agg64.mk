@@ -7,10 +7,11 @@ export BUILD          = build/salida_agg64
 PICTURE_DIR           = doc/salida_agg64
 
 # FLOORPLAN
-# The outline is derived from the synthesized netlist, a 3:2 die at 45%
-# utilization, until it is frozen at RTL freeze.
-export DIE_WIDTH          = derive
-export DIE_HEIGHT         = derive
+# Frozen at the derivative's RTL freeze: the 3:2 die that the floorplan
+# script derived from the first synthesis for 45% utilization of the core
+# less the keep-out (DIE_WIDTH = derive gave 45.0%).
+export DIE_WIDTH          = 3882.0
+export DIE_HEIGHT         = 2588.0
 # The field stands 150 um east of the keep-out. At 300 um the east rows
 # within the cell reach held 373,000 um2 for 319,000 um2 of drain, block
 # manager and repair; at 150 um they hold 524,000 um2.

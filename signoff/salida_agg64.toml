@@ -64,3 +64,27 @@ output_pct = [0, 30]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "The slave serves 32-bit transfers only, so the byte lane bits of the address are not read, and it treats NONSEQ and SEQ alike, so HTRANS[0] is not read. The ports stay for AHB-Lite."
+
+# OUTLINE AT RTL FREEZE
+# The outline is fixed from here on: the 3:2 die that the floorplan script
+# derived from the first synthesis for 45% utilization of the core less the
+# PLL keep-out, as the floorplan notes give it.
+[[goal]]
+figure = "die_width_um"
+min = 3881.99
+max = 3882.01
+
+[[goal]]
+figure = "die_height_um"
+min = 2587.99
+max = 2588.01
+
+[[goal]]
+figure = "core_width_um"
+min = 3861.69
+max = 3861.71
+
+[[goal]]
+figure = "core_height_um"
+min = 2564.95
+max = 2564.97
