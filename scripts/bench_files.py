@@ -32,12 +32,13 @@ def main():
 
     with open(args.design) as source:
         design = json.load(source)
-    lines = ["-DFUNCTIONAL", "-DUNIT_DELAY=",
-             os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v"), quiet]
+    defines = design["bench"].get("defines") or []
+    lines = ["-DFUNCTIONAL", "-DUNIT_DELAY="] + ["-D" + name for name in defines]
+    lines += [os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v"), quiet]
     lines += design["files"] + design["bench"]["files"]
     with open(os.path.join(args.out, "files.f"), "w") as target:
         target.write("\n".join(lines) + "\n")
-    print("bench_files: %d files in %s" % (len(lines) - 2, os.path.join(args.out, "files.f")))
+    print("bench_files: %d files in %s" % (len(lines) - 2 - len(defines), os.path.join(args.out, "files.f")))
 
 
 if __name__ == "__main__":

@@ -21,7 +21,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
 # RUNS
 # Each bench run prints its words and beats with +dump, and the reference
 # model encodes the words itself and compares every block bit by bit.
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+design_json=${DESIGN_JSON:-design.json}
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
+channels=$(grep -q SALIDA_AGG64 "$files" && echo 64 || echo 56)
 status=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
@@ -37,7 +39,7 @@ for plusargs in "${runs[@]}"; do
     status=1
     continue
   fi
-  if python3 model/salida_model.py --check "$log" > "$log.model" 2>&1; then
+  if python3 model/salida_model.py --check "$log" --channels "$channels" > "$log.model" 2>&1; then
     echo "model_check: $plusargs: $(tail -n 1 "$log.model")"
   else
     echo "model_check: FAIL: $plusargs: $(tail -n 1 "$log.model")"
