@@ -5,8 +5,9 @@ The top-level testbench (``tb/salida_agg_tb.sv`` with the block format
 in ``tb/salida_codec_pkg.sv``) was written from the specification and the
 interface specification alone.
 
-This note describes the bench of releases 1.1 and 1.2, which is ``tb/``
-of the main line: the bench of release 1.0 with the MIN_FREE and pool
+The same bench checks both levels, ``salida_agg`` and ``salida_agg64``
+(section Levels). For ``salida_agg`` this note describes the bench of
+releases 1.1 to 1.3: the bench of release 1.0 with the MIN_FREE and pool
 model checks of ECO 1, and with the SRAM model ``tb/sram_model.sv``, which
 stops on a write and a read of one row. The bench of release 1.0 stays
 at its commit (261b8de), without the MIN_FREE and pool model checks, with
@@ -370,6 +371,153 @@ model/salida_model.py --check LOG`` then decodes and re-encodes every
 block with the model's own code, matches it against the samples sent, and
 checks sequence numbers, gap flags and drops.
 
+Levels
+------
+
+One bench serves both levels. It takes the level from the define that
+each design description passes (``SALIDA_AGG`` in ``design.json``,
+``SALIDA_AGG64`` in ``designs/salida_agg64.json``) and overrides no
+parameter. With neither define, or with both, it does not compile, in
+Verilator and in the four-state simulator alike. The level sets these
+values, and every other check is the same at both.
+
+========================================  ===============================  =================================
+Bench value                               ``salida_agg``                   ``salida_agg64``
+========================================  ===============================  =================================
+design under test                         ``salida_agg``                   ``salida_agg64``
+channels, blocks a lane                   56, 64                           64, 96
+ID                                        0x00380201                       0x00400201
+FREE_BLOCKS and MIN_FREE after reset      0x00400040                       0x00600060
+WEIGHT3 bits 31:16                        read 0                           channels 56 to 63
+words of group 7                          dropped, counted in DROP_WORDS   coded, DROP_WORDS stays 0
+``worst`` pattern                         ``tests/cases/pool_worst.json``  ``tests/cases/pool_worst64.json``
+``refill`` stall from the lockstep close  900 cycles                       2,532 cycles
+========================================  ===============================  =================================
+
+At 64 channels the words of group 7 that ``random``, ``enable_wait`` and
+``random, seed 2`` put among the traffic carry samples of channels 56 to
+63, which the bench expects like any other. ``random`` then checks that
+DROP_WORDS reads 0 after the group 7 traffic and at the end of each
+test, and that samples of group 7 arrived (1,800 of them from 426 words
+in ``random``). Its drain-order check gets a third round over channels
+40 to 63, so that the weights of channels 56 to 63 set the order.
+
+The ``worst`` case file must name the level's channels and blocks a lane
+(a file without ``lane_blocks``, as written before the derivative, stands
+for 64). In ``refill`` a 96-block lane holds a second burst whole with
+TREADY low, so the stall lasts past the third burst's first close. The
+pool then refills about 1,100 cycles after TREADY returns, after the
+counter clears have ended, and the second round runs on for 500 more
+cycles, so that every drop is followed by a block with the gap flag.
+The stall of ``stall`` ends 14 cycles before the next burst's first
+close at both levels (900 cycles after the close at 56 channels, 1,052
+at 64).
+
+Each test runs in a process of its own, started by the main process.
+Verilator then compiles one function per test instead of one function of
+about 420,000 lines for the whole bench, and a build takes about a
+minute instead of about fourteen. The runs of ``salida_agg`` print
+exactly what they printed in release 1.3.
+
+Results of ``salida_agg64``
+---------------------------
+
+Measured by the sign-off bench check in Verilator on the derivative's
+RTL. Time is the simulator's processor time, 9.4 s for the twelve runs
+(7.8 s at ``salida_agg`` in the same sign-off run).
+
+=====================================  =======  ======  ======  ==============================================
+Run                                    Cycles   Blocks  Time    Result
+=====================================  =======  ======  ======  ==============================================
+workload                               12,074   576     0.83 s  pass, 14 loads met falling counts, 3 returns
+stall                                  17,775   388     0.99 s  pass
+uneven                                 5,506    232     0.36 s  pass, no drop
+weights                                29,786   1,248   1.80 s  pass, no drop in any of the six cases
+worst                                  5,739    248     0.35 s  pass, no drop, at most 66 and 66 blocks in use
+enable_wait, enable_flush              19,958   656     1.11 s  pass, ENABLE pending 2,028 and 2,164 cycles
+resets, axi_reset, random start 2      8,097    99      0.41 s  pass
+ahb, kchange                           6,645    149     0.33 s  pass
+flush                                  13,294   216     0.59 s  pass, idle flush 72 cycles
+random                                 15,746   264     0.86 s  pass, 1,800 samples of group 7, DROP_WORDS 0
+random, seed 2, random start 3         16,006   287     0.78 s  pass, 1,871 samples of group 7, DROP_WORDS 0
+refill                                 17,974   593     1.05 s  pass, 1,195 samples dropped in each round
+=====================================  =======  ======  ======  ==============================================
+
+The workload gives 2.0000 samples per cycle and 4.2948 Gb/s, the same as
+at 56 channels: 64 x 1,088 bits per 1,216 cycles. In ``worst`` the
+fewest free blocks read were 30 in each lane, 1,413 cycles after word 0,
+against the cycle model's peak of 66 and 67 in use at cycle 1,406, and
+MIN_FREE read 30 and 30 at the end. In ``stall`` MIN_FREE read 34 and 33
+during the 2 us stall. In ``refill`` all 24 DROP_SAMPLES clears fell
+among drops.
+
+All twelve runs also pass in the four-state simulator from an unknown
+start, and the two random-start runs from random two-state starts of
+``salida_agg64`` with seeds 2 and 3. The model's cross-check
+(``salida_model.py --check LOG --channels 64``) agrees with the bench on
+every block of the twelve ``+dump`` logs, 4,956 blocks, and on the 2,390
+dropped samples of ``refill``. At ``salida_agg`` it agrees on 4,228
+blocks and the 474 dropped samples of ``refill``.
+
+Coverage and mutants
+--------------------
+
+========================  =========================  =========================
+Figure                    ``salida_agg``             ``salida_agg64``
+========================  =========================  =========================
+lines                     99.36% (625 of 629)        99.68% (614 of 616)
+branches                  97.14% (238 of 245)        97.49% (233 of 239)
+mutants, all              29 of 30                   29 of 30
+mutants, control logic    20 of 20                   20 of 20
+========================  =========================  =========================
+
+What is left of coverage is the saturation of DROP_SAMPLES and the reset
+muxes of mode shift, and at 56 channels the saturation of DROP_WORDS. At
+64 channels the out-of-range logic is not built, so it is not counted.
+
+Each level has one survivor:
+
+* ``salida_agg``, mutant 30: bit 1 of ``return_block`` stuck at 1 in
+  ``return_block >= LANE_BLOCKS`` (``agg_blocks``). With four pairs the
+  block number has 7 bits and LANE_BLOCKS is 64, so the comparison is
+  bit 6 alone and the mutant changes no output. The mutant check's proof
+  did not decide it in time.
+* ``salida_agg64``, mutant 15: the clk_core input (A1) of the clk_ts scan
+  mux inverted. The mux selects it only while ``scan_mode`` is 1, and the
+  bench holds ``scan_mode`` at 0 as mode func requires. A run with
+  ``scan_mode`` at 1, in which the timestamp counts on clk_core edges,
+  could show the inverted clock at TIME_LO; no such run exists yet, so the
+  survivor stays open.
+
+Seen to fail
+------------
+
+Each new check was seen to fail once on a bad input: the other level's
+design, a derivative built with 64 blocks a lane, a wrong case file, or a
+wrong expectation in a copy of the bench.
+
+==================================================  ====================================================  ==========================================
+Check                                               Bad input                                             Runs in which it failed
+==================================================  ====================================================  ==========================================
+neither or both level defines                       bench built without a define, and with both           none built, in both simulators
+ID and WEIGHT3 at 64 channels                       ``salida_agg64`` holding salida_agg at 56 channels    ``ahb, kchange``
+FREE_BLOCKS and MIN_FREE at 96                      the same                                              ten of twelve
+group 7 served and DROP_WORDS 0                     the same                                              both ``random``, ``enable_wait``, others
+ID and WEIGHT3 at 56 channels                       ``salida_agg`` with 64 channels and six pairs         ``ahb, kchange``
+header channel below 56                             the same                                              both ``random``, ``enable_wait``
+``uneven`` drops nothing                            ``salida_agg64`` with four pairs (64 blocks a lane)   ``uneven``
+``refill`` must drop                                a stall of 900 cycles at 64 channels                  ``refill``
+``worst`` file for the level                        56-channel file, and a file of 64 blocks a lane       ``worst``
+``worst`` blocks in use within the model's peak     a peak of 65 in the even lane                         ``worst``
+drain order with the weights of channels 56 to 63   bench model that takes those weights as 0             both ``random``
+==================================================  ====================================================  ==========================================
+
+Against the other level's design every one of the twelve runs failed.
+The table names only checks among the first 20 errors that a run prints.
+
+With 64 blocks a lane ``uneven`` dropped 57 samples at 64 channels, the
+figure that the cycle model gives for that run.
+
 Running
 -------
 
@@ -378,13 +526,15 @@ and the SRAM model. The SRAM model prints every access unless its
 ``VERBOSE`` parameter is 0, so we build from a copy with that change::
 
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
-      -DFUNCTIONAL -DUNIT_DELAY= --top-module salida_agg_tb \
+      -DFUNCTIONAL -DUNIT_DELAY= -DSALIDA_AGG --top-module salida_agg_tb \
       CELL_MODELS SRAM_MODEL RTL_FILES \
       tb/salida_codec_pkg.sv tb/salida_agg_tb.sv
     obj_dir/salida_agg_tb +test=workload +period_ns=13.333
 
-The run ``worst`` reads ``tests/cases/pool_worst.json`` and must start in
-the repository's root. The same files also run in the four-state simulator
+For ``salida_agg64`` the define is ``-DSALIDA_AGG64`` and ``rtl/salida_agg64.sv``
+joins the RTL files. The run ``worst`` reads ``tests/cases/pool_worst.json``
+(``pool_worst64.json`` at 64 channels) and must start in the repository's
+root. The same files also run in the four-state simulator
 (see ``tools/``).
 
 Results
