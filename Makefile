@@ -259,7 +259,7 @@ ci-equiv: global_place
 	  --outputs $(FLOW_OUT)/4_global_place.v -- \
 	  env NETLIST_DB=$(FLOW_OUT)/4_global_place.odb NETLIST_OUT=$(FLOW_OUT)/4_global_place.v \
 	  $(PNR_RUN) flow/write_netlist.tcl
-	EQUIV_DIR=$(BUILD)/equiv $(EQUIV_RUN) $(FLOW_OUT)/4_global_place.v $(BUILD)/synth/stages
+	EQUIV_DIR=$(BUILD)/equiv $(EQUIV_RUN) --ref-design $(DESIGN_JSON) $(FLOW_OUT)/4_global_place.v $(BUILD)/synth/stages
 
 # BENCH, MODELS AND OWN CHECKS
 .PHONY: bench bench-files sim model model-check xcheck scan-shift final-checks signoff
