@@ -228,6 +228,13 @@ clock-estimate: cts
 clock-estimate-route: global_route
 	CLOCK_STAGE=7_global_route CLOCK_ESTIMATE=global_routing PNR_RUN="$(PNR_RUN)" scripts/clock_report.sh $(BUILD)
 
+# MACRO OUTPUT PATHS
+# The slack from each SRAM's read data to its read register on the final
+# layout, slow corner.
+.PHONY: macro-paths
+macro-paths: final
+	$(PNR_RUN) scripts/macro_paths.tcl | tee $(FLOW_REPORTS)/9_macro_paths.rpt | grep '^macro path'
+
 # CHECKS
 # The floorplan check reads the legalized placement. Global placement can
 # leave a cell overlapping the keep-out's blockage (one near the south pins
