@@ -454,6 +454,7 @@ Release 1.2, placed and routed             13,469      49,706       release run 
 Release 1.3 candidate, placed and routed   13,469      50,064       sign-off run 028
 Release 1.3, placed and routed             13,469      49,591       release run 031
 ``salida_agg64``, flat synthesis           16,155      36,713       synthesis of commit 2565892
+``salida_agg64``, placed and routed        16,155      59,319       sign-off run 032
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -471,8 +472,10 @@ tree (`Clock tree`_).
 The derivative's synthesis gives 36,713 cells with 16,155 flip-flops,
 within 4% of the plan's estimate of about 38,000. It has 3,005 cells
 more than the 64-channel RTL of the first pass at 128 blocks, where the
-plan allowed about 4,000 for the larger block manager. Its placed and
-routed counts follow in the first-pass run record (run 032).
+plan allowed about 4,000 for the larger block manager. Placed and
+routed it has 59,319 cells (sign-off run 032), 22,600 more than
+synthesis against 17,100 for ``salida_agg``. We have not yet looked into
+where the further buffers sit.
 
 Clocks and resets
 -----------------
