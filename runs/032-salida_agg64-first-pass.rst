@@ -5,8 +5,8 @@ The derivative went from its RTL to GDS and through one whole sign-off run.
 The flow ran at 8 threads from commit 9b0687d (``make LEVEL=salida_agg64
 picture``, 6.5 minutes), then ``make LEVEL=salida_agg64 signoff-level``
 ran the project's own checks and ``signoff run signoff/salida_agg64.toml``
-(45 minutes). The bench of that sign-off run was the working copy that
-became commit 8c34f9e; CI ran the function checks again on the committed
+(45 minutes). The bench of that first sign-off run was the working copy
+that became commit 8c34f9e; the second whole run below used the committed
 bench. ``salida_agg`` was rebuilt beside it.
 
 What ran
@@ -43,7 +43,17 @@ The sign-off run::
 
 The only failure is the missing record of a new level. The figures were
 then recorded with ``--only design,bench,size,placement,routing,power,
-slack,constrained,exceptions,sdc --record`` on the same layout.
+slack,constrained,exceptions,sdc --record`` on the same layout (commit 03eaa06), and ``make LEVEL=salida_agg64
+signoff-level NUM_CORES=8`` ran again from the committed tree, own checks
+and the whole sign-off run included (47.5 minutes)::
+
+     PASS  record       18 of 18 items passed
+     SIGNOFF PASS salida_agg64: 30 passed; not applicable: frozen, rebuilt,
+           levels, faults
+
+The figures of the second run that the table below gives equal the
+first's (setup, hold, skew, slew, power, IR drop, coverage, mutants, cells,
+wire length).
 
 Figures
 -------
