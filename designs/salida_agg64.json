@@ -42,7 +42,7 @@
       "+test=worst",
       "+test=enable_wait,enable_flush",
       "+test=resets,axi_reset +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=ahb,kchange",
+      "+test=ahb,kchange,scanclock",
       "+test=flush",
       "+test=random",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
