@@ -436,7 +436,7 @@ weights                                29,786   1,248   1.80 s  pass, no drop in
 worst                                  5,739    248     0.35 s  pass, no drop, at most 66 and 66 blocks in use
 enable_wait, enable_flush              19,958   656     1.11 s  pass, ENABLE pending 2,028 and 2,164 cycles
 resets, axi_reset, random start 2      8,097    99      0.41 s  pass
-ahb, kchange                           6,645    149     0.33 s  pass
+ahb, kchange, scanclock                7,911    149     0.46 s  pass (``scanclock`` added later, below)
 flush                                  13,294   216     0.59 s  pass, idle flush 72 cycles
 random                                 15,746   264     0.86 s  pass, 1,800 samples of group 7, DROP_WORDS 0
 random, seed 2, random start 3         16,006   287     0.78 s  pass, 1,871 samples of group 7, DROP_WORDS 0
@@ -466,28 +466,55 @@ Coverage and mutants
 Figure                    ``salida_agg``             ``salida_agg64``
 ========================  =========================  =========================
 lines                     99.36% (625 of 629)        99.68% (614 of 616)
-branches                  97.14% (238 of 245)        97.49% (233 of 239)
-mutants, all              29 of 30                   29 of 30
+branches                  99.18%                     99.58%
+mutants, all              29 of 30                   30 of 30
 mutants, control logic    20 of 20                   20 of 20
 ========================  =========================  =========================
 
-What is left of coverage is the saturation of DROP_SAMPLES and the reset
-muxes of mode shift, and at 56 channels the saturation of DROP_WORDS. At
-64 channels the out-of-range logic is not built, so it is not counted.
+The figures are those of the sign-off's coverage and mutant checks on the
+bench with ``scanclock``. Before that test the branches stood at 97.14%
+and 97.49%, since the reset muxes of mode shift were not reached, and
+mutant 15 of ``salida_agg64`` (the clk_core input of the clk_ts scan
+clock mux inverted) survived. What is left of coverage is the saturation
+of DROP_SAMPLES, and at 56 channels the saturation of DROP_WORDS. At 64
+channels the out-of-range logic is not built, so it is not counted.
 
-Each level has one survivor:
+One survivor is left, mutant 30 of ``salida_agg``: bit 1 of
+``return_block`` stuck at 1 in ``return_block >= LANE_BLOCKS``
+(``agg_blocks``). With four pairs the block number has 7 bits and
+LANE_BLOCKS is 64, so the comparison reads bit 6 alone, and evaluating it
+over all 128 block numbers gives the same result with and without the
+mutant. The mutant check's proof did not decide it in time.
 
-* ``salida_agg``, mutant 30: bit 1 of ``return_block`` stuck at 1 in
-  ``return_block >= LANE_BLOCKS`` (``agg_blocks``). With four pairs the
-  block number has 7 bits and LANE_BLOCKS is 64, so the comparison is
-  bit 6 alone and the mutant changes no output. The mutant check's proof
-  did not decide it in time.
-* ``salida_agg64``, mutant 15: the clk_core input (A1) of the clk_ts scan
-  mux inverted. The mux selects it only while ``scan_mode`` is 1, and the
-  bench holds ``scan_mode`` at 0 as mode func requires. A run with
-  ``scan_mode`` at 1, in which the timestamp counts on clk_core edges,
-  could show the inverted clock at TIME_LO; no such run exists yet, so the
-  survivor stays open.
+Scan clock
+~~~~~~~~~~
+
+The run ``ahb, kchange`` also runs ``scanclock``, which sets ``scan_mode``
+to 1 with ``scan_en`` at 0. In that mode the clk_ts domain is clocked from
+clk_core and ``rst_n`` resets it directly. We hold clk_ts high, set
+``scan_mode``, pulse ``rst_n`` for 8 cycles, wait 200 to 600 clk_core
+cycles and clear ``scan_mode``. Both changes of ``scan_mode`` come while
+clk_ts and clk_core are high, so neither makes an edge of the domain's
+clock. TIME_LO and TIME_HI, read with clk_ts still held, must give exactly
+the number of clk_core rising edges since ``rst_n`` was released. After
+clk_ts has run for 60 to 120 cycles and is held again, a second read must
+give that count plus the clk_ts edges since then.
+
+The timestamp cannot be checked while ``scan_mode`` is 1, because the
+counter then moves at every clk_core edge and two synchronized samples
+never agree. The bench makes no AHB transfer in that mode, since it drives
+the bus at the clk_fab rate of mode func. The check that the stream
+outputs change only at clk_core edges is off while ``scan_mode`` is 1,
+because ``rst_n`` then clears them where it falls. The test name is left
+out of the bench's seed, so the run keeps the stimulus of ``ahb,
+kchange``.
+
+The test catches mutant 15 of ``salida_agg64``. The inverted input counts
+as many edges as the true one, but when ``scan_mode`` returns to 0 with
+both clocks high, the mux output rises to clk_ts and the count ends one
+too high. With the inversion put into a copy of the RTL by hand, both
+reads failed (389 against 388, then 398 against 397) and the other eleven
+runs passed.
 
 Seen to fail
 ------------

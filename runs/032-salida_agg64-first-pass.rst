@@ -72,7 +72,7 @@ Clock-pin slew, typical                      131.2 ps (limit 150)        sign-of
 Power on the workload, clock network         172.9 mW, 17.69 mW          sign-off power (SRAM estimate)
 Static IR drop                               0.084%                      sign-off ir (estimate)
 Coverage, lines / branches                   99.68% / 97.49%             sign-off coverage
-Mutants, all / control                       29 of 30 / 20 of 20         sign-off mutants
+Mutants, all / control                       29 of 30 / 20 of 20         sign-off mutants (before scanclock)
 Throughput, coded output                     2.0 per cycle, 4.2948 Gb/s  bench ``workload``
 ===========================================  ==========================  ===============================
 
@@ -172,8 +172,17 @@ Open
 * Clock power is 17.69 mW of 172.9 mW, an estimate since the SRAM has a
   typical view only, against the plan's 10.5 mW of release 1.3, which
   release 1.3 missed too (14.15 mW).
-* One mutant survives at 64 channels (the scan clock mux input, which only
-  a run with ``scan_mode`` at 1 could show).
+* The whole runs left one mutant of the derivative alive, the clk_core
+  input of the clk_ts scan clock mux inverted. The bench test
+  ``scanclock`` (in the run ``ahb, kchange``) was written for it after
+  the second run: it fails on that mutant put into a copy of the RTL by
+  hand, and the sign-off's lock, design, bench, coverage and mutant
+  checks then pass at both levels (30 of 30 and 20 of 20 at 64 channels,
+  29 of 30 and 20 of 20 at 56) and its gate-level simulation check passes
+  at both levels (24 of 24 each). The second whole run's input list
+  shows that bench, because the test was written into the tree while the
+  run went on; its bench, coverage and gate-level checks had finished on
+  the bench of commit 8c34f9e before that.
 * ``make LEVEL=salida_agg64 handoff-level`` wrote every view and read it
   back (12 minutes at 4 threads). Robustness copies and the release bars
   of the derivative were not run in this pass.
