@@ -58,23 +58,23 @@ wire length).
 Figures
 -------
 
-===========================================  ==========================  ===============================
-Figure                                       salida_agg64                Source
-===========================================  ==========================  ===============================
-Cells, synthesized / placed and routed       36,701 / 59,319             sign-off size and placement
-Registers                                    16,155                      sign-off size
-Die, utilization of the core less keep-out   3,882.0 x 2,588.0 um, 45.9% floorplan check, final layout
-Setup, func, slow / typical / fast           +0.396 / +3.165 / +4.165 ns sign-off slack
-Setup, shift, slow / typical / fast          +16.729 / +17.568 / +17.867 sign-off slack
-Hold, func, fast / typical / slow            +0.113 / +0.216 / +0.509 ns sign-off slack
-Hold, shift, fast / typical / slow           +0.113 / +0.184 / +0.338 ns sign-off slack
-Clock-pin slew, typical                      131.2 ps (limit 150)        sign-off clocks
-Power on the workload, clock network         172.9 mW, 17.69 mW          sign-off power (SRAM estimate)
-Static IR drop                               0.084%                      sign-off ir (estimate)
-Coverage, lines / branches                   99.68% / 97.49%             sign-off coverage
-Mutants, all / control                       29 of 30 / 20 of 20         sign-off mutants (before scanclock)
-Throughput, coded output                     2.0 per cycle, 4.2948 Gb/s  bench ``workload``
-===========================================  ==========================  ===============================
+===========================================  ==============================  ===============================
+Figure                                       salida_agg64                    Source
+===========================================  ==============================  ===============================
+Cells, synthesized / placed and routed       36,701 / 59,319                 sign-off size and placement
+Registers                                    16,155                          sign-off size
+Die, utilization of the core less keep-out   3,882.0 x 2,588.0 um, 45.9%     floorplan check, final layout
+Setup, func, slow / typical / fast           +0.396 / +3.165 / +4.165 ns     sign-off slack
+Setup, shift, slow / typical / fast          +16.729 / +17.568 / +17.867     sign-off slack
+Hold, func, fast / typical / slow            +0.113 / +0.216 / +0.509 ns     sign-off slack
+Hold, shift, fast / typical / slow           +0.113 / +0.184 / +0.338 ns     sign-off slack
+Clock-pin slew, typical                      131.2 ps (limit 150)            sign-off clocks
+Power on the workload, clock network         172.9 mW, 17.69 mW              sign-off power (SRAM estimate)
+Static IR drop                               0.084%                          sign-off ir (estimate)
+Coverage, lines / branches                   99.68% / 97.49%                 sign-off coverage (before scanclock)
+Mutants, all / control                       29 of 30 / 20 of 20             sign-off mutants (before scanclock)
+Throughput, coded output                     2.0 per cycle, 4.2948 Gb/s      bench ``workload``
+===========================================  ==============================  ===============================
 
 The worst setup endpoint in the flow is a block manager free count
 (``u_agg.u_blocks.g_lane[0].count[6]``, +0.306 ns in the flow's final
