@@ -60,7 +60,7 @@ synth: views
 # FLOORPLAN
 export FLOORPLAN_DATA = $(FLOW_OUT)/floorplan.tcl
 FLOORPLAN_ENV  = DIE_WIDTH DIE_HEIGHT CLOCK_REACH_LIMIT CELL_REACH FIELD_KEEPOUT_GAP CHANNEL_TARGET READ_REGISTERS \
-                 MACRO_EAST_MIRROR PIN_PLACEMENT
+                 MACRO_EAST_MIRROR PIN_PLACEMENT EAST_UNITS
 
 floorplan: synth
 	@mkdir -p $(FLOW_OUT) $(FLOW_REPORTS) $(LOGS)
@@ -234,6 +234,20 @@ clock-estimate-route: global_route
 .PHONY: macro-paths
 macro-paths: final
 	$(PNR_RUN) scripts/macro_paths.tcl | tee $(FLOW_REPORTS)/9_macro_paths.rpt | grep '^macro path'
+
+# WORST PATHS
+# The worst setup endpoints in func at the slow corner with each path's time
+# in logic, buffers and wire, its fanout and its length against the straight
+# line from start to end. WORST_STAGE=7_global_route reads the global routes.
+WORST_STAGE ?= final
+WORST_COUNT ?= 10
+WORST_DEF    = $(if $(filter final,$(WORST_STAGE)),$(FINAL).def,$(FLOW_OUT)/$(WORST_STAGE).def)
+.PHONY: worst-paths
+worst-paths: $(if $(filter final,$(WORST_STAGE)),final,global_route)
+	WORST_STAGE=$(WORST_STAGE) WORST_COUNT=$(WORST_COUNT) $(PNR_RUN) scripts/worst_paths.tcl \
+	  > $(FLOW_REPORTS)/worst_paths_$(WORST_STAGE).rpt
+	$(PYTHON) scripts/path_breakdown.py --report $(FLOW_REPORTS)/worst_paths_$(WORST_STAGE).rpt \
+	  --def $(WORST_DEF) --count $(WORST_COUNT) | tee $(FLOW_REPORTS)/worst_paths_$(WORST_STAGE).txt
 
 # CHECKS
 # The floorplan check reads the legalized placement. Global placement can

@@ -31,6 +31,14 @@ SIDES = {
     "u_drain": "east",
     "u_blocks": None,       # decided by its crossing count
 }
+# A unit named in EAST_UNITS stands east instead. At 64 channels the
+# minimum free count shares the block manager's count bits with its counter,
+# and from the west it took them 2.2 mm across the field and back.
+for unit in os.environ.get("EAST_UNITS", "").split():
+    if SIDES.get(unit) != "west":
+        sys.exit("channels: EAST_UNITS names %s, which is no west unit" % unit)
+    SIDES[unit] = "east"
+
 # The read registers stand with the drain. In the read channels their 128
 # outputs a channel ran to the drain beside the read data, and the channels
 # overflowed; east of the field only the 64 read nets of the west column

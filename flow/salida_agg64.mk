@@ -26,6 +26,11 @@ export PIN_PLACEMENT      = sides
 # Reach limits of the plan, until the clock budget gives its own.
 export CLOCK_REACH_LIMIT  = 4200
 export CELL_REACH         = 3400
+# The minimum free count compares the block manager's free counts every
+# cycle. Synthesis shares the inverted count bits between it and the
+# counters, and from the west the worst setup path (+0.306 ns in run 032)
+# took count bit 0 across the field and back through 15 buffers.
+export EAST_UNITS         = u_min_free
 
 # PLACEMENT
 export SCAN_GROUP_CLOCK_PIN = u_agg.u_clocks.u_mux_ts.u_cell/X
