@@ -10,7 +10,16 @@ cd "$(dirname "$0")/.."
 root=$(pwd -P)
 cases=tests/cases/robustness
 cores=${NUM_CORES:-8}
-release=${RELEASE_REPORTS:-build/flow/reports}
+level=${LEVEL:-salida_agg}
+case $level in
+  salida_agg) flow=build/flow ;;
+  salida_agg64) flow=build/salida_agg64/flow ;;
+  *)
+    echo "robustness: unknown level $level" >&2
+    exit 2
+    ;;
+esac
+release=${RELEASE_REPORTS:-$flow/reports}
 
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
@@ -39,6 +48,7 @@ mkdir -p "$out"
 # are left out.
 {
   echo "commit $(git rev-parse HEAD)"
+  echo "level $level"
   echo "threads $cores"
   git status --short
 } > "$out/source.txt"
@@ -80,8 +90,8 @@ run_copy() {
     return
   fi
 
-  echo "$name: make final NUM_CORES=$cores" >> "$log"
-  if ! make --no-print-directory -C "$copy/src" final NUM_CORES="$cores" >> "$log" 2>&1; then
+  echo "$name: make LEVEL=$level final NUM_CORES=$cores" >> "$log"
+  if ! make --no-print-directory -C "$copy/src" LEVEL="$level" final NUM_CORES="$cores" >> "$log" 2>&1; then
     echo "flow-failed" > "$copy/status"
     echo "$name: flow failed after $((SECONDS - start)) s" >> "$log"
     return
@@ -89,12 +99,12 @@ run_copy() {
 
   # The report exits 1 when a figure is over its limit, which make turns
   # into its own exit code 2, so the two are told apart by make's message.
-  echo "$name: make clock-report NUM_CORES=$cores" >> "$log"
+  echo "$name: make LEVEL=$level clock-report NUM_CORES=$cores" >> "$log"
   local report=$copy/clock_report.log
-  make --no-print-directory -C "$copy/src" clock-report NUM_CORES="$cores" > "$report" 2>&1
+  make --no-print-directory -C "$copy/src" LEVEL="$level" clock-report NUM_CORES="$cores" > "$report" 2>&1
   local code=$?
   cat "$report" >> "$log"
-  local results=$copy/src/build/flow/reports/clock
+  local results=$copy/src/$flow/reports/clock
   local missing=0
   for run in func.slow func.fast shift.slow shift.fast; do
     [ -s "$results/$run.txt" ] || missing=1
@@ -112,13 +122,13 @@ run_copy() {
   # electrical, slack and clocks checks in a folder of their own. Their
   # results go into the second table; a copy whose checks fail or don't run
   # fails there.
-  if [ -s "$copy/src/build/flow/final/salida_agg.def" ]; then
-    echo "$name: make channel-report NUM_CORES=$cores" >> "$log"
-    make --no-print-directory -C "$copy/src" channel-report NUM_CORES="$cores" > "$copy/channel_report.log" 2>&1
+  if [ -s "$copy/src/$flow/final/$level.def" ]; then
+    echo "$name: make LEVEL=$level channel-report NUM_CORES=$cores" >> "$log"
+    make --no-print-directory -C "$copy/src" LEVEL="$level" channel-report NUM_CORES="$cores" > "$copy/channel_report.log" 2>&1
     echo "channel report exit $?" >> "$log"
     if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
       echo "$name: signoff run --only electrical,slack,clocks" >> "$log"
-      (cd "$copy/src" && signoff run signoff/salida_agg.toml --only electrical,slack,clocks \
+      (cd "$copy/src" && signoff run "signoff/$level.toml" --only electrical,slack,clocks \
          --out "$copy/signoff" -j "${SIGNOFF_JOBS:-4}") > "$copy/signoff.log" 2>&1
       echo "signoff exit $?" >> "$log"
     fi
@@ -127,15 +137,24 @@ run_copy() {
 }
 
 # COPIES
-# One copy at a time, each with its own build folder.
+# Each copy has its own build folder. COPY_JOBS copies run side by side,
+# each at the release build's thread count.
+jobs=${COPY_JOBS:-1}
+for name in "${names[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  echo "robustness: $name, log $out/$name/run.log"
+  run_copy "$name" &
+done
+wait
+
 status=0
 table_copies=()
 for name in "${names[@]}"; do
-  echo "robustness: $name, log $out/$name/run.log"
-  run_copy "$name"
-  result=$(cat "$out/$name/status")
+  result=$(cat "$out/$name/status" 2>/dev/null || echo no-status)
   echo "robustness: $name $result"
-  table_copies+=(--copy "$name=$out/$name/src/build/flow/reports")
+  table_copies+=(--copy "$name=$out/$name/src/$flow/reports")
   case $result in
     pass|over-limit) ;;
     *)
@@ -160,7 +179,7 @@ if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
   for name in "${names[@]}"; do
     slack_copies+=(--copy "$name=$out/$name")
   done
-  python3 scripts/robustness_slack.py "${slack_copies[@]}" > "$out/robustness_slack.rst"
+  python3 scripts/robustness_slack.py --reports "$flow/reports" "${slack_copies[@]}" > "$out/robustness_slack.rst"
   code=$?
   cat "$out/robustness_slack.rst"
   if [ "$code" -ne 0 ] && [ "$status" -eq 0 ]; then

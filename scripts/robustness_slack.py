@@ -2,8 +2,8 @@
 """Table of the robustness copies' sign-off slack check and channel report.
 
 Each copy folder holds signoff/report.json, written by the sign-off's
-electrical, slack and clocks checks, and src/build/flow/reports/7_channels.rpt,
-written by the channel report. The table gives each copy's check results,
+electrical, slack and clocks checks, and 7_channels.rpt in the level's
+reports folder under src/, written by the channel report. The table gives each copy's check results,
 its worst setup and hold per mode over the corners, and its widest channel
 edge. The script exits 1 when a copy fails a check or misses setup or hold,
 and 2 when a file is missing or a line can't be read, so that neither passes
@@ -57,8 +57,8 @@ def read_signoff(folder):
     return status, worst
 
 
-def read_channels(folder):
-    path = os.path.join(folder, "src", "build", "flow", "reports", "7_channels.rpt")
+def read_channels(folder, reports):
+    path = os.path.join(folder, "src", reports, "7_channels.rpt")
     if not os.path.isfile(path):
         raise Unreadable("missing %s" % path)
     widest = None
@@ -81,6 +81,8 @@ def read_channels(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", action="append", default=[], help="NAME=FOLDER")
+    parser.add_argument("--reports", default="build/flow/reports",
+                        help="the level's reports folder inside a copy's source tree")
     args = parser.parse_args()
     if not args.copy:
         print("robustness_slack: no copy given", file=sys.stderr)
@@ -91,7 +93,7 @@ def main():
         name, folder = entry.split("=", 1)
         try:
             status, worst = read_signoff(folder)
-            widest = read_channels(folder)
+            widest = read_channels(folder, args.reports)
         except (Unreadable, OSError, ValueError) as error:
             print("robustness_slack: %s: %s" % (name, error), file=sys.stderr)
             rows.append([name] + ["no result"] * 8 + ["FAIL"])
