@@ -359,6 +359,11 @@ def main():
             figures["register_reach_cell"] = farthest
             figures["registers_beyond_cell_reach"] = sum(1 for reach, _ in outside
                                                          if reach > plan["reach"]["cell_reach_um"])
+            # A level whose settings give CELL_REACH, the register reach of
+            # its calibrated clock budget, holds every such register to it.
+            if "CELL_REACH" in config and cell_reach > float(config["CELL_REACH"]):
+                failures.append("register %s lies %.0f um from clk_core, over the cell reach %s"
+                                % (farthest, cell_reach, config["CELL_REACH"]))
 
     # READ REGISTERS
     # With READ_REGISTERS=channel each pair's read registers must stand in the
@@ -420,7 +425,9 @@ def main():
                 driven[(inst, pin)] = name
             else:
                 net_sinks[name].append((inst, pin))
-        if re.search(r"\+\s+ROUTED\s+(met5|li1)\b|\bNEW\s+met5\b", item):
+        # A wire or a patch on li1 or met5 breaks the layer rule. A via that
+        # starts on li1 at a cell pin does not, and the route can begin with it.
+        if re.search(r"\b(?:ROUTED|NEW)\s+(?:li1|met5)\s+\([^)]*\)\s+(?:\(|RECT\b)", item):
             failures.append("signal net %s is routed outside met1 to met4" % name)
     out_nets = {pin_nets.get("scan_out[%d]" % chain): chain for chain in range(SCAN_CHAINS)}
 

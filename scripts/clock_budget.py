@@ -233,40 +233,62 @@ class Reach:
         self.excess = excess
 
 
-def sink_arrival(trunk, start, reach, distance, hop_length, drivers, driver_pin):
+def sink_arrival(trunk, start, reach, distance, hop_length, drivers, driver_pin, trunk_scale=1.0):
     # The trunk runs from the pin to the region drivers in as few equal hops
     # as hop_length allows. The last hop ends at the inputs of the clkbuf_16
-    # drivers that stand side by side there.
+    # drivers that stand side by side there. trunk_scale scales the hops'
+    # delay only, and the trunk's own delay comes back last.
     arrival, slew = start
     length = max(distance - reach.below, 1.0)
     hops = max(1, math.ceil(length / hop_length - 1e-9))
     worst_slew = 0.0
+    trunk_delay = 0.0
     for index in range(hops):
         end_load = drivers * driver_pin if index == hops - 1 else trunk.pin
         delay, slew = trunk.hop(slew, length / hops, end_load)
-        arrival += delay
+        trunk_delay += delay
         worst_slew = max(worst_slew, slew)
+    arrival += trunk_scale * trunk_delay
     for arc, wire_length, load in reach.levels:
         delay, slew = stage(arc, slew, wire_length, load, 1.0)
         arrival += LATE_DERATE * delay
-    return arrival, hops * trunk.stages + len(reach.levels), worst_slew
+    return arrival, hops * trunk.stages + len(reach.levels), worst_slew, trunk_delay
 
 
-def reach_at(trunk, start, reach, hops, hop_length, drivers, driver_pin, target):
+def reach_at(trunk, start, reach, hops, hop_length, drivers, driver_pin, target, trunk_scale=1.0):
     # The longest distance at which the latest sink is at the target over
     # this many hops of at most hop_length, or None if none is.
     low, high = reach.below + 1.0, reach.below + hops * hop_length
-    if sink_arrival(trunk, start, reach, low, hop_length, drivers, driver_pin)[0] > target:
+    if sink_arrival(trunk, start, reach, low, hop_length, drivers, driver_pin, trunk_scale)[0] > target:
         return None
     for _ in range(50):
         middle = (low + high) / 2
         arrival = sink_arrival(trunk, start, reach, middle, (middle - reach.below) / hops + 1e-6, drivers,
-                               driver_pin)[0]
+                               driver_pin, trunk_scale)[0]
         if arrival <= target:
             low = middle
         else:
             high = middle
     return low
+
+
+def sink_kinds(registers, macros, trunk, leaf, trunk_pin, leaf_pin, flop_pin):
+    # The levels below the drivers are those of release 1.3's placement. Its
+    # drain drivers drove 2 or 3 taps over 340 to 1,185 um and stood about
+    # 270 um from their farthest register, its taps drove about 5 leaves over
+    # 190 um and its leaves 24 flip-flops over 100 um. Its field drivers
+    # drove 2 taps over about 1,150 um and stood up to 750 um from their
+    # farthest macro clock pin, and its field leaves drove 1 or 2 macro pins.
+    # On that placement the budget came 0.07 ns after the estimate's latest
+    # drain register (3.092 against 3.024 ns) and at least 0.13 ns after the
+    # field's macro pins, whose taps the balance had slowed (2.911 against
+    # 2.78 to 2.87 ns).
+    return [
+        Reach("registers", registers, 300.0, [(trunk, 1000.0, 3 * trunk_pin), (trunk, 200.0, 5 * leaf_pin),
+                                              (leaf, 100.0, 24 * flop_pin)], 0.07),
+        Reach("macro pins", macros, 750.0, [(trunk, 1150.0, 2 * trunk_pin), (trunk, 50.0, 2 * leaf_pin),
+                                            (leaf, 90.0, 2 * MACRO_CLOCK_PIN)], 0.13),
+    ]
 
 
 def compare_trunks(args, liberty, cells):
@@ -279,22 +301,7 @@ def compare_trunks(args, liberty, cells):
         Trunk("clkinv_16 pairs, 2W met3/met4 rule", inverter, inverter_pin, RULE_WIRE, 2),
     ]
 
-    # The levels below the drivers are those of release 1.3's placement. Its
-    # drain drivers drove 2 or 3 taps over 340 to 1,185 um and stood about
-    # 270 um from their farthest register, its taps drove about 5 leaves over
-    # 190 um and its leaves 24 flip-flops over 100 um. Its field drivers
-    # drove 2 taps over about 1,150 um and stood up to 750 um from their
-    # farthest macro clock pin, and its field leaves drove 1 or 2 macro pins.
-    # On that placement the budget came 0.07 ns after the estimate's latest
-    # drain register (3.092 against 3.024 ns) and at least 0.13 ns after the
-    # field's macro pins, whose taps the balance had slowed (2.911 against
-    # 2.78 to 2.87 ns).
-    reaches = [
-        Reach("registers", args.registers, 300.0, [(trunk, 1000.0, 3 * trunk_pin), (trunk, 200.0, 5 * leaf_pin),
-                                                   (leaf, 100.0, 24 * flop_pin)], 0.07),
-        Reach("macro pins", args.macros, 750.0, [(trunk, 1150.0, 2 * trunk_pin), (trunk, 50.0, 2 * leaf_pin),
-                                                 (leaf, 90.0, 2 * MACRO_CLOCK_PIN)], 0.13),
-    ]
+    reaches = sink_kinds(args.registers, args.macros, trunk, leaf, trunk_pin, leaf_pin, flop_pin)
     print("Trunks at the slow corner with chained slews and the %.2f late derate, counted from the clk_core pin."
           % LATE_DERATE)
     print("%d region drivers stand side by side at the end of the trunk, %.0f um short of the farthest register"
@@ -316,17 +323,17 @@ def compare_trunks(args, liberty, cells):
             row = "%8.0f %9.3f %8.3f %9.3f" % (hop_length, delay, slew, 1000 * delay / hop_length)
             results = [sink_arrival(candidate, start, reach, reach.distance, hop_length, args.drivers, trunk_pin)
                        for reach in reaches]
-            for arrival, count, _ in results:
+            for arrival, count, _, _ in results:
                 row += " %11.3f ns, %2d" % (arrival, count)
-            within = max([slew] + [worst for _, _, worst in results]) <= SLEW_LIMIT
-            fits = all(count == args.cells for _, count, _ in results)
+            within = max([slew] + [worst for _, _, worst, _ in results]) <= SLEW_LIMIT
+            fits = all(count == args.cells for _, count, _, _ in results)
             notes = ([] if within else ["over the slew limit"]) + ([] if fits else ["not %d cells" % args.cells])
             print(row + ("  " + ", ".join(notes) if notes else ""))
-            latest = max(arrival for arrival, _, _ in results)
+            latest = max(arrival for arrival, _, _, _ in results)
             if within and fits and (best is None or latest < best[0] - 1e-6):
                 best = (latest, candidate, hop_length)
             if within and (fastest is None or latest < fastest[0] - 1e-6):
-                fastest = (latest, candidate, hop_length, max(count for _, count, _ in results))
+                fastest = (latest, candidate, hop_length, max(count for _, count, _, _ in results))
     print()
     if best is None:
         print("no trunk gives %d cells to every sink within the %.2f ns slew limit" % (args.cells, SLEW_LIMIT))
@@ -355,6 +362,138 @@ def compare_trunks(args, liberty, cells):
         print("  %-12s %10s %22s" % (reach.name, figures[0], "%s (%.2f ns less)" % (figures[1], reach.excess)))
     return 0
 
+# CALIBRATION
+# The region lines of the routed clock report (func, slow corner) give each
+# region's earliest and latest sink. Every sink of a region must arrive by
+# its latest line, so each kind of sink is calibrated on its farthest sink in
+# the final DEF against the latest line of its regions: the drain's
+# registers, east of the field, on the register levels, and the field's
+# macro clock pins and read registers, which hang on the field drivers, on
+# the macro levels. The regions near the pin are balanced to the far ones,
+# so they say nothing about what a millimetre costs.
+CALIBRATED_KINDS = {"drain": "registers", "field_south": "macro pins", "field_middle": "macro pins",
+                    "field_north": "macro pins"}
+REGION_LINE = re.compile(r"^region (\w+) (\w+) (\w+) ([\d.]+) (earliest|latest) (\S+) (\S+) (\S+)\s*$")
+CLOCKED = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+|dl\w+|sdlclkp\w+)$")
+READ_REGISTER = re.compile(r"u_pool\.read_q\\?\[")
+
+
+def far_sinks(def_path, lef_paths):
+    # The farthest register east of the macro field and the farthest macro
+    # clock pin or read register from the clk_core pin.
+    import check_floorplan
+    masters, _, pin_points = check_floorplan.read_lef(lef_paths)
+    registers, field, macros = [], [], []
+    clock_pin = None
+    section = None
+    statement = ""
+    dbu = None
+    with open(def_path) as source:
+        for line in source:
+            if dbu is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    dbu = float(match.group(1))
+                continue
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if word in ("COMPONENTS", "PINS"):
+                section = word
+                continue
+            if word == "END":
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            text, statement = statement, ""
+            if section == "PINS":
+                if re.match(r"\s*-\s+clk_core\s", text):
+                    match = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                    clock_pin = (float(match.group(1)) / dbu, float(match.group(2)) / dbu)
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                             r"\s+(\w+)", text, re.S)
+            if not match:
+                continue
+            name, master, x, y, orientation = match.groups()
+            width, height, cell_class = masters[master]
+            x, y = float(x) / dbu, float(y) / dbu
+            if cell_class == "BLOCK":
+                macros.append((x + width, None))
+                for terminal in ("clk0", "clk1"):
+                    pin_x, pin_y = pin_points[master][terminal]
+                    if orientation in ("FS", "S"):
+                        pin_y = height - pin_y
+                    if orientation in ("FN", "S"):
+                        pin_x = width - pin_x
+                    field.append(("%s/%s" % (name, terminal), x + pin_x, y + pin_y))
+            elif CLOCKED.match(master):
+                place = (name, x + width / 2, y + height / 2)
+                (field if READ_REGISTER.search(name) else registers).append(place)
+    if dbu is None or clock_pin is None or not macros:
+        sys.exit("clock_budget: %s gives no units, no placed clk_core pin or no macro" % def_path)
+    field_east = max(east for east, _ in macros)
+
+    def farthest(places):
+        if not places:
+            sys.exit("clock_budget: %s has no such sink" % def_path)
+        return max((abs(x - clock_pin[0]) + abs(y - clock_pin[1]), name) for name, x, y in places)
+    return {"registers": farthest([place for place in registers if place[1] > field_east]),
+            "macro pins": farthest(field)}, clock_pin
+
+
+def calibrate(args, liberty, cells):
+    trunk_arc, leaf, trunk_pin, leaf_pin, flop_pin, port = cells
+    trunk = Trunk("clkbuf_16 hops, 2W met3/met4 rule", trunk_arc, trunk_pin, RULE_WIRE, 1)
+    start = pin_arrival(port, trunk.pin)
+    kinds = {reach.name: reach for reach in sink_kinds(0.0, 0.0, trunk_arc, leaf, trunk_pin, leaf_pin, flop_pin)}
+    hops = (args.cells - 3) // trunk.stages
+    length = 1300.0
+
+    latest = {}
+    with open(args.calibrate) as source:
+        for text in source:
+            match = REGION_LINE.match(text)
+            if not match or match.group(1) != "func" or match.group(2) != "slow" or match.group(5) != "latest":
+                continue
+            region, time = match.group(3), float(match.group(4))
+            kind = CALIBRATED_KINDS.get(region)
+            if kind and (kind not in latest or time > latest[kind][0]):
+                latest[kind] = (time, region)
+            latest.setdefault(region, (time, region))
+    missing = sorted(set(CALIBRATED_KINDS) - set(latest))
+    if missing:
+        sys.exit("clock_budget: no latest region line of func slow for %s in %s" % (", ".join(missing), args.calibrate))
+    far, clock_pin = far_sinks(args.def_file, args.lef)
+
+    target = args.plan_insertion - args.margin
+    per_mm = 1000 * trunk.chained(length)[0] / length
+    print("Routed clock report at the slow corner against the budget (%s, %d cells from the pin)," % (trunk.name,
+                                                                                                   args.cells))
+    print("at the farthest sink of each kind from the clk_core pin at (%.2f, %.2f) um. The budget's hops" % clock_pin)
+    print("are scaled to meet the latest routed arrival there, and the reach is where the scaled budget")
+    print("comes at %.2f ns, the plan's %.2f ns less a margin of %.2f ns." % (target, args.plan_insertion, args.margin))
+    print("%-11s %7s %-16s %9s %9s %7s %10s %8s  %s" % ("sinks", "um", "latest", "routed ns", "budget ns", "scale",
+                                                        "ns a mm", "reach", "farthest sink"))
+    failed = False
+    for name in ("registers", "macro pins"):
+        distance, sink = far[name]
+        time, region = latest[name]
+        reach = kinds[name]
+        arrival, _, _, trunk_delay = sink_arrival(trunk, start, reach, distance, (distance - reach.below) / hops + 1e-6,
+                                                  args.drivers, trunk_pin)
+        scale = (time - (arrival - trunk_delay)) / trunk_delay
+        distance_at = reach_at(trunk, start, reach, hops, length, args.drivers, trunk_pin, target, scale)
+        failed = failed or distance_at is None
+        print("%-11s %7.0f %-16s %9.3f %9.3f %7.3f %10.3f %8s  %s" % (
+            name, distance, region, time, arrival, scale, scale * per_mm,
+            "none" if distance_at is None else "%.0f" % distance_at, sink))
+    print("ns a mm is the scaled cost of a %.1f mm hop, against the budget's %.3f." % (length / 1000, per_mm))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
@@ -376,7 +515,15 @@ def main():
     parser.add_argument("--hops", type=float, nargs="+", default=[700.0, 900.0, 1100.0, 1300.0, 1500.0])
     parser.add_argument("--drivers", type=int, default=4, help="region drivers at the end of the trunk")
     parser.add_argument("--cells", type=int, default=6, help="cells from the pin to every sink")
+    parser.add_argument("--calibrate", metavar="LOG",
+                        help="the routed clock report's func slow log, whose region lines calibrate the budget")
+    parser.add_argument("--def", dest="def_file", help="the final DEF of that layout, for --calibrate")
+    parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for --calibrate")
+    parser.add_argument("--plan-insertion", type=float, default=3.3, help="ns, routed clk_core insertion of the plan")
+    parser.add_argument("--margin", type=float, default=0.1, help="ns kept under the plan's insertion")
     args = parser.parse_args()
+    if args.calibrate and (not args.def_file or not args.lef):
+        parser.error("--calibrate needs --def and --lef")
     with open(args.liberty) as source:
         liberty = source.read()
 
@@ -390,9 +537,10 @@ def main():
     gate_delay, _ = stage(gate, 0.3, 20.0, trunk_pin, 1.0)
     pin_delay, pin_slew = stage(Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A"), 0.3, 40.0, trunk_pin, 1.0)
 
-    if args.trunks:
+    if args.trunks or args.calibrate:
         port = Arc(liberty, "sky130_fd_sc_hd__buf_4", "X", "A")
-        return compare_trunks(args, liberty, (trunk, leaf, trunk_pin, leaf_pin, flop_pin, port))
+        run = calibrate if args.calibrate else compare_trunks
+        return run(args, liberty, (trunk, leaf, trunk_pin, leaf_pin, flop_pin, port))
 
     # PATHS
     if args.path:
