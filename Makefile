@@ -76,7 +76,7 @@ floorplan: synth
 	@$(STAGE) --name floorplan --stamp $(FLOW_OUT)/2_floorplan.sha256 --log $(LOGS)/2_floorplan.log \
 	  --inputs flow/floorplan.tcl flow/pins.tcl flow/pin_sides.tcl flow/scan_swap.tcl flow/regions.tcl $(FLOW_OUT)/sides.txt $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
 	    $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
-	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER READ_REGISTERS PIN_PLACEMENT \
+	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER READ_REGISTERS PIN_PLACEMENT TOP_MARGIN_ROWS \
 	  --outputs $(FLOW_OUT)/2_floorplan.odb -- \
 	  $(PNR_RUN) flow/floorplan.tcl
 
@@ -115,9 +115,10 @@ place: detail_place
 CTS_ENV   = $(FLOW_ENV) FLOORPLAN_DATA SDC_SHIFT CTS_LEAF_TARGET CTS_ROUTED_TARGET CTS_FIRST_PASS \
             CTS_TREE_SLEW CTS_BALANCE_LEAF_SLEW \
             CTS_WEAK_LEAF_SLEW CTS_DRAIN_HEIGHT CTS_DRAIN_POINTS CTS_DRAIN_MARGIN CTS_DRAIN_LEAVES_PER_TAP \
-            CTS_ROOT_SETTLE CTS_FIELD_TAPS_PER_DRIVER CTS_BALANCE_FIELD_DRIVERS CTS_RECORD_HOP_DRIVERS
+            CTS_ROOT_SETTLE CTS_FIELD_TAPS_PER_DRIVER CTS_BALANCE_FIELD_DRIVERS CTS_RECORD_HOP_DRIVERS \
+            CTS_WEST_TAPS_PER_DRIVER CTS_RECORD_TAPS_PER_DRIVER CTS_DRAIN_PART_HOPS
 ROUTE_ENV = $(FLOW_ENV) LIB_FAST SDC_SHIFT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CTS_SINK_REACH \
-            CTS_LEAF_SINKS_MAX
+            CTS_LEAF_SINKS_MAX CTS_REATTACH_FIELD REPAIR_SETUP_FLAGS
 ROUTE_TCL = $(COMMON_TCL) flow/corners.tcl $(LIB_FAST) $(SDC_SHIFT)
 
 # The clock tree is built twice. A first pass in its own folder routes and
@@ -176,7 +177,7 @@ route: global_route
 	  --inputs flow/eco.tcl flow/modes.tcl flow/routed_balance.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
 	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW CTS_ROUTED_TAP_SLEW ECO_HOLD_MARGIN \
-	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD ECO_SLEW_MARGIN \
+	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD CTS_ROUTED_DRIVERS ECO_SLEW_MARGIN \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1
@@ -310,7 +311,7 @@ xcheck:
 scan-shift:
 	scripts/scan_shift.sh $(FINAL).v $(FLOW_OUT)/scan_chains.txt
 
-final-checks: channel-report
+final-checks: channel-report region-report
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL).def \
 	  --plan $(FLOW_OUT)/floorplan.json --config flow/config.mk $(if $(LEVEL_CONFIG),--config $(LEVEL_CONFIG)) --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF)
@@ -323,6 +324,33 @@ channel-report: global_route
 	  $(PNR_RUN) scripts/channel_report.tcl
 	@grep -q 'edges over 80%: 0$$' $(FLOW_REPORTS)/7_channels.rpt || \
 	  { echo "channel report: an edge is over 80% of its tracks"; exit 1; }
+
+# EAST REGION
+# Cell density of the east region on the placement and the wires of the
+# global routes in it, against the real tracks of each gcell. It fails where
+# a gcell carries more wires than it has tracks, or the density is over
+# EAST_DENSITY_LIMIT where a level sets one.
+.PHONY: region-report region-report-case
+REGION_CSV    = $(FLOW_REPORTS)/7_congestion_map.csv
+REGION_REPORT = $(PYTHON) scripts/region_report.py --plan $(FLOW_OUT)/floorplan.json --lef $(SC_LEF) --lef $(SRAM_LEF)
+
+region-report: global_route
+	env CONGESTION_DB=$(FLOW_OUT)/7_global_route.odb CONGESTION_CSV=$(REGION_CSV) $(PNR_RUN) scripts/congestion_map.tcl
+	$(REGION_REPORT) --def $(FLOW_OUT)/5_detail_place.def \
+	  $(if $(EAST_DENSITY_LIMIT),--density-limit $(EAST_DENSITY_LIMIT)) --out $(FLOW_REPORTS)/5_east_region.rpt
+	$(REGION_REPORT) --def $(FLOW_OUT)/7_global_route.def --csv $(REGION_CSV) --out $(FLOW_REPORTS)/7_east_region.rpt
+
+# The report must fail on a gcell of the east region whose wires are three
+# over its tracks (tests/cases/regions/east_overflow.csv).
+region-report-case: global_route
+	@if $(REGION_REPORT) --def $(FLOW_OUT)/7_global_route.def --csv tests/cases/regions/east_overflow.csv \
+	    > $(LOGS)/region_case.log 2>&1; then \
+	  echo "region-report-case: the report passed a gcell over its tracks"; exit 1; \
+	elif grep -q "gcells carry more horizontal wires than they have tracks" $(LOGS)/region_case.log; then \
+	  grep "^horizontal\|^error" $(LOGS)/region_case.log; echo "region-report-case: the report failed as it must"; \
+	else \
+	  echo "region-report-case: the report stopped without its message, see $(LOGS)/region_case.log"; exit 1; \
+	fi
 
 # RELEASE 1.0 START
 # The sign-off's frozen check compares the outline and pins of this layout
