@@ -328,6 +328,24 @@ if {$drain_margin} {
   set point(margin_hop) [list [expr {$pin_x + $drain_trunk / 3}] $margin_y]
   set point(margin_drain) [list [expr {min($drain_x, $pin_x + 2 * $drain_trunk / 3)}] $margin_y]
 
+  # With CTS_DRAIN_PART_HOPS=1 each drain point gets its hop on the margin
+  # at its own place, halfway along what is left after the shared hop, and
+  # the shared hop stands a third of the way to the farthest point. With one
+  # place for all, the hop to the north point of a tall east region drove
+  # 1.37 mm, over the hop length.
+  if {[tree_setting CTS_DRAIN_PART_HOPS 0] && $drain_points > 1} {
+    set trunks {}
+    foreach height $drain_heights {
+      lappend trunks [expr {$drain_x - $pin_x + abs($height - $margin_y) + abs($margin_y - $root_y)}]
+    }
+    set shared [expr {[tcl::mathfunc::max {*}$trunks] / 3}]
+    set point(margin_hop) [list [expr {$pin_x + $shared}] $margin_y]
+    for {set part 0} {$part < $drain_points} {incr part} {
+      set rest [expr {[lindex $trunks $part] - $shared}]
+      set point(margin_drain_$part) [list [expr {min($drain_x, $pin_x + $shared + $rest / 2)}] $margin_y]
+    }
+  }
+
   # The east point then serves only the rows of the far gaps, so it stands
   # where the junction's segment to it and its own to the last gap's north
   # row are of equal length.
@@ -389,7 +407,7 @@ set taps_per_driver 6
 set drain_taps_per_driver 6
 set drivers_per_drain_hop 6
 set record_drivers 12
-set record_taps_per_driver 12
+set record_taps_per_driver [tree_setting CTS_RECORD_TAPS_PER_DRIVER 12]
 set drivers_per_record_hop [tree_setting CTS_RECORD_HOP_DRIVERS 12]
 set tap_span 600.0
 set leaf_master sky130_fd_sc_hd__clkbuf_8
@@ -571,10 +589,14 @@ array set driver_loads {}
 # Each part of the west region gets a driver for every taps_per_driver taps,
 # all at its point, and they are numbered across the parts. One driver for
 # the 16 taps of a part came to 0.66 ns of slew at the taps.
+# CTS_WEST_TAPS_PER_DRIVER gives the west fewer taps a driver. Over the
+# lanes and records the extracted clock nets carry a third more capacitance
+# a micron than the placement estimate gives them.
 set west_index 0
+set west_taps_per_driver [tree_setting CTS_WEST_TAPS_PER_DRIVER $taps_per_driver]
 foreach region {west_0 west_1 west_2 west_3} {
   set driver_loads($region) {}
-  set count [expr {max(1, int(ceil([llength $tap_loads($region)] / double($taps_per_driver))))}]
+  set count [expr {max(1, int(ceil([llength $tap_loads($region)] / double($west_taps_per_driver))))}]
   foreach group [split_groups $tap_loads($region) $count] {
     lappend driver_loads($region) [add_clock_buffer clock_region_west_$west_index $hop_master \
       {*}$point($region) $group]
@@ -692,8 +714,12 @@ set drain_feed [expr {$drain_margin ? "margin_drain" : "east"}]
 set least_hops [expr {$drain_points == 1 ? 2 : 1}]
 foreach name [lsort [array names drain_parts]] {
   set drain_hop_count [expr {max($least_hops, int(ceil([llength $driver_loads($name)] / double($drivers_per_drain_hop))))}]
+  set feed $drain_feed
+  if {[info exists point(margin_$name)]} {
+    set feed margin_$name
+  }
   foreach part [split_groups $driver_loads($name) $drain_hop_count] {
-    lappend drain_hops [add_hop clock_hop_drain_$index $drain_feed $part]
+    lappend drain_hops [add_hop clock_hop_drain_$index $feed $part]
     incr index
   }
 }

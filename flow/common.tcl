@@ -69,10 +69,17 @@ proc micron {value} {
 # keep their registers.
 proc reattach_displaced_sinks {span} {
   set block [ord::get_db_block]
+  # With CTS_REATTACH_FIELD=1 the field's leaves take part too: at 64
+  # channels repair upsized two read registers of a full read channel, and
+  # legalization put them 350 um from their leaf, in the east region.
+  set regions {drain|west_[0-9]+}
+  if {[info exists ::env(CTS_REATTACH_FIELD)] && $::env(CTS_REATTACH_FIELD)} {
+    append regions {|field_[a-z]+}
+  }
   set limit [micron $span]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_leaf_(drain|west_[0-9]+)_[0-9]+$} [$inst getName] -> region]} {
+    if {[regexp "^clock_leaf_($regions)_\[0-9\]+\$" [$inst getName] -> region]} {
       lassign [$inst getLocation] x y
       lappend leaves [list $inst $region $x $y]
     }
@@ -86,7 +93,7 @@ proc reattach_displaced_sinks {span} {
   foreach leaf $leaves {
     lassign $leaf inst region leaf_x leaf_y
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
@@ -125,7 +132,7 @@ proc reattach_displaced_sinks {span} {
   foreach leaf $leaves {
     lassign $leaf inst region leaf_x leaf_y
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y

@@ -244,21 +244,34 @@ proc routed_balance {aim guard} {
 
   # EARLY BRANCHES
   # Taps first, the earliest first, then the single-load divider drivers and
-  # then leaves.
+  # then leaves. The drivers of the regions in CTS_ROUTED_DRIVERS go ahead of
+  # the taps. The field's read registers near the pin hang on leaves that no
+  # slower step keeps within the leaf bound, under taps that also drive later
+  # leaves, so their delay has to come from the driver of one or two taps.
   set early [expr {$late - $aim}]
   set bound [expr {$late - $guard}]
-  set candidates {}
-  foreach inst [concat [rb_cells clock_tap_*] [rb_cells clock_region_registers] \
-      [rb_cells clock_region_ingest]] {
-    set sinks [rb_sinks_below $inst]
-    if {[llength $sinks] > 0} {
-      lappend candidates [list $inst [lindex [rb_window $sinks] 0] $sinks]
+  set levels [list [concat [rb_cells clock_tap_*] [rb_cells clock_region_registers] \
+    [rb_cells clock_region_ingest]]]
+  if {[info exists ::env(CTS_ROUTED_DRIVERS)]} {
+    set drivers {}
+    foreach region $::env(CTS_ROUTED_DRIVERS) {
+      lappend drivers {*}[rb_cells clock_region_${region}_*]
     }
+    set levels [linsert $levels 0 $drivers]
   }
   set cells 0
-  foreach entry [lsort -real -index 1 $candidates] {
-    lassign $entry inst - sinks
-    incr cells [rb_slow_down $inst $early $bound [rb_load_pins $inst] $sinks]
+  foreach level $levels {
+    set candidates {}
+    foreach inst $level {
+      set sinks [rb_sinks_below $inst]
+      if {[llength $sinks] > 0} {
+        lappend candidates [list $inst [lindex [rb_window $sinks] 0] $sinks]
+      }
+    }
+    foreach entry [lsort -real -index 1 $candidates] {
+      lassign $entry inst - sinks
+      incr cells [rb_slow_down $inst $early $bound [rb_load_pins $inst] $sinks]
+    }
   }
   # The clk_ts registers take clk_core at the scan clock mux's A1 in shift,
   # which func leaves untimed: their shift arrivals are their func arrivals
