@@ -83,7 +83,9 @@ estimate_parasitics -placement
 size_clock_cells
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# REPAIR_SETUP_FLAGS (tools/tools.mk) can hold the router's own setup repair
+# options for a level.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGALIZATION

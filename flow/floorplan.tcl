@@ -90,6 +90,37 @@ foreach row [$block getRows] {
   }
 }
 
+# TOP MARGIN
+# With TOP_MARGIN_ROWS the top margin keeps its rows over the field only in
+# a band of that height above the macros, where the buffers of the north
+# pins stand. Above it the rows held nothing but taps, which count in the
+# utilization.
+if {[info exists ::env(TOP_MARGIN_ROWS)] && $::env(TOP_MARGIN_ROWS) ne ""} {
+  lassign [lindex $fp_channels end] - margin_y
+  set band_top [micron [expr {$margin_y + $::env(TOP_MARGIN_ROWS)}]]
+  set field_west_edge [micron [expr {[lindex $fp_macro_field 0] - $fp_macro_halo}]]
+  set cut_rows 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set spacing [$row getSpacing]
+    set row_end [expr {$row_x + [$row getSiteCount] * $spacing}]
+    if {$row_y < $band_top || $row_end <= $field_west_edge} {
+      continue
+    }
+    set site [$row getSite]
+    set sites [expr {($field_west_edge - $row_x) / $spacing}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+    }
+    incr cut_rows
+  }
+  puts "floorplan: $cut_rows top margin rows end at the field's west edge"
+}
+
 create_blockage -region [list 0 0 $fp_keepout_width $fp_keepout_height]
 foreach box $beyond_reach {
   lassign $box left bottom right top

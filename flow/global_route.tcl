@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 
 # TIMING REPAIR
 repair_design_with_scan_controls -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # HOLD IN SHIFT
