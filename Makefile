@@ -76,7 +76,7 @@ floorplan: synth
 	@$(STAGE) --name floorplan --stamp $(FLOW_OUT)/2_floorplan.sha256 --log $(LOGS)/2_floorplan.log \
 	  --inputs flow/floorplan.tcl flow/pins.tcl flow/pin_sides.tcl flow/scan_swap.tcl flow/regions.tcl $(FLOW_OUT)/sides.txt $(FLOORPLAN_DATA) $(SYNTH_NETLIST) $(COMMON_TCL) \
 	    $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
-	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER READ_REGISTERS PIN_PLACEMENT TOP_MARGIN_ROWS \
+	  --env $(FLOW_ENV) PLACE_SITE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER READ_REGISTERS PIN_PLACEMENT TOP_MARGIN_ROWS DROP_UNTAPPED_ROWS \
 	  --outputs $(FLOW_OUT)/2_floorplan.odb -- \
 	  $(PNR_RUN) flow/floorplan.tcl
 

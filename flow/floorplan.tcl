@@ -166,6 +166,39 @@ if {$placed_macros != [llength $fp_macros]} {
 tapcell -distance $fp_tap_distance -tapcell_master $::env(TAP_CELL) \
   -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 
+# With DROP_UNTAPPED_ROWS=1 a row piece that took no tap is removed. The
+# macros and the cell reach leave pieces of 11 to 14 um at the field's east
+# edge, under the tap distance, and cells placed there stood on a well with
+# no tap.
+if {[info exists ::env(DROP_UNTAPPED_ROWS)] && $::env(DROP_UNTAPPED_ROWS)} {
+  set taps_by_y [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+      lassign [$inst getLocation] tap_x tap_y
+      dict lappend taps_by_y $tap_y $tap_x
+    }
+  }
+  set dropped 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * [$row getSpacing]}]
+    set has_tap 0
+    if {[dict exists $taps_by_y $row_y]} {
+      foreach tap_x [dict get $taps_by_y $row_y] {
+        if {$tap_x >= $row_x && $tap_x < $row_end} {
+          set has_tap 1
+          break
+        }
+      }
+    }
+    if {!$has_tap} {
+      odb::dbRow_destroy $row
+      incr dropped
+    }
+  }
+  puts "floorplan: $dropped row pieces without a tap removed"
+}
+
 # CHANNELS
 # Logic in the channels is held to a partial density, which leaves room for
 # the read and write buses that cross the macro field there.

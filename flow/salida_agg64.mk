@@ -40,6 +40,9 @@ export EAST_UNITS         = u_min_free
 # margin. In run 032 its 346 um held 323 buffers, all but 12 within 50 um
 # of the macros, among 10,176 taps.
 export TOP_MARGIN_ROWS    = 65
+# Row pieces that the macros and the cell reach leave under the tap
+# distance take no tap and are removed (run 033).
+export DROP_UNTAPPED_ROWS = 1
 
 # PLACEMENT
 export SCAN_GROUP_CLOCK_PIN = u_agg.u_clocks.u_mux_ts.u_cell/X
