@@ -117,8 +117,8 @@ run_copy() {
   else
     echo "report-failed" > "$copy/status"
   fi
-  # CHANNEL REPORT AND SIGN-OFF SLACK CHECK
-  # Each copy that routed also gets the channel report, and the sign-off's
+  # CHANNEL AND REGION REPORTS AND SIGN-OFF SLACK CHECK
+  # Each copy that routed also gets the channel and east region reports, and the sign-off's
   # electrical, slack and clocks checks in a folder of their own. Their
   # results go into the second table; a copy whose checks fail or don't run
   # fails there.
@@ -126,6 +126,9 @@ run_copy() {
     echo "$name: make LEVEL=$level channel-report NUM_CORES=$cores" >> "$log"
     make --no-print-directory -C "$copy/src" LEVEL="$level" channel-report NUM_CORES="$cores" > "$copy/channel_report.log" 2>&1
     echo "channel report exit $?" >> "$log"
+    echo "$name: make LEVEL=$level region-report NUM_CORES=$cores" >> "$log"
+    make --no-print-directory -C "$copy/src" LEVEL="$level" region-report NUM_CORES="$cores" > "$copy/region_report.log" 2>&1
+    echo "region report exit $?" >> "$log"
     if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
       echo "$name: signoff run --only electrical,slack,clocks" >> "$log"
       (cd "$copy/src" && signoff run "signoff/$level.toml" --only electrical,slack,clocks \
@@ -179,7 +182,7 @@ if [ "${ROBUSTNESS_SIGNOFF:-1}" = "1" ]; then
   for name in "${names[@]}"; do
     slack_copies+=(--copy "$name=$out/$name")
   done
-  python3 scripts/robustness_slack.py --reports "$flow/reports" "${slack_copies[@]}" > "$out/robustness_slack.rst"
+  python3 scripts/robustness_slack.py --reports "$flow/reports" --region "${slack_copies[@]}" > "$out/robustness_slack.rst"
   code=$?
   cat "$out/robustness_slack.rst"
   if [ "$code" -ne 0 ] && [ "$status" -eq 0 ]; then

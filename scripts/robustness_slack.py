@@ -78,11 +78,35 @@ def read_channels(folder, reports):
     return widest
 
 
+def read_region(folder, reports):
+    path = os.path.join(folder, "src", reports, "7_east_region.rpt")
+    if not os.path.isfile(path):
+        raise Unreadable("missing %s" % path)
+    worst = {}
+    over = 0
+    verdict = None
+    for line in open(path).read().splitlines():
+        fields = line.split()
+        if fields[:1] in (["horizontal"], ["vertical"]) and len(fields) >= 9:
+            over += int(fields[4])
+            share = re.search(r"(\d+)% at \(", line)
+            if not share:
+                raise Unreadable("%s: unread line: %s" % (path, line))
+            worst[fields[0]] = int(share.group(1))
+        elif line.startswith("region report: "):
+            verdict = line.split(": ", 1)[1]
+    if set(worst) != {"horizontal", "vertical"} or verdict is None:
+        raise Unreadable("%s: no demand of both directions or no verdict" % path)
+    return "%d%% H, %d%% V, %d over" % (worst["horizontal"], worst["vertical"], over), verdict == "pass"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", action="append", default=[], help="NAME=FOLDER")
     parser.add_argument("--reports", default="build/flow/reports",
                         help="the level's reports folder inside a copy's source tree")
+    parser.add_argument("--region", action="store_true",
+                        help="add the east region's worst gcell from the region report")
     args = parser.parse_args()
     if not args.copy:
         print("robustness_slack: no copy given", file=sys.stderr)
@@ -94,20 +118,22 @@ def main():
         try:
             status, worst = read_signoff(folder)
             widest = read_channels(folder, args.reports)
+            region, region_pass = read_region(folder, args.reports) if args.region else (None, True)
         except (Unreadable, OSError, ValueError) as error:
             print("robustness_slack: %s: %s" % (name, error), file=sys.stderr)
-            rows.append([name] + ["no result"] * 8 + ["FAIL"])
+            rows.append([name] + ["no result"] * (9 if args.region else 8) + ["FAIL"])
             code = 2
             continue
         failed = any(status[check] != "pass" for check in CHECKS)
-        failed = failed or any(value < 0 for value in worst.values())
+        failed = failed or any(value < 0 for value in worst.values()) or not region_pass
         if failed and code == 0:
             code = 1
         rows.append([name] + [status[check] for check in CHECKS]
                     + ["%+.3f" % worst[(mode, kind)] for mode in MODES for kind in ("setup", "hold")]
-                    + ["%.1f%% (%s)" % widest, "FAIL" if failed else "pass"])
+                    + ["%.1f%% (%s)" % widest] + ([region] if args.region else [])
+                    + ["FAIL" if failed else "pass"])
     header = ["Copy", "electrical", "slack", "clocks", "func setup", "func hold", "shift setup",
-              "shift hold", "Widest channel edge", "Result"]
+              "shift hold", "Widest channel edge"] + (["East region, worst gcell"] if args.region else []) + ["Result"]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
