@@ -85,8 +85,10 @@ export CTS_ROUTED_DRIVERS       = field drain
 # west came 0.2 to 0.3 ns later routed. A west part driver takes three taps,
 # which halves its longest net of 1.2 mm.
 export CTS_WEST_TAPS_PER_DRIVER = 3
-# 176 record taps take 15 drivers, which one hop drove with 0.44 ns of slew.
-export CTS_RECORD_HOP_DRIVERS   = 8
+# A record hop drives at most six drivers. With eight, a hop of the 22
+# drivers came to 0.519 ns of slew at the drivers in a robustness copy's
+# sign-off extraction (run 034), over the 0.5 ns limit.
+export CTS_RECORD_HOP_DRIVERS   = 6
 # A record driver takes eight taps. With twelve, the drivers of the widest
 # records came to 0.47 ns of slew at their taps in the flow and 0.516 ns in
 # sign-off's extraction, over the 0.5 ns limit.
