@@ -110,21 +110,49 @@ Ports                                      Edge    Range
 Clock reach
 -----------
 
-=========================================  ============  ==================
-Figure                                     First pass    Limit
-=========================================  ============  ==================
-farthest macro clock pin (pair 5 high,     4,077 um      4,200 um
+=========================================  ============  ============  ==================
+Figure                                     First pass    Candidate     Limit
+=========================================  ============  ============  ==================
+farthest macro clock pin (pair 5 high,     4,077 um      4,084 um      4,200 um
 clk1)
-farthest read register box (pair 5)        4,106 um      4,200 um
-farthest register outside the field        3,392 um      3,400 um
-=========================================  ============  ==================
+farthest register outside the field        3,392 um      3,991 um      4,000 um (cell reach)
+=========================================  ============  ============  ==================
 
-The clock budget of the specification gives 3.28 mm for registers and
-4.21 mm for macro clock pins. The register limit of the floorplan check is
-the plan's 3.4 mm, 0.12 mm beyond the budget, because within 3.28 mm the
-south-east corner cannot hold the drain and the block manager; the first
-pass put the latest clk_core sink at 2.982 ns on the placement estimate.
-This stays open until a floorplan meets the budget.
+The first pass's register limit was the plan's 3.4 mm. The clock budget,
+calibrated on the first pass's routed arrivals, puts the latest register at
+3.2 ns at 4.11 mm and the latest macro pin at 4.21 mm (specification,
+reach budget). The east rows now end at 4.0 mm, which the floorplan check
+holds every register outside the field to. The candidate figures are those
+of the release build of commit 9e2962f (run 033).
+
+East region
+-----------
+
+The drain, the output FIFO, the block manager and the minimum free count
+stand east of the field, in rows from the field's east edge (with its halo)
+to the core's east edge that end 4.0 mm from the clk_core pin.
+``make region-report`` gives the density on the detailed placement and the
+global-route wires against the router's real tracks in every gcell of the
+region, and fails where a gcell is over its tracks or the density is over
+that of salida_agg's east region in release 1.3 (0.355, measured the same
+way).
+
+==================================  ===========  ===========
+Figure                              First pass   Candidate
+==================================  ===========  ===========
+rows end from the clk_core pin      3.4 mm       4.0 mm
+free rows                           511,000 um2  942,000 um2
+density after detailed placement    0.614        0.335
+worst gcell, horizontal / vertical  84% / 88%    69% / 77%
+gcells over real tracks             0            0
+gcells over adjusted tracks, H / V  96 / 115     10 / 14
+widest channel edge                 72.7%        56.2%
+utilization                         45.92%       45.93%
+==================================  ===========  ===========
+
+The top margin over the field keeps rows only in a band of 65 um above the
+macros (``TOP_MARGIN_ROWS``), which saves the taps of 103 rows, about what
+the longer east rows add.
 
 Checks
 ------

@@ -898,10 +898,19 @@ figures, the macro arrangement and the channel table.
   the clk_core pin. The field stands 150 um east of the keep-out: at the
   plan's 300 um, the east rows within the 3.4 mm cell reach held 373,000 um2
   for 319,000 um2 of drain, block manager and repair.
-* The drain, its output FIFO and the block manager stand in the south-east
-  corner by the AXI pins. The lanes, ingest, records, registers and
+* The drain, its output FIFO, the block manager and the minimum free count
+  stand east of the field by the AXI pins, in rows that end 4.0 mm from the
+  clk_core pin (the calibrated reach below). There they take a density of
+  0.336, against 0.355 in salida_agg's east region. Within the plan's 3.4 mm
+  the same cells filled the south-east triangle at 0.61. The minimum free
+  count compares the block manager's counts in every cycle, so it stands
+  beside them. The lanes, ingest, records, registers, timestamp and
   dividers stand west of the field. The pins are placed by side from the
   port names, with ``clk_core`` first.
+* The top margin over the field keeps rows only in a band of 65 um above the
+  macros, where the buffers of the north pins stand. The rows east of the
+  field add about 14,000 taps, and the cut rows above the band held nothing
+  but taps.
 
 Clock tree of salida_agg64
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -909,8 +918,8 @@ Clock tree of salida_agg64
 The derivative's clk_core tree is the scripted tree of salida_agg, built by
 ``flow/clock_tree.tcl`` with six cells from the pin to every sink, on points
 derived from its own floorplan. What is new is the reach: the farthest macro
-clock pin stands about 4.1 mm from the clk_core pin and the south-east
-registers up to 3.4 mm, against 3.44 and 3.1 mm in salida_agg. The targets
+clock pin stands about 4.1 mm from the clk_core pin and the registers east
+of the field up to 4.0 mm, against 3.44 and 3.1 mm in salida_agg. The targets
 are those of salida_agg, and the tree is judged first on the placement
 estimate at the slow corner: the latest clk_core sink at 3.0 ns or less, the
 divided clocks within 3.7 ns, skew within 0.45 ns and the level count of the
@@ -964,34 +973,38 @@ inputs, 0.07 ns above it at the latest drain register (3.092 against
 Reach budget
 """"""""""""
 
-The reach is the Manhattan distance from the clk_core pin to the farthest
-sink. With the root and two 1.3 mm hops, the latest sink comes at 3.0 ns at
-these reaches:
+The budget above is calibrated on the routed layout. For each kind of sink
+its hop cost is scaled so that it meets the latest routed arrival at the
+farthest sink of that kind, and the reach is where the scaled budget comes
+at 3.2 ns, the plan's 3.3 ns less 0.1 ns. The near regions are balanced to
+the far ones, so a fit over all regions would measure the balance and not
+the wire. ``scripts/clock_budget.py --calibrate`` gives, on the routed
+layout of the first pass (run 032):
 
-==================  ============  ==============================================
-Sinks               Budget        On the estimate (budget less its excess above)
-==================  ============  ==============================================
-Registers           3.07 mm       3.28 mm
-Macro clock pins    3.82 mm       4.21 mm
-==================  ============  ==============================================
+==================  ==================  ===============  ========  =========
+Sinks               Farthest, latest    Budget there     ns a mm   Reach
+==================  ==================  ===============  ========  =========
+Registers           3,392 um, 2.979 ns  3.105 ns         0.461     4.11 mm
+Macro clock pins    4,077 um, 3.155 ns  3.085 ns         0.521     4.21 mm
+==================  ==================  ===============  ========  =========
 
-The floorplan check holds macro clock pins and the read registers of the
-field's channels within 4.2 mm, the plan's figure and inside the budget's
-4.21 mm, since those registers hang on the field drivers like the pins.
-Registers east of the field are held within 3.4 mm, the plan's figure and
-0.12 mm beyond the budget's 3.28 mm. Within 3.28 mm the south-east corner
-cannot hold the drain, the block manager and their repair at a density that
-placement reaches, and with the drain on a branch of its own the first pass
-put the latest sink at 2.982 ns on the estimate at 3.4 mm. This stays listed
-as open until a floorplan meets the budget.
-Moving the field toward the pin saves about 0.5 ns a millimetre, at most
-0.15 mm here, where the field stands 150 um east of the keep-out.
+The 0.1 ns margin leaves 0.3 ns to the 3.5 ns limit, more than the 0.26 ns
+by which release 1.3's copies moved a clock figure. The floorplan check
+holds macro clock pins and the field's read registers within 4.2 mm and
+every register outside the field within the cell reach, 4.0 mm, where the
+east rows end. On the release build the farthest register stands at
+3,991 um and its region's latest sink comes at 2.981 ns (run 033). The placement estimate stands
+above the routed arrivals at the drain, whose trunk runs along the sparse
+south margin, and below them in the west, whose wires extract 20 to 40%
+heavier, so the estimate's 3.0 ns gate does not bound the routed insertion
+there: on the build of f7e4dde the latest sink came at 3.164 ns on the
+estimate and at 3.103 ns routed.
 
 Points
 """"""
 
 The points come from the floorplan data by the rules of salida_agg, which
-give its own points unchanged, with eight settings of the derivative
+give its own points unchanged, with the settings of the derivative
 (``flow/salida_agg64.mk``, section CLOCK TREE):
 
 * The field's rows have a point in each column gap, half the gap east of the
@@ -999,14 +1012,16 @@ give its own points unchanged, with eight settings of the derivative
   a field hop of its own hangs on the east hop, which then stands where its
   segment from the junction and its own to the gap's north row are equal
   (gap 1: 1,286 um each, against 1,697 um through its own field hop).
-* The drain stands in the south-east corner, cut short by the cell reach. Its
-  drivers stand 150 um east of the field at two points, at the mean heights
-  of the south and north halves of the east rows within the cell reach
-  (``CTS_DRAIN_HEIGHT``, ``CTS_DRAIN_POINTS``). Each tap takes the point
-  nearest in height.
+* The drain's drivers stand 150 um east of the field at three points, at
+  the mean heights of three parts of equal area of the east rows within the
+  cell reach (``CTS_DRAIN_HEIGHT``, ``CTS_DRAIN_POINTS``). Each tap takes the
+  point nearest in height.
 * The drain takes a branch of its own from a second root at the pin, along
-  the south margin under the first macro row, with its two hops at a third
-  and two thirds of the way (``CTS_DRAIN_MARGIN``). Through the junction on
+  the south margin under the first macro row (``CTS_DRAIN_MARGIN``). Its
+  shared hop stands a third of the way to the farthest point, and each
+  point has its own hop on the margin, halfway along what is left
+  (``CTS_DRAIN_PART_HOPS``). With one hop place for all, the hop to the
+  north point drove 1.37 mm, over the hop length. Through the junction on
   the south read channel the way to a drain point south of it ran 400 um
   longer, and the latest drain sink came at 3.22 ns against 3.09 ns.
 * The roots go back to the pin after the first legalization
@@ -1015,13 +1030,25 @@ give its own points unchanged, with eight settings of the derivative
 * The drain's taps take six leaves (``CTS_DRAIN_LEAVES_PER_TAP``), the
   field's sides a driver for every two taps (``CTS_FIELD_TAPS_PER_DRIVER``;
   four taps over 1,070 um put the read registers of pair 5, 4.1 mm from the
-  pin, at 3.08 ns), and the 15 record drivers two hops of eight and seven
-  (``CTS_RECORD_HOP_DRIVERS``; one hop for all came to 0.44 ns of slew).
+  pin, at 3.08 ns), the record drivers eight taps each
+  (``CTS_RECORD_TAPS_PER_DRIVER``; with twelve the widest records' taps saw
+  0.531 ns of slew in the sign-off extraction) and hops of at most six
+  drivers (``CTS_RECORD_HOP_DRIVERS``; with eight a robustness copy's hop
+  came to 0.519 ns of slew in sign-off).
+* A west part driver takes three taps (``CTS_WEST_TAPS_PER_DRIVER``). Over
+  the lanes and records the extracted clock wires carry 1.8 to 2.1e-4 pF/um,
+  20 to 40% above the placement estimate and a third of it coupling, and
+  with six taps the west came 0.2 to 0.3 ns later routed than estimated.
 * The balance sizes the field's drivers ahead of the taps
   (``CTS_BALANCE_FIELD_DRIVERS``). The field's rows now hold the read
   registers, and those of pair 0 near the pin came 0.45 ns before the latest
   sink, on leaves of 12 to 24 registers that no slower step keeps within the
-  0.20 ns leaf bound.
+  0.20 ns leaf bound. The routed balance steps the field's and the drain's
+  drivers too, ahead of their taps (``CTS_ROUTED_DRIVERS``).
+* A register that repair and legalization move more than 150 um from its
+  leaf gets a leaf near it in the field as well as in the drain and the
+  west (``CTS_REATTACH_FIELD``): read registers upsized in a full read
+  channel were legalized into the east region.
 
 The trunk nets carry the 2W rule on met3 and met4. Global routing accepted
 the rule on every hop without error, so the rule stays on through routing.
@@ -1032,12 +1059,12 @@ Levels
 =====================  ======  ===================================================================
 Region                 Cells   From the clk_core pin to the sink
 =====================  ======  ===================================================================
-drain                  6       drain root, margin hop, one of 3 drain hops, one of 13 drivers,
+drain                  6       drain root, margin hop, one of 3 drain hops, one of 14 drivers,
                                tap, leaf
 field, gap 0           6       root, field hop, row hop, driver, tap, leaf
 field, gap 1           6       root, east hop, row hop, driver, tap, leaf
-west                   6       root, west hop, part hop, part driver, tap, leaf
-records                6       root, one of 2 record hops, one of 15 record drivers, tap,
+west                   6       root, west hop, part hop, one of 8 part drivers, tap, leaf
+records                6       root, one of 4 record hops, one of 22 record drivers, tap,
                                record gate or copy, leaf
 registers, ingest      6       root, west hop, driver, clk_fab or clk_smp gate, tap, leaf
 ts                     6       root, west hop, ts driver, scan clock mux, tap, leaf
