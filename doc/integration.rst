@@ -1,23 +1,37 @@
 Salida-AGG integration notes
 ============================
 
-Salida-AGG is a hard block, ``salida_agg``, of 3,273.0 x 2,182.0 um in
-sky130hd, with eight SRAM macros inside. It serves 56 of the recorder's
-64 channels. Its derivative ``salida_agg64``, a second hard block of the
-same design, serves all 64 (`Levels`_). These notes give what the chip
-team needs to place, clock, reset, power and time it. The ports and
-registers are specified in the interface specification. Release 1.3 keeps
-the outline, keep-out, ports, pins, pin order and power grid of release
-1.0, and the RTL and function of release 1.2 (`Releases`_). The latencies
-in `Clocks`_ and `Port timing`_ come from the release build of release
-1.3 (runs 029 and 031). The IR drop figures come from the sign-off run
-named with them. ``make handoff`` writes the views they describe into
-``build/handoff``.
+Salida-AGG is the stream aggregator of the recorder's acquisition chip, a
+hard block in sky130hd with its SRAM macros inside. It is built at two
+levels from one RTL, and the chip uses one of them (`Levels`_):
 
-These notes describe release 1.3, the current release. Its floorplan is
-derived from a channel budget, and its clock tree is balanced again on the
-routed layout, so its latencies differ from those of release 1.2
-(clk_core 2.634 to 3.072 ns at the slow corner, run 023).
+* ``salida_agg``, 3,273.0 x 2,182.0 um with eight SRAM macros, serves 56 of
+  the recorder's 64 channels (0 to 55).
+* ``salida_agg64``, 3,882.0 x 2,588.0 um with twelve SRAM macros, serves
+  all 64.
+
+These notes give what the chip team needs to place, clock, reset, power
+and time either block. The ports and registers are specified in the
+interface specification. Release 2.0 holds ``salida_agg`` as released in
+1.3 and the first release of ``salida_agg64``. Release 1.3 keeps the
+outline, keep-out, ports, pins, pin order and power grid of release 1.0,
+and the RTL and function of release 1.2 (`Releases`_).
+
+The outline, pin, latency and port-register tables are read from each
+level's release build by ``scripts/integration_tables.py`` (for example
+``--flow build/salida_agg64/flow --design salida_agg64``). It takes the
+outline from the floorplan and the final DEF, the pins from the final
+DEF, and the latencies from the clock report (``make clock-report``,
+``make LEVEL=salida_agg64 clock-report`` for the derivative). The figures
+of ``salida_agg`` come from the release build of release 1.3 (runs 029 and
+031), and those of ``salida_agg64`` from run 035, the release build. The IR
+drop figures come from the sign-off run named with them. ``make handoff``
+writes the views of both levels (`Levels`_).
+
+The floorplan of release 1.3 is derived from a channel budget, and its
+clock tree is balanced again on the routed layout, so its latencies differ
+from those of release 1.2 (clk_core 2.634 to 3.072 ns at the slow corner,
+run 023).
 
 Levels
 ------
@@ -49,10 +63,9 @@ specification, section Levels).
 size and pin positions are its own and not those of release 1.0. Its pins
 stand on the same sides as those of ``salida_agg``, placed evenly along
 each side's range, and its outline is derived from its synthesized
-netlist and frozen at its RTL freeze. Its figures are in the floorplan
-notes and the first-pass run record (run 032). The figures in the rest of
-these notes, for the outline, pins, clocks, port timing, IR drop and
-scan, are those of ``salida_agg``.
+netlist and frozen at its RTL freeze. The outline, pin, clock and port
+timing sections give both levels. The IR drop and scan figures are those
+of ``salida_agg``.
 
 Channels
 --------
@@ -70,29 +83,65 @@ whenever both have a block.
 Pins and floorplan
 ------------------
 
-=======================================  ======  =====  ==========================================
-Ports                                    Edge    Layer  Place (um from the die's south-west corner)
-=======================================  ======  =====  ==========================================
-``ing_*``                                west    met3   y 790 to 1,391
-``axis_*``                               east    met3   y 71 to 571
-``ahb_*``                                north   met2   x 328 to 1,137
-``clk_core``                             south   met2   x 715.07
-``clk_ts``, ``rst_n``, ``ts_rst_n``,     south   met2   x 675 to 835
-``div_sync``, ``scan_*``
-``VDD``, ``VSS``                         top     met5   horizontal straps, 1.6 um wide, 40.8 um pitch
-=======================================  ======  =====  ==========================================
+Each level has its own outline. The core is the die less a ring of about
+10 um, and the keep-out takes the south-west corner of both.
 
-The south-west corner, 655.04 x 546.72 um, is kept out for the chip PLL.
-The block puts no cells, routes, straps or pins there on any layer, and
-the abstract leaves it open, so the PLL may use every layer in it and
-route its clock straight to the ``clk_core`` pin 60 um east of its edge.
-The n-well of the standard cells at the row ends reaches 0.19 um past
-the keep-out edge, as it does past every cell outline, so the PLL's own
-spacing rules apply from there.
+============================  ===========================================
+Item                          ``salida_agg``
+============================  ===========================================
+Die                           3,273.0 x 2,182.0 um
+Core                          3,252.66 x 2,159.68 um, from (10.12, 10.88)
+Keep-out, south-west corner   655.04 x 546.72 um
+Rows east of the macro field  end 3,100 um from ``clk_core``
+============================  ===========================================
 
-The north-east corner of the block holds no standard cells: rows end
-3.1 mm from the ``clk_core`` pin to keep the clock tree short. The
-abstract still covers it on met1 to met4.
+============================  ===========================================
+Item                          ``salida_agg64``
+============================  ===========================================
+Die                           3,882.0 x 2,588.0 um
+Core                          3,861.70 x 2,564.96 um, from (10.12, 10.88)
+Keep-out, south-west corner   776.48 x 647.36 um
+Rows east of the macro field  end 4,000 um from ``clk_core``
+============================  ===========================================
+
+Both levels put their pins on the same edges and layers. Places are pin
+centres.
+
+=============================================================  =====  =====  =============================================
+``salida_agg`` ports                                           Edge   Layer  Place (um from the die's south-west corner)
+=============================================================  =====  =====  =============================================
+``ing_*``                                                      west   met3   y 1,018.98 to 1,289.62
+``axis_*``                                                     east   met3   y 480.42 to 570.18
+``ahb_*``                                                      north  met2   x 327.75 to 782.23
+``clk_core``                                                   south  met2   x 715.07
+``clk_ts``, ``rst_n``, ``ts_rst_n``, ``div_sync``, ``scan_*``  south  met2   x 675.51 to 834.67
+``VDD``, ``VSS``                                               top    met5   horizontal straps, 1.6 um wide, 40.8 um pitch
+=============================================================  =====  =====  =============================================
+
+=============================================================  =====  =====  =============================================
+``salida_agg64`` ports                                         Edge   Layer  Place (um from the die's south-west corner)
+=============================================================  =====  =====  =============================================
+``ing_*``                                                      west   met3   y 995.18 to 1,591.54
+``axis_*``                                                     east   met3   y 74.46 to 567.46
+``ahb_*``                                                      north  met2   x 391.23 to 918.85
+``clk_core``                                                   south  met2   x 836.51
+``clk_ts``, ``rst_n``, ``ts_rst_n``, ``div_sync``, ``scan_*``  south  met2   x 800.17 to 952.89
+``VDD``, ``VSS``                                               top    met5   horizontal straps, 1.6 um wide, 40.8 um pitch
+=============================================================  =====  =====  =============================================
+
+The south-west corner is kept out for the chip PLL, at the size given in
+the outline tables. The block puts no cells, routes, straps or pins there
+on any layer, and the abstract leaves it open, so the PLL may use every
+layer in it and route its clock straight to the ``clk_core`` pin, 60 um
+east of its edge at both levels. The n-well of the standard cells at the
+row ends reaches 0.19 um past the keep-out edge, as it does past every cell
+outline, so the PLL's own spacing rules apply from there.
+
+The north-east corner of either block holds no standard cells. East of the
+macro field the rows end at the distance from the ``clk_core`` pin given
+in the outline tables (Manhattan), to keep the clock tree short. In
+``salida_agg64`` that leaves no rows at all east of the field above about
+y 1,700 um. The abstract still covers the corner on met1 to met4.
 
 Power
 -----
@@ -156,20 +205,33 @@ clk_core reaches its registers without a gate. From release 1.2 its tree
 is built by script, six cells from the pin to every sink, and the two
 divider gates stand at the centre of their own registers, fed by the
 clk_core tree. From release 1.3 the post-route ECO balances it again on
-the extracted arrivals. The clock report (``make clock-report``) gives
-these latencies from the ``clk_core`` pin on the extracted layout of
-release 1.3 (run 029, commit c3fcb27):
+the extracted arrivals, and ``salida_agg64`` has the same structure. The
+clock report (``make clock-report``) gives these latencies from the
+``clk_core`` pin on the extracted layout, for ``salida_agg`` from release
+1.3 (run 029, commit c3fcb27) and for ``salida_agg64`` from run 035, the
+release build (``make LEVEL=salida_agg64 clock-report``):
 
-==============================  ====================  ====================
-Figure                          Slow corner           Fast corner
-==============================  ====================  ====================
-clk_core registers              2.650 to 3.051 ns     0.969 to 1.142 ns
-clk_fab registers               2.792 to 2.867 ns     0.977 to 1.020 ns
-clk_smp registers               2.635 to 2.984 ns     0.953 to 1.057 ns
-clk_ts registers (from clk_ts)  2.214 to 2.493 ns     0.791 to 0.872 ns
-Worst crossing difference       0.272 ns              0.127 ns
-Skew in shift, every register   0.416 ns              0.189 ns
-==============================  ====================  ====================
+==============================  =================  =================
+``salida_agg`` latency          Slow corner        Fast corner
+==============================  =================  =================
+clk_core registers              2.650 to 3.051 ns  0.969 to 1.142 ns
+clk_fab registers               2.792 to 2.867 ns  0.977 to 1.020 ns
+clk_smp registers               2.635 to 2.984 ns  0.953 to 1.057 ns
+clk_ts registers (from clk_ts)  2.214 to 2.493 ns  0.791 to 0.872 ns
+Worst crossing difference       0.272 ns           0.127 ns
+Skew in shift, every register   0.416 ns           0.189 ns
+==============================  =================  =================
+
+==============================  =================  =================
+``salida_agg64`` latency        Slow corner        Fast corner
+==============================  =================  =================
+clk_core registers              2.708 to 3.167 ns  0.992 to 1.168 ns
+clk_fab registers               2.976 to 3.059 ns  1.068 to 1.098 ns
+clk_smp registers               2.842 to 2.975 ns  1.027 to 1.079 ns
+clk_ts registers (from clk_ts)  2.290 to 2.398 ns  0.804 to 0.847 ns
+Worst crossing difference       0.232 ns           0.118 ns
+Skew in shift, every register   0.459 ns           0.176 ns
+==============================  =================  =================
 
 Release 1.2 reached its latest clk_core register at 3.072 ns at the slow
 corner, with 0.437 ns of skew (run 023), and release 1.1 at 3.178 ns, with
@@ -181,7 +243,8 @@ moves no interface budget.
 
 In shift the clk_ts registers are clocked from clk_core through the scan
 clock mux, and their tree is balanced to the clk_core registers, so the
-shift skew above covers all 13,485 register and macro clock pins.
+shift skew covers every register and macro clock pin of the level (13,485
+in ``salida_agg``).
 
 Port timing
 -----------
@@ -191,16 +254,27 @@ clock period, counted from the mean clock arrival at the port registers.
 Minimum external delay is 0. Every input is modelled as driven by
 ``sky130_fd_sc_hd__buf_4`` and every output as loaded with 20 fF.
 
-==========================  =====  ========  =====================  ======================  ======================
-Ports                       Side   Clock     Budget                 Port registers, slow    Port registers, fast
-==========================  =====  ========  =====================  ======================  ======================
-``ing_*``                   west   clk_smp   45% of 53.333 ns       2.635 / 2.681 / 2.947   0.953 / 0.972 / 1.042
-``axis_*``                  east   clk_core  55% of 13.333 ns       2.870 / 2.886 / 2.897   1.078 / 1.087 / 1.090
-``ahb_*``                   north  clk_fab   40% of 26.667 ns       2.792 / 2.853 / 2.867   0.978 / 1.012 / 1.020
-``div_sync``                south  clk_core  50% of 13.333 ns       as clk_core
-``scan_in``, ``scan_out``   south  clk_core  30% of 40 ns (shift)   as clk_core
-``rst_n``, ``ts_rst_n``     south  none      asynchronous
-==========================  =====  ========  =====================  ======================  ======================
+=========================  =====  ========  ====================  =====================  =====================
+``salida_agg`` ports       Side   Clock     Budget                Port registers, slow   Port registers, fast
+=========================  =====  ========  ====================  =====================  =====================
+``ing_*``                  west   clk_smp   45% of 53.333 ns      2.635 / 2.681 / 2.947  0.953 / 0.972 / 1.042
+``axis_*``                 east   clk_core  55% of 13.333 ns      2.870 / 2.886 / 2.897  1.078 / 1.087 / 1.090
+``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.792 / 2.853 / 2.867  0.978 / 1.012 / 1.020
+``div_sync``               south  clk_core  50% of 13.333 ns      as clk_core
+``scan_in``, ``scan_out``  south  clk_core  30% of 40 ns (shift)  as clk_core
+``rst_n``, ``ts_rst_n``    south  none      asynchronous
+=========================  =====  ========  ====================  =====================  =====================
+
+=========================  =====  ========  ====================  =====================  =====================
+``salida_agg64`` ports     Side   Clock     Budget                Port registers, slow   Port registers, fast
+=========================  =====  ========  ====================  =====================  =====================
+``ing_*``                  west   clk_smp   45% of 53.333 ns      2.842 / 2.911 / 2.975  1.027 / 1.059 / 1.079
+``axis_*``                 east   clk_core  55% of 13.333 ns      2.847 / 2.883 / 2.951  1.065 / 1.091 / 1.107
+``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.976 / 3.017 / 3.059  1.068 / 1.082 / 1.098
+``div_sync``               south  clk_core  50% of 13.333 ns      as clk_core
+``scan_in``, ``scan_out``  south  clk_core  30% of 40 ns (shift)  as clk_core
+``rst_n``, ``ts_rst_n``    south  none      asynchronous
+=========================  =====  ========  ====================  =====================  =====================
 
 Port-register latencies are earliest, mean and latest, in ns from the
 ``clk_core`` pin. The chip must deliver each interface's clock at the
@@ -214,7 +288,7 @@ longest path inside the block of all AHB inputs.
 
 The hand-off constraints give these delays as numbers, one file for each
 mode and corner, because the mean arrival that they count from differs
-by about 1.9 ns between the corners. They were derived in timer sessions
+by 1.7 to 1.9 ns between the corners. They were derived in timer sessions
 on the final netlist and parasitics, one corner each: each port's budget
 was added to the late and early arrival of its reference register for
 -max and -min input delay, and subtracted for output delay. The timer
