@@ -261,3 +261,43 @@ review added rows Z1 to Z5.
      - At 64 channels ``ing_group`` has no out-of-range value, so the out-of-range group logic cannot be reached, its coverage is unreachable and its mutants survive. The WEIGHT registers of channels 56 to 63 exist only at 64 channels.
      - The out-of-range group logic exists only where CHANNELS/8 is below 8. At 64 channels the bench checks that group 7 is served and the out-of-range count stays 0. The interface notes give each level's register ranges.
      - bench runs and coverage of ``salida_agg64``; the level table of the interface notes
+
+The first pass of the derivative (run 032) was reviewed from its run record,
+clock report, sign-off figures, floorplan notes and pictures, with no flow run
+for it. It signed off, so each row is margin that a copy or a small change
+would take away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - serious
+     - clk_core skew was 0.567 ns in the clock report and 0.594 ns in the sign-off clock check, 6 ps inside the 0.6 ns limit. The early ends were pair 0's read registers beside the pin and the drain's nearest registers, the late end the west region, which global routing moved 0.3 to 0.4 ns later than the estimate.
+     - The west's extracted clock wire carries 20 to 40% more capacitance a micron than the estimate, a third of it coupling, so a west part driver takes three taps. The routed balance steps the field's and drain's drivers ahead of their taps, a record driver takes eight taps, and displaced field registers get a leaf near them. Record hops drive six drivers. On the release build (9e2962f) skew is 0.459 ns in the clock report and 0.439 ns in the sign-off clock check. Builds that differ by two row pieces moved it between 0.401 and 0.536 ns, so the plan's 0.45 ns stays listed.
+     - clock report and sign-off clock check of the release build (run 033) and of every copy (run 034)
+   * - T2
+     - serious
+     - Worst setup +0.396 ns in sign-off (+0.306 ns in the flow) at the block manager's free count, where release 1.3's copies lost up to 0.58 ns.
+     - The count bit went 2.2 mm across the field and back through 16 buffers to the minimum free count, which now stands east with the counters (+1.077 ns in sign-off with that change alone). The release build's worst endpoint is the timestamp's Gray-to-binary conversion, which synthesis maps into a chain with 0.27 ns to spare by its own estimate (+0.449 ns in sign-off). Its fix is in synthesis or the RTL, not made; the +0.667 ns target stays listed.
+     - worst-path reports of run 032 and of the candidate (run 033); sign-off slack check of every copy (run 034)
+   * - T3
+     - minor
+     - The budget gave registers 3.28 mm of reach while the routed insertion was 3.202 ns against the 3.3 ns plan, so the pending row tracked the budget rather than the insertion.
+     - The budget is calibrated on the routed arrivals at the farthest sink of each kind: 4.11 mm for registers and 4.21 mm for macro clock pins at 3.2 ns. The floorplan check holds registers to the level's cell reach of 4.0 mm.
+     - calibration on run 032 and on the candidate (run 033); floorplan check; clock report insertion
+   * - T4
+     - minor
+     - ``signoff/pending`` held two plan rows that name no sign-off item.
+     - The list is empty. Plan targets that miss are in the README's open items with their figure and run.
+     - release run with the release bars (run 035)
+   * - T5
+     - serious
+     - The drain and block manager were packed into the south-east triangle that the 3.4 mm reach left, at 0.9 to 1.19 of adjusted capacity, with the worst setup endpoint and the widest channel edge there.
+     - The east rows run to 4.0 mm, within the calibrated reach, where the cells stand at a density of 0.335 against salida_agg's 0.355, the worst gcell at 69% and 77% of its real tracks and the widest channel edge at 56.2%. The top margin over the field keeps a 65 um band of rows to hold the utilization at 45.93% (release build 9e2962f).
+     - region report and channel report of the release build and every copy; placement and congestion pictures of run 032 and of the candidate
