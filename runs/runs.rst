@@ -44,9 +44,12 @@ Run                           Date        Stage         WNS (ns)   TNS (ns)   Ho
 030-robustness-1.3            2026-12-26  GDS, 8 of 8   n/a        n/a        0.099     0 copies stopped    0      n/a 
 031-release-1.3               2026-12-26  release       +1.434     0.000      0.113     n/a                 0      3.016 mm2, 43%
 032-salida_agg64-first-pass   2026-12-27  sign-off      +0.396     0.000      0.113     0 edges             0      4.325 mm2, 44%
+033-salida_agg64-margin       2026-12-27  sign-off      +0.449     0.000      0.112     106 edges           0      4.325 mm2, 44%
+034-robustness-2.0            2026-12-27  GDS, 8 of 8   -1.752     n/a        0.075     n/a                 0-4    n/a
+035-release-2.0-candidate     2026-12-27  release       +0.449     0.000      0.112     n/a                 0      4.325 mm2, 44%
 ============================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
-Every negative WNS in t       his table is one path, from ``scan_in[6]`` to the
-scan input of the first        clk_ts flop of chain 6, which the functional
-constraints time from c       lk_core into clk_ts. The worst clk_core setup slack
-in run 003 is +1.047 ns       .
+Every negative WNS in this table is one path, from ``scan_in[6]`` to the
+scan input of the first clk_ts flop of chain 6, which the functional
+constraints time from clk_core into clk_ts. The worst clk_core setup slack
+in run 003 is +1.047 ns.
