@@ -402,6 +402,12 @@ Release  ID          Made by                                              Commit
                      budget, run 031
 =======  ==========  ===================================================  ==========
 
+``salida_agg64`` has no release yet. Release 2.0, which is to hold both
+levels, is held: its build signs off with the release bars (run 035), but
+four of its eight robustness copies miss setup (run 034). Its views can be
+written with ``make LEVEL=salida_agg64 handoff-level`` for early
+integration; its ID register reads 0x00400201.
+
 Release 1.3 replaces release 1.2 where it sits. It changes only the
 layout and the clock tree:
 
