@@ -46,6 +46,27 @@ set_dont_touch $wrapped_cells
 
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
+# A level that sets SYNTH_CORE_UNCERTAINTY builds clk_core for that setup
+# uncertainty in place of the constraints' own, which leaves its paths the
+# difference as margin for the layout. gatesyn keeps no margin of its own
+# and otherwise meets its estimate of the layout with a few tenths to spare.
+if {[info exists ::env(SYNTH_CORE_UNCERTAINTY)] && $::env(SYNTH_CORE_UNCERTAINTY) ne ""} {
+  set_clock_uncertainty -setup $::env(SYNTH_CORE_UNCERTAINTY) [get_clocks clk_core]
+  puts "synth: clk_core built for $::env(SYNTH_CORE_UNCERTAINTY) ns of setup uncertainty"
+}
+
+# Registers that a level names in SYNTH_TIGHT_REGISTERS are built for
+# SYNTH_TIGHT_DELAY ns from any start, since synthesis chains logic on their
+# paths that its estimate counts without the slew buffers the layout adds.
+if {[info exists ::env(SYNTH_TIGHT_REGISTERS)] && $::env(SYNTH_TIGHT_REGISTERS) ne ""} {
+  set tight_registers [get_cells -hierarchical $::env(SYNTH_TIGHT_REGISTERS)]
+  if {[llength $tight_registers] == 0} {
+    error "synth: SYNTH_TIGHT_REGISTERS names no register"
+  }
+  set_max_delay $::env(SYNTH_TIGHT_DELAY) -to $tight_registers
+  puts "synth: [llength $tight_registers] registers built for $::env(SYNTH_TIGHT_DELAY) ns"
+}
+
 # BUILD
 synthesize -stages $::env(OUT_DIR)/stages
 report_results
