@@ -52,7 +52,7 @@ synth: views
 	  $(STAGE) --name synth --stamp $(BUILD)/synth/synth.sha256 --log $(LOGS)/1_synth.log \
 	  --inputs $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC) \
 	    $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) \
-	  --env NUM_CORES SDC_FUNC DONT_USE_CELLS \
+	  --env NUM_CORES SDC_FUNC DONT_USE_CELLS SYNTH_CORE_UNCERTAINTY SYNTH_TIGHT_REGISTERS SYNTH_TIGHT_DELAY \
 	  --outputs $(SYNTH_NETLIST) -- \
 	  $(SYNTH_RUN)
 	@grep -E '^(cells|registers|area|worst slack) ' $(LOGS)/1_synth.log || true
@@ -177,7 +177,7 @@ route: global_route
 	  --inputs flow/eco.tcl flow/modes.tcl flow/routed_balance.tcl $(FLOW_OUT)/8_detail_route.odb $(ROUTE_TCL) \
 	    $(RCX_RULES_SLOW) $(RCX_RULES_FAST) \
 	  --env $(ROUTE_ENV) RCX_RULES_SLOW RCX_RULES_FAST CTS_ROUTED_LEAF_SLEW CTS_ROUTED_TAP_SLEW ECO_HOLD_MARGIN \
-	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD CTS_ROUTED_DRIVERS ECO_SLEW_MARGIN \
+	    ECO_SETUP_KEEP CTS_ROUTED_SKEW_AIM CTS_ROUTED_GUARD CTS_ROUTED_DRIVERS ECO_SLEW_MARGIN ECO_KEPT_SLEW_MARGIN \
 	  --outputs $(FLOW_OUT)/8_eco.odb -- \
 	  $(PNR_RUN) flow/eco.tcl
 	@grep -E 'Number of violations' $(LOGS)/8_eco.log | tail -1

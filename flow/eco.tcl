@@ -143,6 +143,21 @@ proc split_wide_leaves {} {
   return [llength $split]
 }
 
+# Nets of the worst path to every endpoint within the given slack.
+proc critical_nets {slack} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc step_up {inst ladder} {
   set step [lsearch -exact $ladder [[$inst getMaster] getName]]
   puts "eco: [$inst getName] [lindex $ladder $step] to [lindex $ladder [expr {$step + 1}]] for slew"
@@ -212,7 +227,26 @@ for {set round 1} {$round <= 3} {incr round} {
   set clock_cells [get_cells -quiet {clock_* *u_cell*}]
   set_dont_touch $clock_cells
   set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
+  # The nets of paths within ECO_SETUP_KEEP of failing keep only
+  # ECO_KEPT_SLEW_MARGIN, the most by which sign-off's extraction has put a
+  # slew over the flow's. Where another endpoint had set the worst slack
+  # below 0, the full margin's buffers took DROP_SAMPLES from +0.74 to
+  # -0.03 ns in the first round of the pin_y_50nm copy, and the routes of
+  # their nets 0.63 ns more, down to -2.1 ns by the third round (run 036).
+  # A level without ECO_KEPT_SLEW_MARGIN repairs every net to the full margin.
+  set kept_margin [expr {[info exists ::env(ECO_KEPT_SLEW_MARGIN)] ? $::env(ECO_KEPT_SLEW_MARGIN) : ""}]
+  set kept_nets {}
+  if {$kept_margin ne ""} {
+    set kept_nets [critical_nets $::env(ECO_SETUP_KEEP)]
+    set_dont_touch $kept_nets
+  }
   repair_design_with_scan_controls -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  if {$kept_margin ne ""} {
+    unset_dont_touch $kept_nets
+    repair_design_with_scan_controls -slew_margin $kept_margin -cap_margin $kept_margin
+    puts "eco round $round: [llength $kept_nets] nets of paths within $::env(ECO_SETUP_KEEP) ns\
+      repaired to a $kept_margin% margin"
+  }
   set setup_after [sta::worst_slack -max]
   if {$setup_after < $setup_start} {
     repair_timing -setup -setup_margin $setup_start

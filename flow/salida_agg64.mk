@@ -6,6 +6,20 @@ export DESIGN_JSON    = designs/salida_agg64.json
 export BUILD          = build/salida_agg64
 PICTURE_DIR           = doc/salida_agg64
 
+# SYNTHESIS
+# clk_core is built for 0.667 ns (5% of its period, the plan's setup
+# margin) more setup uncertainty than the constraints give. Built for the
+# constraints alone, synthesis met its estimate with 0.27 ns to spare and
+# the release build of 9e2962f ended at +0.289 ns in the flow.
+export SYNTH_CORE_UNCERTAINTY = 1.067
+# The timestamp's conversion and the status counters are built for 8.0 ns.
+# Synthesis chained the conversion's six-level XOR tree into some 25 XOR
+# gates and the counters' increments into 22 levels, which its estimate
+# met, and placement then buffered their weak outputs for slew with 2.8 to
+# 3.3 ns of buf_1 stages. Both settings add 1,011 um2 (run 036).
+export SYNTH_TIGHT_REGISTERS = u_agg.u_timestamp.timestamp* u_agg.u_status.*
+export SYNTH_TIGHT_DELAY     = 8.0
+
 # FLOORPLAN
 # Frozen at the derivative's RTL freeze: the 3:2 die that the floorplan
 # script derived from the first synthesis for 45% utilization of the core
@@ -97,3 +111,8 @@ export CTS_RECORD_TAPS_PER_DRIVER = 8
 # leaf near them in the field too, since read registers upsized in a full
 # read channel were legalized into the east region.
 export CTS_REATTACH_FIELD       = 1
+
+# POST-ROUTE ECO
+# Nets of paths within ECO_SETUP_KEEP of failing are repaired to a 5% slew
+# margin, not the 10% of the others (flow/eco.tcl).
+export ECO_KEPT_SLEW_MARGIN = 5
