@@ -691,12 +691,19 @@ clock gates keep the size that the RTL gives them. The ECO ends with
 faster step would make earlier ends after the late end.
 
 The repairs of each round hold the clock cells. Design repair there
-works with a 20% slew margin, and on the candidate it rebuffered nets
-inside the status counters' increment chains that were within the limit,
-which took 1.9 ns from one of them. Each round therefore repairs setup
-back to the worst slack it started from, up to 1.0 ns
-(``ECO_SETUP_KEEP``). The hold repair that follows keeps 0.05 ns of
-margin. In the last pass, a slew miss whose driver has no larger size
+works with a 10% slew margin. With 20% on the candidate of release 1.3 it
+rebuffered nets inside the status counters' increment chains that were
+within the limit, which took 1.9 ns from one of them. Each round
+therefore repairs setup back to the worst slack it started from, up to
+1.0 ns (``ECO_SETUP_KEEP``). That keeps only the worst endpoint, so in
+``salida_agg64`` the nets of the paths within 1.0 ns of failing are
+repaired to a 5% margin instead (``ECO_KEPT_SLEW_MARGIN``), about what
+sign-off's extraction adds to the flow's slews (0.518 against 0.49 ns at
+two field leaves). In a copy
+whose worst slack another endpoint had taken below 0, the full margin's
+buffers and their new routes took DROP_SAMPLES from +0.74 ns to -2.1 ns
+over the three rounds (run 036). The hold repair that follows keeps
+0.05 ns of margin. In the last pass, a slew miss whose driver has no larger size
 gets its single buffer load moved beside it, or goes back to design
 repair.
 

@@ -227,13 +227,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set clock_cells [get_cells -quiet {clock_* *u_cell*}]
   set_dont_touch $clock_cells
   set setup_start [expr {min([sta::worst_slack -max], $::env(ECO_SETUP_KEEP))}]
-  # The nets of paths within ECO_SETUP_KEEP of failing keep only
-  # ECO_KEPT_SLEW_MARGIN, the most by which sign-off's extraction has put a
-  # slew over the flow's. Where another endpoint had set the worst slack
-  # below 0, the full margin's buffers took DROP_SAMPLES from +0.74 to
-  # -0.03 ns in the first round of the pin_y_50nm copy, and the routes of
-  # their nets 0.63 ns more, down to -2.1 ns by the third round (run 036).
-  # A level without ECO_KEPT_SLEW_MARGIN repairs every net to the full margin.
+  # That keeps only the worst endpoint. The nets of paths within
+  # ECO_SETUP_KEEP of failing therefore keep only ECO_KEPT_SLEW_MARGIN,
+  # about what sign-off's extraction adds to the flow's slews (0.518
+  # against 0.49 ns). In the pin_y_50nm copy another endpoint had set the
+  # worst slack below 0, and the full margin's buffers took DROP_SAMPLES
+  # from +0.74 to -0.03 ns in the first round and the routes of their nets
+  # 0.63 ns more, down to -2.1 ns by the third round (run 036). A level
+  # without ECO_KEPT_SLEW_MARGIN repairs every net to the full margin.
   set kept_margin [expr {[info exists ::env(ECO_KEPT_SLEW_MARGIN)] ? $::env(ECO_KEPT_SLEW_MARGIN) : ""}]
   set kept_nets {}
   if {$kept_margin ne ""} {
