@@ -279,13 +279,13 @@ would take away.
    * - T1
      - serious
      - clk_core skew was 0.567 ns in the clock report and 0.594 ns in the sign-off clock check, 6 ps inside the 0.6 ns limit. The early ends were pair 0's read registers beside the pin and the drain's nearest registers, the late end the west region, which global routing moved 0.3 to 0.4 ns later than the estimate.
-     - The west's extracted clock wire carries 20 to 40% more capacitance a micron than the estimate, a third of it coupling, so a west part driver takes three taps. The routed balance steps the field's and drain's drivers ahead of their taps, a record driver takes eight taps, and displaced field registers get a leaf near them. Record hops drive six drivers. On the release build (9e2962f) skew is 0.459 ns in the clock report and 0.439 ns in the sign-off clock check. Builds that differ by two row pieces moved it between 0.401 and 0.536 ns, so the plan's 0.45 ns stays listed.
-     - clock report and sign-off clock check of the release build (run 033) and of every copy (run 034)
+     - The west's extracted clock wire carries 20 to 40% more capacitance a micron than the estimate, a third of it coupling, so a west part driver takes three taps. The routed balance steps the field's and drain's drivers ahead of their taps, a record driver takes eight taps, and displaced field registers get a leaf near them. Record hops drive six drivers. On the build of 9e2962f skew was 0.459 ns in the clock report and 0.439 ns in the sign-off clock check; on that of 2c6484e, whose netlist synthesis draws anew, 0.503 and 0.531 ns, with the early end at a drain leaf that the routed balance cannot slow. Builds that differ by two row pieces moved it between 0.401 and 0.536 ns, so the plan's 0.45 ns and the 0.1 ns spare in the sign-off check stay listed.
+     - clock report and sign-off clock check of the builds (runs 033, 036) and of every copy (runs 034, 037)
    * - T2
      - serious
      - Worst setup +0.396 ns in sign-off (+0.306 ns in the flow) at the block manager's free count, where release 1.3's copies lost up to 0.58 ns.
-     - The count bit went 2.2 mm across the field and back through 16 buffers to the minimum free count, which now stands east with the counters (+1.077 ns in sign-off with that change alone). The release build's worst endpoint is the timestamp's Gray-to-binary conversion, which synthesis maps into a chain with 0.27 ns to spare by its own estimate (+0.449 ns in sign-off). Its fix is in synthesis or the RTL, not made; the +0.667 ns target stays listed.
-     - worst-path reports of run 032 and of the candidate (run 033); sign-off slack check of every copy (run 034)
+     - The count bit went 2.2 mm across the field and back through 16 buffers to the minimum free count, which now stands east with the counters (+1.077 ns in sign-off with that change alone). The build of 9e2962f then had the timestamp's Gray-to-binary conversion as its worst endpoint (+0.449 ns in sign-off), which synthesis maps into a chain with 0.27 ns to spare by its own estimate. Synthesis now builds clk_core for 1.067 ns of setup uncertainty and the timestamp and status registers for 8.0 ns, and the post-route ECO repairs the nets of near-failing paths to a 5% slew margin only. The build of 2c6484e reaches +0.763 ns in sign-off, over the +0.667 ns target.
+     - worst-path reports of run 032 and of the candidates (runs 033, 036); sign-off slack check of every copy (runs 034, 037)
    * - T3
      - minor
      - The budget gave registers 3.28 mm of reach while the routed insertion was 3.202 ns against the 3.3 ns plan, so the pending row tracked the budget rather than the insertion.
