@@ -24,7 +24,8 @@ outline from the floorplan and the final DEF, the pins from the final
 DEF, and the latencies from the clock report (``make clock-report``,
 ``make LEVEL=salida_agg64 clock-report`` for the derivative). The figures
 of ``salida_agg`` come from the release build of release 1.3 (runs 029 and
-031), and those of ``salida_agg64`` from run 035, the release build. The IR
+031), and those of ``salida_agg64`` from its build of commit 2c6484e (run
+036). The IR
 drop figures come from the sign-off run named with them. ``make handoff``
 writes the views of both levels (`Levels`_).
 
@@ -208,8 +209,8 @@ clk_core tree. From release 1.3 the post-route ECO balances it again on
 the extracted arrivals, and ``salida_agg64`` has the same structure. The
 clock report (``make clock-report``) gives these latencies from the
 ``clk_core`` pin on the extracted layout, for ``salida_agg`` from release
-1.3 (run 029, commit c3fcb27) and for ``salida_agg64`` from run 035, the
-release build (``make LEVEL=salida_agg64 clock-report``):
+1.3 (run 029, commit c3fcb27) and for ``salida_agg64`` from its build of
+commit 2c6484e (run 036, ``make LEVEL=salida_agg64 clock-report``):
 
 ==============================  =================  =================
 ``salida_agg`` latency          Slow corner        Fast corner
@@ -225,12 +226,12 @@ Skew in shift, every register   0.416 ns           0.189 ns
 ==============================  =================  =================
 ``salida_agg64`` latency        Slow corner        Fast corner
 ==============================  =================  =================
-clk_core registers              2.708 to 3.167 ns  0.992 to 1.168 ns
-clk_fab registers               2.976 to 3.059 ns  1.068 to 1.098 ns
-clk_smp registers               2.842 to 2.975 ns  1.027 to 1.079 ns
-clk_ts registers (from clk_ts)  2.290 to 2.398 ns  0.804 to 0.847 ns
-Worst crossing difference       0.232 ns           0.118 ns
-Skew in shift, every register   0.459 ns           0.176 ns
+clk_core registers              2.618 to 3.121 ns  0.970 to 1.163 ns
+clk_fab registers               2.762 to 2.835 ns  1.005 to 1.028 ns
+clk_smp registers               2.859 to 3.072 ns  1.033 to 1.111 ns
+clk_ts registers (from clk_ts)  2.246 to 2.416 ns  0.799 to 0.859 ns
+Worst crossing difference       0.277 ns           0.133 ns
+Skew in shift, every register   0.503 ns           0.193 ns
 ==============================  =================  =================
 
 Release 1.2 reached its latest clk_core register at 3.072 ns at the slow
@@ -268,9 +269,9 @@ Minimum external delay is 0. Every input is modelled as driven by
 =========================  =====  ========  ====================  =====================  =====================
 ``salida_agg64`` ports     Side   Clock     Budget                Port registers, slow   Port registers, fast
 =========================  =====  ========  ====================  =====================  =====================
-``ing_*``                  west   clk_smp   45% of 53.333 ns      2.842 / 2.911 / 2.975  1.027 / 1.059 / 1.079
-``axis_*``                 east   clk_core  55% of 13.333 ns      2.847 / 2.883 / 2.951  1.065 / 1.091 / 1.107
-``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.976 / 3.017 / 3.059  1.068 / 1.082 / 1.098
+``ing_*``                  west   clk_smp   45% of 53.333 ns      2.859 / 2.958 / 3.072  1.033 / 1.076 / 1.111
+``axis_*``                 east   clk_core  55% of 13.333 ns      2.763 / 2.863 / 3.013  1.039 / 1.081 / 1.140
+``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.762 / 2.799 / 2.835  1.005 / 1.017 / 1.028
 ``div_sync``               south  clk_core  50% of 13.333 ns      as clk_core
 ``scan_in``, ``scan_out``  south  clk_core  30% of 40 ns (shift)  as clk_core
 ``rst_n``, ``ts_rst_n``    south  none      asynchronous
@@ -403,8 +404,9 @@ Release  ID          Made by                                              Commit
 =======  ==========  ===================================================  ==========
 
 ``salida_agg64`` has no release yet. Release 2.0, which is to hold both
-levels, is held: its build signs off with the release bars (run 035), but
-four of its eight robustness copies miss setup (run 034). Its views can be
+levels, is held: the build of commit 2c6484e meets every limit (run 036),
+but five of its eight robustness copies fail the sign-off's electrical or
+slack check (run 037). Its views can be
 written with ``make LEVEL=salida_agg64 handoff-level`` for early
 integration; its ID register reads 0x00400201.
 

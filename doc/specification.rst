@@ -455,6 +455,8 @@ Release 1.3 candidate, placed and routed   13,469      50,064       sign-off run
 Release 1.3, placed and routed             13,469      49,591       release run 031
 ``salida_agg64``, flat synthesis           16,155      36,713       synthesis of commit 2565892
 ``salida_agg64``, placed and routed        16,155      59,319       sign-off run 032
+``salida_agg64`` 2c6484e, flat synthesis   16,155      37,037       flow run 036
+``salida_agg64`` 2c6484e, placed, routed   16,155      61,730       flow run 036
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -475,7 +477,10 @@ more than the 64-channel RTL of the first pass at 128 blocks, where the
 plan allowed about 4,000 for the larger block manager. Placed and
 routed it has 59,319 cells (sign-off run 032), 22,600 more than
 synthesis against 17,100 for ``salida_agg``. We have not yet looked into
-where the further buffers sit.
+where the further buffers sit. Since run 036 synthesis builds the
+derivative for a setup margin on clk_core and a tighter delay to the
+timestamp and status registers, which gives 37,037 cells for 1,011 um2
+more area.
 
 Clocks and resets
 -----------------

@@ -101,6 +101,7 @@ clk_core skew, sign-off clock check    0.439 ns                     0.531 ns
 clk_core insertion, routed             3.167 ns                     3.121 ns
 Widest channel edge, global routes     56.2%                        68.5% (read_south field_east)
 East region, worst gcell               69% H, 77% V                 77% H, 86% V
+Edges over adjusted capacity           101                          700 (none over real tracks)
 East density, placed / routed          0.335 / 0.349                0.337 / 0.352
 Utilization                            45.93%                       45.98%
 =====================================  ===========================  ============================
@@ -113,7 +114,10 @@ an output FIFO register of the drain (2.618 ns on leaf
 ``clock_leaf_drain_0``, already a clkbuf_16 that the routed balance left
 as it was), the late end the west region (3.121 ns). The plan's 0.45 ns
 is missed again, and the sign-off clock check keeps 0.069 ns of the
-limit, short of the 0.1 ns that the release asks for.
+limit, short of the 0.1 ns that the release asks for. The new netlist also
+routes with seven times as many global-route edges over their adjusted
+capacity, 551 of the 700 in the east region, with
+none over the router's real tracks.
 
 The AXI output stage in a placement box (not kept)
 --------------------------------------------------
