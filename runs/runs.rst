@@ -47,6 +47,9 @@ Run                           Date        Stage         WNS (ns)   TNS (ns)   Ho
 033-salida_agg64-margin       2026-12-27  sign-off      +0.449     0.000      0.112     106 edges           0      4.325 mm2, 44%
 034-robustness-2.0            2026-12-27  GDS, 8 of 8   -1.752     n/a        0.075     n/a                 0-4    n/a
 035-release-2.0-candidate     2026-12-27  release       +0.449     0.000      0.112     n/a                 0      4.325 mm2, 44%
+036-synthesis-and-eco         2026-12-27  sign-off      +0.763     0.000      0.107     700 edges           0      4.330 mm2, 44%
+037-robustness-2c6484e        2026-12-27  GDS, 8 of 8   -0.583     n/a        0.041     n/a                 0-1    n/a
+038-whole-signoff-2c6484e     2026-12-27  sign-off      +0.763     0.000      0.107     n/a                 0      4.330 mm2, 44%
 ============================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
