@@ -299,5 +299,5 @@ would take away.
    * - T5
      - serious
      - The drain and block manager were packed into the south-east triangle that the 3.4 mm reach left, at 0.9 to 1.19 of adjusted capacity, with the worst setup endpoint and the widest channel edge there.
-     - The east rows run to 4.0 mm, within the calibrated reach, where the cells stand at a density of 0.335 against salida_agg's 0.355, the worst gcell at 69% and 77% of its real tracks and the widest channel edge at 56.2%. The top margin over the field keeps a 65 um band of rows to hold the utilization at 45.93% (release build 9e2962f).
-     - region report and channel report of the release build and every copy; placement and congestion pictures of run 032 and of the candidate
+     - The east rows run to 4.0 mm, within the calibrated reach, where the cells stand at a density of 0.335 against salida_agg's 0.355, the worst gcell at 69% and 77% of its real tracks and the widest channel edge at 56.2%. The top margin over the field keeps a 65 um band of rows to hold the utilization at 45.93% (build of 9e2962f). The build of 2c6484e, whose netlist synthesis draws anew, has 0.337, 77% and 86%, 68.5% and 45.98%, with no gcell over its real tracks (run 036).
+     - region report and channel report of the builds and every copy (runs 033, 034, 036, 037); placement and congestion pictures of run 032 and of the build of 2c6484e
