@@ -38,5 +38,14 @@ This was not a release run: it ran in the project's build folder rather
 than a clean checkout, and on ``salida_agg64`` alone. ``salida_agg`` was
 rebuilt with the scripts of commit 6395498 up to its final layout, whose
 DEF keeps the SHA-256 of release 1.3 (6475c801...), so its release run
-(run 035) stands. ``make handoff`` was not run on this build. The release
-bars pass, but release 2.0 stays held by the robustness copies (run 037).
+(run 035) stands. The release bars pass, but release 2.0 stays held by the
+robustness copies (run 037).
+
+Hand-off
+--------
+
+``make LEVEL=salida_agg64 NUM_CORES=8 handoff-level`` then wrote the
+views of this build (GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+and clock reports) and read each of them back ("handoff: every view
+written and read", exit 0, 6 min 28 s). ``salida_agg``'s views were not
+written again; run 035 wrote and read back the views of the same layout.
