@@ -328,7 +328,10 @@ A reset of ``rst_n`` alone empties the coder lanes, the queues and the
 drain, returns every block to the free lists, and clears the counters,
 the sequence numbers and the registers. A block that is being sent is cut
 off: ``axis_tvalid`` falls without ``axis_tlast``, and the receiver must
-discard the partial block. The divided clocks keep running in phase and
+discard the partial block. A receiver that frames packets by
+``axis_tlast`` sees a packet of more than 17 beats at the next
+``axis_tlast``, whose last 17 beats are the next block. The divided
+clocks keep running in phase and
 the timestamp keeps counting.
 
 A reset of ``ts_rst_n`` alone restarts the timestamp from 0. The core

@@ -104,6 +104,7 @@ read, 32-bit                               one wait state, then OKAY with the da
 any size other than 32 bits                two-cycle ERROR; a write changes nothing
 any transfer while clk_fab is in reset     two-cycle ERROR; a write changes nothing
 unmapped address                           as a 32-bit transfer; reads give 0, writes change nothing
+no transfer of this slave in data phase    ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0
 =========================================  ===================================================
 
 ``ahb_hreadyout`` and ``ahb_hresp`` are registers loaded from the
@@ -115,9 +116,11 @@ phase.
 A transfer whose address phase ends at the first or second clk_fab
 rising edge at which ``rst_n`` is seen high gets ERROR, and one whose
 address phase ends at the third or later is served. When ``rst_n`` falls,
-a transfer is refused if its data phase would fall in reset. One that was
-accepted before completes, and a write it made is then cleared by the
-reset.
+a transfer whose address phase ends at the first or second clk_fab rising
+edge at which ``rst_n`` is seen low is served: a read returns the register
+as it is one clk_fab cycle after its address phase, and the reset then
+clears what a write wrote. One whose address phase ends at the third such
+edge or later gets ERROR.
 
 Registers
 ---------
@@ -139,7 +142,7 @@ Offset   Name          Type  Reset       Fields
 0x024    WEIGHT1       RW    0x00000000
 0x028    WEIGHT2       RW    0x00000000
 0x02C    WEIGHT3       RW    0x00000000  channels 48 to 55 in bits 15:0, bits 31:16 reserved
-0x030    TIME_LO       RO    0x00000000  timestamp bits 31:0; a read also captures bits 63:32
+0x030    TIME_LO       RO    0x00000000  timestamp bits 31:0, running from the first read served after rst_n; a read also captures bits 63:32
 0x034    TIME_HI       RO    0x00000000  timestamp bits 63:32 as captured by the last TIME_LO read
 0x0FC    ID            RO    0x00380201  [23:16] CHANNELS, [15:0] version 0x0201 (0x0200 in 1.0)
 =======  ============  ====  ==========  ===========================================================
@@ -172,9 +175,10 @@ reads 0 and ignores writes) is the low-water mark of the pool:
 * A refused transfer (a size other than 32 bits, or during reset) loads
   nothing.
 
-A write of ENABLE = 1 takes effect only when no flush runs and no block
-is queued in either lane. Until then STATUS.ENABLE_PENDING is 1 and
-ingest words are ignored. ENABLE = 0 takes effect at once.
+A write of ENABLE = 1 starts a stopped block only when no flush runs and
+no block is queued in either lane. Until then STATUS.ENABLE_PENDING is 1
+and ingest words are ignored. A write with ENABLE = 1 while the block
+runs keeps it running. ENABLE = 0 takes effect at once.
 
 A FLUSH write is accepted only while CTRL.ENABLE is 0 and no flush runs. STATUS.FLUSH_BUSY is 1 for a read whose address phase
 directly follows that of an accepted FLUSH write, so a second FLUSH write
@@ -197,6 +201,7 @@ ENABLE set while a flush runs               takes effect when the flush has ende
 ENABLE set while a block is queued          takes effect when every queue is empty
 FLUSH while ENABLE is 1 or a flush runs     ignored
 AHB transfer during rst_n                   two-cycle ERROR, nothing written
+read accepted just before rst_n acts        completes with OKAY and the register's value
 write accepted just before rst_n acts       completes with OKAY, then cleared by the reset
 ingest word during rst_n                    ignored, not counted
 ==========================================  ==========================================================

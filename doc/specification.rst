@@ -231,14 +231,15 @@ queued in either lane, until ENABLE is written as 0. A
 word is copied into clk_core only while running, and a word that was
 copied is always coded to the end.
 
-A write of 1 to ENABLE therefore takes effect only when every queue is
-empty. ``STATUS.ENABLE_PENDING`` is 1 while ENABLE is 1 and the block is
-not yet running. Words that arrive meanwhile are ignored and not
-counted. Starting from an empty pool keeps the worst case at the
-lockstep bound of `Rate and pool budget`_. Without the rule, at 56
-channels a flush right after a lockstep close and reopen leaves 56 blocks
-queued in each lane, and the 28 channels of a lane that reopen at once
-find 8 free blocks.
+A write of 1 to ENABLE while the block is stopped therefore takes effect
+only when every queue is empty. A write with ENABLE 1 while the block
+runs keeps it running. ``STATUS.ENABLE_PENDING`` is 1 while ENABLE is 1
+and the block is not yet running. Words that arrive meanwhile are
+ignored and not counted. Starting from an empty pool keeps the worst
+case at the lockstep bound of `Rate and pool budget`_. Without the rule,
+at 56 channels a flush right after a lockstep close and reopen leaves 56
+blocks queued in each lane, and the 28 channels of a lane that reopen at
+once find 8 free blocks.
 
 A write of 1 to ``FLUSH`` is accepted only while ``CTRL.ENABLE`` is 0 and
 no flush is in progress, and is otherwise ignored. The flush sequencer
@@ -246,8 +247,9 @@ then
 
 1. waits until the ingest has no slot left to offer and both lane
    pipelines are empty,
-2. sends one flush operation for each channel of each lane (28 or 32 a
-   lane), one per cycle, through the lane pipeline,
+2. sends one flush operation for each channel of each lane through the
+   lane pipelines, one a cycle in each lane with both lanes together, so
+   that a round takes 28 cycles (32 at 64 channels),
 3. sends a second round of the same operations, which write the all-ones
    word where the first round left fewer than 25 bits,
 4. waits for the pipelines to empty, and ends.
@@ -425,6 +427,9 @@ only when two consecutive synchronized samples agree, so a reset of
 clk_ts, which makes the Gray value jump to zero, cannot give a mixed
 value. Word 0 of a block is the core value in the cycle in which the
 opening sample is in stage L2.
+
+clk_ts may start late or stop. The timestamp then holds its count, which
+is 0 after ``ts_rst_n``, and coding and sending go on without clk_ts.
 
 Size
 ----
@@ -1098,9 +1103,10 @@ Resets
   at which ``rst_n`` is seen low, and leave it at the second at which it
   is seen high. The clk_fab domain follows one edge later, so that its
   synchronizer output, one edge ahead, lets the AHB response refuse a
-  transfer whose data phase would fall in reset.
+  transfer whose data phase would start in reset.
 * ``ts_rst_n`` asserts the clk_ts domain at once and is released through
-  a two-stage synchronizer on clk_ts.
+  a two-stage synchronizer on clk_ts. The counter counts 1 at the third
+  clk_ts rising edge at which ``ts_rst_n`` is seen high.
 * ``rst_n`` must stay low for at least 8 clk_core cycles (two clk_smp
   periods), so that every domain sees it. ``ts_rst_n`` must stay low for
   at least 2 clk_ts periods.
@@ -1116,7 +1122,10 @@ A reset of ``rst_n`` alone empties the lanes, the queues and the drain,
 returns every block to its free list, clears the counters and sequence
 numbers and sets the registers to their reset values. A block that was
 being sent is cut off: ``axis_tvalid`` falls without ``axis_tlast``, and
-the receiver discards the partial block. The timestamp counter runs on.
+the receiver discards the partial block. A receiver that frames packets
+by ``axis_tlast`` finds it because the next ``axis_tlast`` ends a packet
+of more than 17 beats, whose last 17 beats are the next block. The
+timestamp counter runs on.
 A reset of ``ts_rst_n`` alone restarts the timestamp from 0. The core
 keeps its last value until two agreeing samples of the new count arrive.
 
