@@ -456,15 +456,17 @@ balance-check-case: final
 	fi
 
 # RELEASE 1.3 EQUIVALENCE
-# salida_agg must stay as released in 1.3. Its synthesized netlist is proved
-# equal to the RTL of that release, taken afresh from its commit on every
-# call, so that the reference cannot drift from the commit.
+# salida_agg must differ from release 1.3 by the AHB read data repair alone.
+# Its synthesized netlist is proved equal to the RTL of that release, taken
+# afresh from its commit on every call and patched with the repair.
 RELEASE_13_COMMIT = 033c7dfc6f4e92d5ec9aaed9905a3bb4bd128438
 RELEASE_13        = $(BUILD)/release-1.3
+RELEASE_13_PATCH  = tests/cases/release-1.3/read_data.patch
 .PHONY: equiv-1.3
 
 equiv-1.3: synth
 	@test "$(DESIGN_NAME)" = salida_agg || { echo "equiv-1.3: release 1.3 holds salida_agg only"; exit 1; }
 	@rm -rf $(RELEASE_13)/src && mkdir -p $(RELEASE_13)/src
 	@git archive $(RELEASE_13_COMMIT) design.json rtl | tar -x -C $(RELEASE_13)/src
+	patch -d $(RELEASE_13)/src -p1 --quiet < $(RELEASE_13_PATCH)
 	EQUIV_DIR=$(RELEASE_13)/equiv $(EQUIV_RUN) --ref-root $(RELEASE_13)/src $(SYNTH_NETLIST)
