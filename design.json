@@ -40,7 +40,7 @@
       "+test=weights",
       "+test=worst",
       "+test=enable_wait,enable_flush",
-      "+test=resets,axi_reset +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets,axi_reset,reset_reads +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ahb,kchange,scanclock",
       "+test=flush",
       "+test=random",

@@ -194,6 +194,18 @@ Run                               What it does and checks                       
                                   before each reset. Four MIN_FREE reads follow the release from
                                   the first clk_fab cycle on: those in the first two cycles get
                                   ERROR, and the others must read 0x00400040.
+``reset_reads``                   32-bit reads of ID back to back, with HREADY following HREADYOUT,  R4
+                                  across 16 pulses of ``rst_n``. The pulse falls in each of the
+                                  four clk_core cycles of a read's data phase (two in the wait
+                                  state, two in the data cycle) and is held 8 to 11 cycles plus a
+                                  random multiple of 4 up to 12, so the release meets each of the
+                                  four as well. The bench counts the clk_fab edges at which it sees
+                                  ``rst_n`` low (F1, F2, ...) and high (H1, H2, ...). A read whose
+                                  address phase ends before F1, at F1 or F2, or from H3 on must
+                                  take one wait state and then OKAY with ID, and any other read
+                                  exactly the two-cycle ERROR. Reads must end their address phase
+                                  at each of F1 to F4 and H1 to H4. The bench prints how many reads
+                                  it checked as OKAY and as ERROR, and fails if either is 0.
 ``ahb``                           Reset values, read-back of every writable register, reserved       R4, R6
                                   bits, read-only registers, 8, 16 and 64-bit sizes, IDLE and BUSY
                                   with HSEL high, another slave's transfers with wait states,
@@ -228,9 +240,9 @@ Run                               What it does and checks                       
 
 The twelve runs of ``design.json`` are ``workload``, ``stall``,
 ``uneven``, ``weights``, ``worst``, ``enable_wait,enable_flush``,
-``resets,axi_reset`` from random start seed 2, ``ahb,kchange``,
-``flush``, ``random``, ``random +seed=2`` from random start seed 3, and
-``refill``.
+``resets,axi_reset,reset_reads`` from random start seed 2,
+``ahb,kchange,scanclock``, ``flush``, ``random``, ``random +seed=2``
+from random start seed 3, and ``refill``.
 
 Drain order
 ~~~~~~~~~~~
