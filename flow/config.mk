@@ -87,6 +87,15 @@ export CTS_ROUTED_TARGET     = 3.10
 export CTS_BALANCE_LEAF_SLEW = 0.20
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.10
+# Setup repair before detailed routing changes only the cells of the failing
+# paths. Repair of the whole design sizes every cell together and moves
+# registers along their paths. At salida_agg64 it sized 18,450 cells and
+# added 10,861 buffers (1.0% of utilization), whose weaker drivers broke
+# the slew limit once routed. At salida_agg it moved 255 block manager
+# registers by up to 835 um, 48 of them into the south read channel, whose
+# east edge then carried 299 nets on 230 tracks, and the post-route ECO's
+# routing left 87 shorts there.
+export REPAIR_FAILING_PATHS_ONLY = 1
 # Hold margin of the repair after the post-route leaf sizing, which moves
 # clock arrivals: with none, shift hold came to 16 ps on the flow's
 # extraction.

@@ -64,15 +64,6 @@ export SCAN_GROUP_CLOCK_PIN = u_agg.u_clocks.u_mux_ts.u_cell/X
 # placement, at most that of salida_agg's east region in release 1.3.
 EAST_DENSITY_LIMIT          = 0.355
 
-# REPAIR
-# Setup repair before detailed routing changes only the cells of the failing
-# paths. With the timestamp's Gray-to-binary conversion 0.13 ns inside the
-# repair's aim after the tree, repair of the whole design sized 18,450
-# cells and added 10,861 buffers (1.0% of utilization), and the weaker
-# drivers it left broke the slew limit once routed, where the post-route
-# design repair then buffered the status counters' paths (+0.278 ns).
-export REPAIR_FAILING_PATHS_ONLY = 1
-
 # CLOCK TREE
 # The drain stands east of the field, up to the cell reach. Its drivers
 # stand at three points, at the mean heights of three parts of equal area
