@@ -28,6 +28,22 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
 # CONSTRAINTS
 export SDC_FUNC      ?= constraints/func.sdc
 
+# SYNTHESIS
+# clk_core is built for 0.667 ns (5% of its period, the plan's setup
+# margin) more setup uncertainty than the constraints give. Built for the
+# constraints alone, synthesis meets its estimate with a few tens of ps to
+# spare: salida_agg64's build of 9e2962f ended at +0.289 ns in the flow,
+# and salida_agg's build of 38f0122 at +0.017 ns, on the AXI ready input's
+# path to the output FIFO's count.
+export SYNTH_CORE_UNCERTAINTY = 1.067
+# The timestamp's conversion and the status counters are built for 8.0 ns.
+# Synthesis chained the conversion's six-level XOR tree into some 25 XOR
+# gates and the counters' increments into 22 levels, which its estimate
+# met, and placement then buffered their weak outputs for slew with 2.8 to
+# 3.3 ns of buf_1 stages (salida_agg64, run 036).
+export SYNTH_TIGHT_REGISTERS = u_timestamp.timestamp* u_status.*
+export SYNTH_TIGHT_DELAY      = 8.0
+
 # FLOORPLAN
 export PLACE_SITE     = unithd
 export TAP_CELL       = sky130_fd_sc_hd__tapvpwrvgnd_1

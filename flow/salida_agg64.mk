@@ -7,18 +7,8 @@ export BUILD          = build/salida_agg64
 PICTURE_DIR           = doc/salida_agg64
 
 # SYNTHESIS
-# clk_core is built for 0.667 ns (5% of its period, the plan's setup
-# margin) more setup uncertainty than the constraints give. Built for the
-# constraints alone, synthesis met its estimate with 0.27 ns to spare and
-# the release build of 9e2962f ended at +0.289 ns in the flow.
-export SYNTH_CORE_UNCERTAINTY = 1.067
-# The timestamp's conversion and the status counters are built for 8.0 ns.
-# Synthesis chained the conversion's six-level XOR tree into some 25 XOR
-# gates and the counters' increments into 22 levels, which its estimate
-# met, and placement then buffered their weak outputs for slew with 2.8 to
-# 3.3 ns of buf_1 stages. Both settings add 1,011 um2 (run 036).
+# The registers that synthesis builds for a tighter delay, under u_agg.
 export SYNTH_TIGHT_REGISTERS = u_agg.u_timestamp.timestamp* u_agg.u_status.*
-export SYNTH_TIGHT_DELAY     = 8.0
 
 # FLOORPLAN
 # Frozen at the derivative's RTL freeze: the 3:2 die that the floorplan
