@@ -425,10 +425,11 @@ handoff-views: $(HANDOFF_INPUTS)
 	PNR_RUN="$(PNR_RUN)" HANDOFF=$(HANDOFF) PYTHON=$(PYTHON) scripts/handoff_views.sh
 # PICTURES
 # Both pictures read the saved layout only, so that they can be drawn from a
-# build without its stages being checked again.
+# build without its stages being checked again. Their captions name the
+# commit, and a change to a picture itself does not count as a change.
 CONGESTION_CSV ?= $(FLOW_REPORTS)/7_congestion_map.csv
 PICTURE_LEFS    = --lef $(SC_LEF) --lef $(SRAM_LEF)
-PICTURE_RUN     = $(DESIGN_NAME) at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')
+PICTURE_RUN     = $(DESIGN_NAME) at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!*.png' || echo ' with changes')
 .PHONY: pictures
 
 pictures: $(FINAL).def $(FLOW_OUT)/7_global_route.odb $(FLOW_OUT)/floorplan.json
