@@ -38,7 +38,7 @@ revision (release 1.2) has its own table below.
      - serious
      - HREADYOUT from an asynchronously reset flop changed 1 ns before a fabric edge, and with clk_fab stopped a write got OKAY but was lost.
      - clk_fab runs through ``rst_n``. In reset HREADYOUT stays high and every transfer gets a two-cycle ERROR from logic that changes only on clk_fab edges.
-     - bench ``ahb`` and ``resets`` (traffic across ``rst_n``, first access after release)
+     - bench ``ahb`` and ``resets`` (traffic across ``rst_n``, first access after release), ``reset_reads`` (reads across the entry into and the release of ``rst_n``, judged by clk_fab edge)
    * - R5
      - serious
      - A K_MODE write after 10 codes switched k for code 11 while the header still said adaptive.

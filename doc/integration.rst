@@ -12,22 +12,21 @@ levels from one RTL, and the chip uses one of them (`Levels`_):
 
 These notes give what the chip team needs to place, clock, reset, power
 and time either block. The ports and registers are specified in the
-interface specification. Release 2.0 holds ``salida_agg`` as released in
-1.3 and the first release of ``salida_agg64``. Release 1.3 keeps the
+interface specification. Release 1.3 is the current release of
+``salida_agg``, and release 2.0 is to hold both levels, built from the RTL
+with the AHB read data repair (`Releases`_). Release 1.3 keeps the
 outline, keep-out, ports, pins, pin order and power grid of release 1.0,
-and the RTL and function of release 1.2 (`Releases`_).
+and the RTL and function of release 1.2.
 
 The outline, pin, latency and port-register tables are read from each
-level's release build by ``scripts/integration_tables.py`` (for example
+level's build by ``scripts/integration_tables.py`` (for example
 ``--flow build/salida_agg64/flow --design salida_agg64``). It takes the
 outline from the floorplan and the final DEF, the pins from the final
 DEF, and the latencies from the clock report (``make clock-report``,
 ``make LEVEL=salida_agg64 clock-report`` for the derivative). The figures
-of ``salida_agg`` come from the release build of release 1.3 (runs 029 and
-031), and those of ``salida_agg64`` from its build of commit 2c6484e (run
-036). The IR
-drop figures come from the sign-off run named with them. ``make handoff``
-writes the views of both levels (`Levels`_).
+of both levels come from their builds of commit 435989b (run 039). The
+IR drop figures come from the sign-off run named with them. ``make
+handoff`` writes the views of both levels (`Levels`_).
 
 The floorplan of release 1.3 is derived from a channel budget, and its
 clock tree is balanced again on the routed layout, so its latencies differ
@@ -153,8 +152,9 @@ straps every 56 um feed the met1 rails and join each macro's supply ring.
 
 The block's static IR drop is held to 3% per rail. The sign-off run
 computes it at the power of the bench's workload, with 6 mW for each SRAM
-macro: 116.8 mW in all (81.3 mW of it in the macros) and a drop of 0.084%
-(1.35 mV) in run 015, with the supply fed over all met5 straps. Both are
+macro: 122.6 mW in all (81.3 mW of it in the macros) and a drop of 0.085%
+(1.35 mV) in run 039, with the supply fed over all met5 straps
+(``salida_agg64``: 173.7 mW, 122.0 mW in the macros, 0.081%). Both are
 estimates, since the SRAM has a typical view only. The chip's own drop
 adds to the block's, so the chip grid must stay within what is left of
 the 3%, and a chip grid that feeds the straps at fewer points sees a
@@ -208,30 +208,30 @@ divider gates stand at the centre of their own registers, fed by the
 clk_core tree. From release 1.3 the post-route ECO balances it again on
 the extracted arrivals, and ``salida_agg64`` has the same structure. The
 clock report (``make clock-report``) gives these latencies from the
-``clk_core`` pin on the extracted layout, for ``salida_agg`` from release
-1.3 (run 029, commit c3fcb27) and for ``salida_agg64`` from its build of
-commit 2c6484e (run 036, ``make LEVEL=salida_agg64 clock-report``):
+``clk_core`` pin on the extracted layout, for both levels from their
+builds of commit 435989b (run 039, ``make clock-report`` and ``make
+LEVEL=salida_agg64 clock-report``):
 
 ==============================  =================  =================
 ``salida_agg`` latency          Slow corner        Fast corner
 ==============================  =================  =================
-clk_core registers              2.650 to 3.051 ns  0.969 to 1.142 ns
-clk_fab registers               2.792 to 2.867 ns  0.977 to 1.020 ns
-clk_smp registers               2.635 to 2.984 ns  0.953 to 1.057 ns
-clk_ts registers (from clk_ts)  2.214 to 2.493 ns  0.791 to 0.872 ns
-Worst crossing difference       0.272 ns           0.127 ns
-Skew in shift, every register   0.416 ns           0.189 ns
+clk_core registers              2.631 to 2.987 ns  0.953 to 1.124 ns
+clk_fab registers               2.711 to 2.746 ns  0.959 to 0.984 ns
+clk_smp registers               2.624 to 2.830 ns  0.951 to 1.011 ns
+clk_ts registers (from clk_ts)  2.221 to 2.448 ns  0.791 to 0.858 ns
+Worst crossing difference       0.235 ns           0.122 ns
+Skew in shift, every register   0.363 ns           0.174 ns
 ==============================  =================  =================
 
 ==============================  =================  =================
 ``salida_agg64`` latency        Slow corner        Fast corner
 ==============================  =================  =================
-clk_core registers              2.618 to 3.121 ns  0.970 to 1.163 ns
-clk_fab registers               2.762 to 2.835 ns  1.005 to 1.028 ns
-clk_smp registers               2.859 to 3.072 ns  1.033 to 1.111 ns
-clk_ts registers (from clk_ts)  2.246 to 2.416 ns  0.799 to 0.859 ns
-Worst crossing difference       0.277 ns           0.133 ns
-Skew in shift, every register   0.503 ns           0.193 ns
+clk_core registers              2.739 to 3.182 ns  0.994 to 1.179 ns
+clk_fab registers               3.007 to 3.102 ns  1.079 to 1.114 ns
+clk_smp registers               2.966 to 3.103 ns  1.072 to 1.122 ns
+clk_ts registers (from clk_ts)  2.221 to 2.305 ns  0.783 to 0.825 ns
+Worst crossing difference       0.198 ns           0.100 ns
+Skew in shift, every register   0.443 ns           0.186 ns
 ==============================  =================  =================
 
 Release 1.2 reached its latest clk_core register at 3.072 ns at the slow
@@ -258,9 +258,9 @@ Minimum external delay is 0. Every input is modelled as driven by
 =========================  =====  ========  ====================  =====================  =====================
 ``salida_agg`` ports       Side   Clock     Budget                Port registers, slow   Port registers, fast
 =========================  =====  ========  ====================  =====================  =====================
-``ing_*``                  west   clk_smp   45% of 53.333 ns      2.635 / 2.681 / 2.947  0.953 / 0.972 / 1.042
-``axis_*``                 east   clk_core  55% of 13.333 ns      2.870 / 2.886 / 2.897  1.078 / 1.087 / 1.090
-``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.792 / 2.853 / 2.867  0.978 / 1.012 / 1.020
+``ing_*``                  west   clk_smp   45% of 53.333 ns      2.624 / 2.660 / 2.830  0.951 / 0.968 / 1.011
+``axis_*``                 east   clk_core  55% of 13.333 ns      2.803 / 2.827 / 2.902  1.056 / 1.063 / 1.091
+``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.711 / 2.727 / 2.746  0.959 / 0.976 / 0.984
 ``div_sync``               south  clk_core  50% of 13.333 ns      as clk_core
 ``scan_in``, ``scan_out``  south  clk_core  30% of 40 ns (shift)  as clk_core
 ``rst_n``, ``ts_rst_n``    south  none      asynchronous
@@ -269,9 +269,9 @@ Minimum external delay is 0. Every input is modelled as driven by
 =========================  =====  ========  ====================  =====================  =====================
 ``salida_agg64`` ports     Side   Clock     Budget                Port registers, slow   Port registers, fast
 =========================  =====  ========  ====================  =====================  =====================
-``ing_*``                  west   clk_smp   45% of 53.333 ns      2.859 / 2.958 / 3.072  1.033 / 1.076 / 1.111
-``axis_*``                 east   clk_core  55% of 13.333 ns      2.763 / 2.863 / 3.013  1.039 / 1.081 / 1.140
-``ahb_*``                  north  clk_fab   40% of 26.667 ns      2.762 / 2.799 / 2.835  1.005 / 1.017 / 1.028
+``ing_*``                  west   clk_smp   45% of 53.333 ns      2.966 / 3.013 / 3.103  1.072 / 1.095 / 1.122
+``axis_*``                 east   clk_core  55% of 13.333 ns      2.885 / 2.940 / 2.974  1.077 / 1.105 / 1.118
+``ahb_*``                  north  clk_fab   40% of 26.667 ns      3.007 / 3.062 / 3.102  1.079 / 1.099 / 1.114
 ``div_sync``               south  clk_core  50% of 13.333 ns      as clk_core
 ``scan_in``, ``scan_out``  south  clk_core  30% of 40 ns (shift)  as clk_core
 ``rst_n``, ``ts_rst_n``    south  none      asynchronous
@@ -389,7 +389,8 @@ reset synchronizers are bypassed so that ``rst_n`` drives every reset.
 The eight chains are stitched by location after the first global
 placement. Chain 3 holds 1,797 flops, including the 130 of the clk_ts
 branch at its start, and the others 1,667 or 1,668, so a full load takes
-1,797 shift cycles (release build, run 029). No chain ends on the first stage of a synchronizer.
+1,797 shift cycles (run 039, as in release 1.3). No chain ends on the
+first stage of a synchronizer.
 ``make scan-shift`` passes a pattern through all eight chains of the
 final netlist.
 
@@ -406,12 +407,18 @@ Release  ID          Made by                                              Commit
                      budget, run 031
 =======  ==========  ===================================================  ==========
 
+Release 1.3 answers an AHB read whose address phase ends at the second
+clk_fab edge at which ``rst_n`` is seen low with OKAY and data 0. The
+interface specification has such a read return its register, as the
+builds from commit 76297ea on do.
+
 ``salida_agg64`` has no release yet. Release 2.0, which is to hold both
-levels, is held: the build of commit 2c6484e meets every limit (run 036),
-but five of its eight robustness copies fail the sign-off's electrical or
-slack check (run 037). Its views can be
-written with ``make LEVEL=salida_agg64 handoff-level`` for early
-integration; its ID register reads 0x00400201.
+levels, is held: the builds of commit 435989b meet every limit and give
+SIGNOFF PASS with the release bars (run 039), but their robustness copies
+have not been run, and five of the eight copies of the earlier build of
+2c6484e failed the sign-off's electrical or slack check (run 037). The
+views of both builds can be written with ``make handoff`` for early
+integration; ``salida_agg64``'s ID register reads 0x00400201.
 
 Release 1.3 replaces release 1.2 where it sits. It changes only the
 layout and the clock tree:

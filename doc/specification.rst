@@ -43,9 +43,9 @@ four bank pairs and at 64 channels with six, so the derivative has
 twelve macros.
 
 ``salida_agg`` takes the defaults, 56 channels and four bank pairs, and
-is the block of release 1.3 without change. It synthesizes to the
-netlist of release 1.3 byte for byte, and ``make equiv-1.3`` proves it
-equal to the RTL of release 1.3, taken from commit 033c7df.
+is the block of release 1.3 with the AHB read data repair alone. ``make
+equiv-1.3`` proves its netlist equal to the RTL of release 1.3, taken
+from commit 033c7df, with the repair applied.
 
 ``salida_agg64`` is a top of its own with the ports of ``salida_agg``
 (``ing_group`` stays 3 bits). It holds only ``salida_agg`` with
@@ -462,6 +462,10 @@ Release 1.3, placed and routed             13,469      49,591       release run 
 ``salida_agg64``, placed and routed        16,155      59,319       sign-off run 032
 ``salida_agg64`` 2c6484e, flat synthesis   16,155      37,037       flow run 036
 ``salida_agg64`` 2c6484e, placed, routed   16,155      61,730       flow run 036
+``salida_agg`` 435989b, flat synthesis     13,469      30,891       flow run 039
+``salida_agg`` 435989b, placed and routed  13,469      47,400       sign-off run 039
+``salida_agg64`` 435989b, flat synthesis   16,155      36,815       flow run 039
+``salida_agg64`` 435989b, placed, routed   16,155      61,117       sign-off run 039
 =========================================  ==========  ===========  ==================================
 
 Placed and routed counts leave out taps, fill and decap cells, and count
@@ -482,10 +486,11 @@ more than the 64-channel RTL of the first pass at 128 blocks, where the
 plan allowed about 4,000 for the larger block manager. Placed and
 routed it has 59,319 cells (sign-off run 032), 22,600 more than
 synthesis against 17,100 for ``salida_agg``. We have not yet looked into
-where the further buffers sit. Since run 036 synthesis builds the
-derivative for a setup margin on clk_core and a tighter delay to the
-timestamp and status registers, which gives 37,037 cells for 1,011 um2
-more area.
+where the further buffers sit. Synthesis builds both levels for a setup
+margin on clk_core and a tighter delay to the timestamp and status
+registers (the derivative since run 036, ``salida_agg`` since run 039).
+With the read data repair that gives 30,891 cells at ``salida_agg`` and
+36,815 at the derivative.
 
 Clocks and resets
 -----------------

@@ -471,6 +471,15 @@ every block of the twelve ``+dump`` logs, 4,956 blocks, and on the 2,390
 dropped samples of ``refill``. At ``salida_agg`` it agrees on 4,228
 blocks and the 474 dropped samples of ``refill``.
 
+Since run 039 the group ``resets,axi_reset,reset_reads`` takes the place
+of ``resets,axi_reset``. In that run's sign-off bench it runs 10,417
+cycles at ``salida_agg64`` (316 reads across ``rst_n`` checked as OKAY
+and 68 as ERROR) and 10,405 at ``salida_agg`` (319 and 65), and passes;
+it also passes in the four-state simulator at both levels. The model's
+cross-check of the twelve logs of run 039 agrees on 5,004 blocks at
+``salida_agg64`` and 4,276 at ``salida_agg``, and on the dropped
+samples of ``refill`` (2,390 and 474).
+
 Coverage and mutants
 --------------------
 

@@ -6,7 +6,8 @@ the worst hold slack at the fast corner in either mode. From run 002 on
 they come from extracted parasitics. Overflow counts the global-route edges
 over their adjusted capacity (none was over its real track count). Area is
 the design area with the macros, and utilization of the core. Runs up to
-031 are of ``salida_agg``; run 032 is the first of ``salida_agg64``.
+031 are of ``salida_agg``; run 032 is the first of ``salida_agg64``, and
+from there a row gives ``salida_agg64`` unless it names ``salida_agg``.
 
 ============================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 Run                           Date        Stage         WNS (ns)   TNS (ns)   Hold      Overflow            DRC    Area
@@ -50,6 +51,8 @@ Run                           Date        Stage         WNS (ns)   TNS (ns)   Ho
 036-synthesis-and-eco         2026-12-27  sign-off      +0.763     0.000      0.107     700 edges           0      4.330 mm2, 44%
 037-robustness-2c6484e        2026-12-27  GDS, 8 of 8   -0.583     n/a        0.041     n/a                 0-1    n/a
 038-whole-signoff-2c6484e     2026-12-27  sign-off      +0.763     0.000      0.107     n/a                 0      4.330 mm2, 44%
+039-read-data-repair          2026-12-28  sign-off      +0.311     0.000      0.111     n/a                 0      4.330 mm2, 44%
+039, ``salida_agg``           2026-12-28  sign-off      +1.067     0.000      0.101     n/a                 0      3.011 mm2, 43%
 ============================  ==========  ============  =========  =========  ========  ==================  =====  ===============
 
 Every negative WNS in this table is one path, from ``scan_in[6]`` to the
